@@ -1,0 +1,548 @@
+Clarkia-SPC specification
+=========================
+
+Clarkia-SPC stores the vector registers of parked waves for one GPU shader core. When the wave scheduler parks a
+wave, its 64 registers of 512 bits (16 lanes of 32 bits) leave the register file over eight bank links, one register
+per bank per cycle. Each bank compresses the register into zero, one, two or four granules of 128 bits, stores them
+in a free slot of its granule SRAMs and keeps a header with the base, the form and the slot. On resume the bank reads
+the header, then the slot, rebuilds the lanes and returns the register on its fill link. A register that finds no
+slot is written raw to the L1 and read back from there. The base and delta forms follow the uniform and base-delta
+patterns described in "DC-Patch: A Microarchitectural Fault Patching Technique for GPU Register Files". The fault
+patching of that paper is not part of this block.
+
+The design is built in ASAP7 for a 1.111 ns core clock (900 MHz) at the SS corner (0.63 V, 100 C). The ports,
+transfer rules and registers are specified in the interface document, and the clocks, pins and views that you need to
+place the block in the Integration notes.
+
+Levels, clocks and modes
+------------------------
+
+The design has two levels. The bank partition (module ``spc_bank``) is hardened once and placed eight times as
+``u_bank0`` to ``u_bank7``, bank 0 at the west end. The top (module ``spc_top``) holds the resume sequencer, the L1
+arbiter, the AXI4-Lite registers and the eight partitions.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period in func
+     - Period in shift
+     - Logic
+   * - ``clk``
+     - 1.111 ns
+     - 10 ns
+     - banks, sequencer, arbiter, configuration registers
+   * - ``aclk``
+     - 2.222 ns
+     - 10 ns
+     - AXI4-Lite slave only
+
+``aclk`` is ``clk`` divided by two outside the block, with rising edges aligned. In func the constraints declare it as
+a clock generated from ``clk`` (divide by two) on its own port, so every crossing between the two domains is timed as
+a synchronous path and needs no synchronizer. In shift ``scan_en`` is 1, both resets are held inactive and each clock
+is its own 10 ns clock on its port, aligned with the other, because the clock controller bypasses its divider while
+``scan_en`` is 1.
+
+Resets
+------
+
+Each domain has an active-low reset pin, ``rst_n`` for ``clk`` and ``aresetn`` for ``aclk``. Both are taken through a
+two-stage synchronizer (``spc_reset_sync``) in the top, clocked by their own domain, on assertion as well as on
+release. No flip-flop uses an asynchronous reset, because an asynchronous assertion could drop a ready within the
+output budget of its port or corrupt a register that is being written, and no ASAP7 scan flop has one. The
+synchronized core reset reaches the ``rst_n`` pin of each bank from a register, and the bank registers it once more
+before it fans it out. Every other flip-flop has a synchronous reset, or none where it holds pure data whose valid bit
+is reset.
+
+A ``rst_n`` reset alone empties the spill store (bitmap, held and overflow vectors, queues and wave states), returns
+the configuration registers to their reset values and drops every outstanding L1 request. The L1, the register file
+and the scheduler reset their sides of the links with it. An ``aresetn`` reset alone returns the AXI channels to idle
+and leaves the core running. The interface document gives the first clock edge at which each port can transfer after
+each reset.
+
+Bank pipeline
+-------------
+
+A bank accepts one operation per cycle, a spill or a fill, through a single issue stage. Every SRAM access happens at a
+fixed stage after issue, so spills and fills never meet on a data SRAM. No stage after issue can stall, because SRAM
+read data is valid for one cycle only. An operation therefore issues only when everything that it can need later is
+reserved, and a fill wins over a spill at issue.
+
+.. list-table:: Stages of the bank
+   :header-rows: 1
+
+   * - Stage
+     - Spill
+     - Fill
+   * - P0
+     - port register at the north edge
+     - port register at the south edge
+   * - P1
+     - issue, held bit set
+     - issue, held or overflow bit cleared
+   * - P2
+     - fit checks for uniform, 8-bit and 16-bit deltas
+     - header SRAM read, or forward from the header buffer
+   * - P3
+     - form chosen, granules packed, slot allocated or overflow decided
+     - header registered, slot freed
+   * - P4
+     - data SRAM write, header write or buffered, stored report
+     - data SRAM read
+   * - P5
+     -
+     - read data registered
+   * - P6
+     -
+     - lanes expanded into the fill link output register or queue
+
+.. list-table:: Reservations at issue
+   :header-rows: 1
+
+   * - Operation
+     - Reserved at issue
+     - Returned
+   * - Spill
+     - two write beats in the L1 queue
+     - at P3 when a slot is found or the register is uniform
+   * - Fill of a register held on chip
+     - one entry of the fill output queue
+     - when the register leaves on the fill link
+   * - Fill of an overflowed register
+     - two read beats in the L1 queue and the bank's 512-bit L1 return buffer
+     - when the register leaves on the fill link
+   * - Fill of an entry that is not stored
+     - one entry of the fill output queue
+     - when the all-zero register leaves on the fill link
+
+Entries
+~~~~~~~
+
+A bank keeps 512 entries, one for each register that its link carries. The entry number is ``{wave[5:0],
+index[2:0]}``. The register file stripes the 64 registers of a wave over the eight banks, so each bank holds index 0
+to 7 of every wave. Two 512-bit vectors in flip-flops tell at issue where an entry is: ``held`` (stored on chip) and
+``overflow`` (stored in the L1). An entry is stored when either bit is set.
+
+Issue rules
+~~~~~~~~~~~
+
+A spill to an entry that is stored, or that has a spill in flight, is consumed. It stores nothing, sends no report and
+pulses ``cfg_held_error``. Otherwise the held bit is set at issue, so the entry is taken from then on. At P3, with
+``cfg_store_enable`` high and a slot found (or a uniform register), the slot is allocated and the two reserved write
+beats are returned. Otherwise the register overflows at P3: the held bit is cleared, the overflow bit is set and the
+two reserved beats are queued.
+
+A fill of a held entry goes through the pipeline and clears the held bit at issue. A fill of an overflowed entry sends
+two read beats to the L1 and clears the overflow bit at issue. A fill of an entry that is not stored returns an
+all-zero register with the timing of the pipeline and pulses ``cfg_empty_error`` at issue. A fill waits at issue while
+a spill to the same entry is in P2 or P3, or while its reservations are not free. A spill can issue in a cycle in
+which a fill waits.
+
+Units
+-----
+
+Compressor
+~~~~~~~~~~
+
+The base is lane 0, and each delta is ``lane[i] - base`` modulo 2\ :sup:`32` for lanes 1 to 15. The smallest form
+that fits wins, in the order of the table. With ``cfg_compress_enable`` low every register is stored raw. The fit
+checks run at P2 and the form and packing at P3.
+
+.. list-table:: Forms and granule layouts
+   :header-rows: 1
+
+   * - Form
+     - Code
+     - Fits when
+     - Granules
+     - Layout
+   * - UNIFORM
+     - 0
+     - every lane equals the base
+     - 0
+     - none
+   * - DELTA8
+     - 1
+     - every delta fits a signed 8-bit value
+     - 1
+     - delta of lane i at bits [8(i-1)+7 : 8(i-1)], bits 127:120 zero
+   * - DELTA16
+     - 2
+     - every delta fits a signed 16-bit value
+     - 2
+     - a 256-bit packing with the delta of lane i at bits [16(i-1)+15 : 16(i-1)] and bits 255:240 zero, granule k
+       holding packing bits [128k+127 : 128k]
+   * - RAW
+     - 3
+     - always
+     - 4
+     - granule k holds register bits [128k+127 : 128k] (lanes 4k to 4k+3)
+
+Deltas are signed after the modulo, so a base of ``FFFFFFFF`` and a lane of ``0000007E`` give a delta of +127 and fit
+DELTA8. A delta of +128 or -129 needs DELTA16, and a delta of +32768 or -32769 needs RAW.
+
+Slot allocator
+~~~~~~~~~~~~~~
+
+The allocator (``spc_alloc``) keeps a bitmap of 256 rows by four columns, 1 for a used granule. The search takes the
+lowest row that fits.
+
+.. list-table:: Slot search
+   :header-rows: 1
+
+   * - Granules
+     - Slot taken
+   * - 1
+     - the lowest row with a free column, its lowest free column
+   * - 2
+     - the lowest row with a free aligned pair, columns 0 and 1 before columns 2 and 3
+   * - 4
+     - the lowest row with all four columns free
+   * - 0
+     - none, and the register always fits
+
+The search and the bitmap update finish in one cycle at P3. The free of a fill at P3 and the allocation of a spill
+at P3 are applied on the same clock edge. The search sees the registered bitmap, so a granule freed at edge t can be
+allocated by a search in the cycle after edge t, after its data has been read at P4. ``cfg_free_granules`` is a
+registered count of free granules, 1024 after reset.
+
+Header store
+~~~~~~~~~~~~
+
+Two 256x64 SRAMs hold the headers. The SRAM is selected by ``wave[5]`` and the address is ``{wave[4:0], index}``.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - base (lane 0)
+   * - 33:32
+     - form
+   * - 41:34
+     - row of the slot
+   * - 43:42
+     - column of the slot (the first column of a pair)
+   * - 44
+     - overflow
+   * - 63:45
+     - zero
+
+A spill writes its header at P4, two stages after a fill reads one at P2. The write goes straight to the SRAM when no
+fill reads that SRAM in the same cycle, and otherwise waits in a three-entry buffer. In a cycle in which a header for
+an SRAM waits in the buffer and no fill reads that SRAM, the oldest waiting header is written, and a header arriving
+in that cycle is queued behind it. An arriving header never overtakes a waiting header of the same SRAM, because the
+older one would otherwise overwrite the newer. A fill of an entry whose newest header waits in the buffer is
+forwarded that header. The buffer never needs more than three entries, which the pipeline model and a bank testbench
+case show. The header of an overflowed register has its overflow bit set. A fill of such an entry is steered by the
+overflow vector and never reads the header.
+
+Data store
+~~~~~~~~~~
+
+Four 256x128 SRAMs share the row address, one for each granule column. A one-granule slot lives in its column, a
+two-granule slot in columns ``column`` and ``column + 1`` with granule k in ``column + k``, and a raw slot in all four
+columns with granule k in column k. Every simulation uses the project's own plain-write model of each SRAM, named as
+the macro, because the kit's model ORs each write into the stored word. The project's model keeps the kit's read
+behaviour: read data is the old word at the address (read before write) and is unknown after a cycle with ``ce_in``
+low.
+
+Fill path
+~~~~~~~~~
+
+The header gives the form, base and slot, the data read gives the granules, and 15 adders rebuild the lanes from the
+base. Backpressure on the fill link goes into the output queue, whose entries are reserved at issue. A fill of an
+overflowed entry places the two returned beats in the L1 return buffer (beat 0 in bits 255:0).
+
+L1 queue
+~~~~~~~~
+
+The L1 queue is a FIFO of request beats toward ``l1_req_*``. A bank address is ``{entry, beat}``. An overflowing
+spill queues a write of beat 0 (register bits 255:0) and then beat 1 (bits 511:256). A fill of an overflowed entry
+queues two reads in the same order. The bank bounds its outstanding requests (sent and not answered) to a depth of
+its own choice and presents no request while that bound is reached, because a response can't be refused. Responses
+return in request order.
+
+Fill link order
+~~~~~~~~~~~~~~~
+
+Pipeline results leave the fill link in the order in which they are produced. A register in the L1 return buffer
+leaves only in a cycle with no pipeline result and an empty output queue. Registers can therefore return out of
+order, and the fill link carries the wave and index of each one.
+
+Top
+---
+
+Wave states
+~~~~~~~~~~~
+
+The resume sequencer keeps a state for each of the 64 waves. Every wave is IDLE after ``rst_n``. The scheduler
+announces each park on ``sch_park_*`` before the register file sends the wave, and the register file sends a wave's
+registers only after its park is accepted.
+
+.. list-table:: Wave state transitions
+   :header-rows: 1
+
+   * - State
+     - Park request
+     - Resume request
+     - Report
+   * - IDLE
+     - accepted, to PARKING
+     - accepted with an error, no change
+     - unexpected
+   * - PARKING
+     - accepted with an error, no change
+     - waits until PARKED
+     - a stored report counts, and the 64th moves the wave to PARKED with a park done
+   * - PARKED
+     - accepted with an error, no change
+     - accepted, to RESUMING, broadcast queued
+     - unexpected
+   * - RESUMING
+     - waits until IDLE
+     - accepted with an error, no change
+     - a filled report counts, and the 64th moves the wave to IDLE with a resume done
+
+A park of a RESUMING wave waits until all 64 registers of the resume have left on the fill links, so that no register
+of the resume is lost to the new park. An unexpected report sets the unexpected-report bit of the ERROR register and
+is otherwise ignored. At most one park done and one resume done are reported per cycle, and the others wait their
+turn, lowest wave first. The sequencer takes up to 16 reports per cycle (a stored and a filled report from each bank)
+and registers them before it counts.
+
+Resume broadcast
+~~~~~~~~~~~~~~~~
+
+For each accepted resume the sequencer sends index 0 to 7 in order, one request at a time, to all eight banks. Wave and
+index are shared, and each bank has a valid of its own. A bank's valid falls once that bank has taken the request, and
+the broadcast moves to the next index when all eight banks have taken it, in that cycle or earlier. Accepted resumes
+queue, so broadcasts run back to back and return eight registers per cycle.
+
+L1 arbiter
+~~~~~~~~~~
+
+The arbiter takes one request beat per cycle from the eight banks in round robin, as a 4:1 tree under each half of the
+row and 2:1 at the centre, with registers between the levels. It keeps the bank of each outstanding request in order,
+broadcasts each response to every bank and raises ``l1_rsp_valid`` of the owning bank only. It bounds its outstanding
+requests (for example to 32) and stops granting at that bound.
+
+AXI4-Lite slave
+~~~~~~~~~~~~~~~
+
+The slave runs on ``aclk`` and its registers live in the ``clk`` domain. The crossing is synchronous, and a write
+updates its register exactly once. The register map is in the interface document.
+
+Scan
+----
+
+Every flip-flop apart from the reset synchronizers is a scan flop. The RTL has ``scan_in`` and ``scan_out`` ports with
+``scan_out`` tied low, and the chains are stitched after placement. A chain holds at most 1,000 flops, never crosses a
+clock domain or a partition edge, and runs straight to ports.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Bits
+   * - bank
+     - 16
+     - ``scan_in[15:0]``
+   * - top, bank b chain k
+     - 128
+     - ``scan_in[16*b+k]``
+   * - top, own ``clk`` logic
+     - 4
+     - ``scan_in[131:128]``
+   * - top, ``aclk`` logic
+     - 1
+     - ``scan_in[132]``
+
+The 512-bit pipeline registers are gated by their stage valid through ``spc_clock_gate``, and ``scan_en`` drives the
+test enable of every gate.
+
+Floorplan
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+A partition is sized so that its cells, taps and macros fill 50 % of it.
+
+.. list-table:: Area of a partition
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - four ``fakeram_256x128`` (16.72 x 84 um)
+     - 5,618 um\ :sup:`2`
+   * - two ``fakeram_256x64`` (16.72 x 42 um)
+     - 1,404 um\ :sup:`2`
+   * - 25,000 planned cells at 0.18 um\ :sup:`2`
+     - 4,500 um\ :sup:`2`
+   * - sum
+     - 11,522 um\ :sup:`2`
+   * - outline at 50 % utilization
+     - 23,045 um\ :sup:`2`
+
+At the aspect ratio of 1:3.5 the width is the square root of 23,045 / 3.5, so the outline is 81 um wide and 284 um
+tall. The average cell area is an estimate until the first synthesis. When that count is off, the planned cell count
+is corrected and the outline is derived again.
+
+Inside a partition the four data SRAMs stand in two columns against the west and east edges at the north end, with
+their pins facing the centre (the west column is mirrored). The header SRAMs sit below them, one in each column, so
+a column is 168 + 42 = 210 um tall. The centre channel between the columns is 81 - 2 x 16.72 = 47.5 um wide and
+holds the compressor and the lane expanders. The band at the north edge holds the 1,046 link registers. The
+allocator, the header logic and the L1 queue sit in the south part, near the sequencer and the arbiter.
+
+Channels and top outline
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions stand in one row with 10 um channels between them (the limit is 12 um). The shared logic is a strip
+about 20 um tall along the south edge. The top outline is therefore 8 x 81 + 7 x 10 = 718 um wide and 284 + 20 = 304 um
+tall, rounded up to the placement grid.
+
+Reserved M6 band
+~~~~~~~~~~~~~~~~
+
+The top reserves a third of the M6 tracks over each partition for its east-west buses (L1 request gather, L1 response
+broadcast, fill broadcast). M6 runs horizontally at a 64 nm pitch, so a partition has 284 / 0.064 = 4,437 M6 tracks,
+and a third of them is 1,480. The band lies along the south of the partition and carries no partition signal on M6.
+The partition's M6 supply straps cross the band to keep the IR drop in its share. A VDD and VSS pair of 0.288 um
+straps every 5.4 um blocks about 14 % of the tracks, and up to 18 % is allowed so that the straps can be widened if
+the drop needs it. The band height is then 1,480 / (15.6 tracks per um x 0.82) = 116 um. At any cut between
+partitions the buses carry about 900 wires against these tracks, the strip's own M4 and M6, and the top's M7. The header
+SRAMs reach into the band, which they may, because their obstructions stop at M4.
+
+North-edge pins
+~~~~~~~~~~~~~~~
+
+The register-file links take the north edge: 523 pins for the spill link and 523 for the fill link, 1,046 in all. Over
+the 81 um edge they are 77 nm apart on average. They are spread over M5 and M3, so each layer carries a pin every
+155 nm, about three M5 tracks (48 nm pitch) or four M3 tracks (36 nm pitch). The ``seq_``, ``l1_``, ``cfg_``, clock,
+reset and scan pins take the south edge, and the ``clk`` pin sits in the middle of it.
+
+Port budgets
+------------
+
+The top's budgets are set at its ports and counted from the mean clock arrival. The bank's budgets follow from them.
+The ``rf_`` ports of the top stand right above the bank's ``rf_`` pins, so the bank gets the top's 445 ps plus 25 ps
+for the top's port buffer and the stub down to the pin. The ``seq_``, ``l1_`` and ``cfg_`` pins face registers in
+the top's strip, whose wires run up to half the row (about 360 um) and through the first level of the arbiter. Of the
+1,076 ps left after the setup uncertainty, the top takes 600 ps and the bank keeps 476 ps, which it spends on a
+register near its south edge.
+
+.. list-table:: Port budgets in func
+   :header-rows: 1
+
+   * - Ports
+     - Level
+     - Input and output delay
+     - Clock
+   * - ``rf_``
+     - top
+     - 445 ps
+     - ``clk``
+   * - ``sch_``
+     - top
+     - 500 ps
+     - ``clk``
+   * - ``l1_``
+     - top
+     - 610 ps
+     - ``clk``
+   * - ``axi_``
+     - top
+     - 1.1 ns
+     - ``aclk``
+   * - ``rf_``
+     - bank
+     - 470 ps
+     - ``clk``
+   * - ``seq_``, ``l1_``, ``cfg_``, ``rst_n``
+     - bank
+     - 600 ps
+     - ``clk``
+   * - every port
+     - both, in shift
+     - 2.0 ns
+     - its own clock
+
+The setup uncertainty is 35 ps and the hold uncertainty 5 ps for A0 (10 ps for B0). Crossings between ``clk`` and
+``aclk`` carry another 25 ps, the largest skew allowed between the two clock pins. Every timing target stands in the
+sign-off limits of each level.
+
+Power grid
+----------
+
+A partition has M1 and M2 rails, M5 straps that also cross the SRAMs' M4 supply pins, and M6 straps over its whole
+height, the reserved band included. Its supply pins are on M6. The top adds M7 and M8 straps and has its supply pins
+on M8. The 3 % static drop allowed on each rail is shared out as 1 % in a partition (6.3 mV at 0.63 V) and 2 % in
+the top (12.6 mV), because the drops of the two levels add. The SRAMs of one partition draw 4 x 4 mW + 2 x 2.5 mW =
+21 mW. The power of the cells is taken from the activity of the bank workload run.
+
+Latency and throughput
+----------------------
+
+A fill request on the bank's ``seq_`` pins in cycle 0 is registered at P0, issues in cycle 1 and leaves the
+expander's output register on ``rf_fill`` in cycle 7. The fill latency is seven cycles against the limit of eight,
+whenever the fill is not made to wait at issue and ``rf_fill_ready`` is high. Fills win at issue and pipeline
+results win the fill link, so neither a spill nor an L1 return can lengthen it.
+
+Each bank takes one spill or one fill per cycle, so the eight banks move eight registers per cycle (4,096 bits, about
+3.6 Tbit/s at 900 MHz). A 64-register wave is parked in eight cycles and restored in eight cycles plus the latency.
+The L1 port moves one 256-bit beat per cycle for the whole row, so registers that overflow move at half a register per
+cycle. The number of granule rows changes only how often registers overflow, not the throughput of a bank.
+
+.. list-table:: Throughput targets
+   :header-rows: 1
+
+   * - Level
+     - Figure
+     - Target
+   * - bank
+     - ``fill_latency_cycles``, longest fill latency of a register held on chip
+     - at most 8
+   * - bank
+     - ``ops_per_cycle``, operations accepted per cycle with both links offering one every cycle, over at least 200
+       cycles
+     - at least 1.0
+   * - top
+     - ``resume_regs_per_cycle``, registers on the eight fill links over the cycles from the first to the last, over at
+       least 16 back-to-back resumes of waves held on chip
+     - at least 8.0
+   * - top
+     - ``park_regs_per_cycle``, registers accepted on the eight spill links, counted the same way over at least 16 parks
+       that fit on chip
+     - at least 8.0
+
+Size
+----
+
+``GRANULE_ROWS`` is 256, the only value that keeps 48 SRAM macros (six per partition). At 128 rows each bank would need
+pairs of 128x64 SRAMs for its data store, 80 macros in all, and the floorplan would no longer hold. The planned size
+is 25,000 cells per partition and 15,000 in the top, 215,000 in all. The first synthesis counts the cells at both row
+counts, and the planned size is then corrected to the measured count at 256 rows.
+
+.. list-table:: Cell counts from the first synthesis
+   :header-rows: 1
+
+   * - Level
+     - ``GRANULE_ROWS``
+     - Cells
+     - Run
+   * - bank
+     - 256
+     - pending
+     - pending
+   * - bank
+     - 128 (logic only, data store wrappers unchanged)
+     - pending
+     - pending
+   * - top without the banks
+     - 256
+     - pending
+     - pending
+
+The counts are pending until the first synthesis has a record under ``runs/``.
