@@ -1,0 +1,137 @@
+// AXI4-Lite configuration slave
+module spc_axi_slave (
+  input  logic        aclk,
+  input  logic        areset_n,
+  input  logic        core_reset_n,
+
+  // AXI4-Lite port
+  input  logic        axi_awvalid,
+  output logic        axi_awready,
+  input  logic [7:2]  axi_awaddr,
+  input  logic        axi_wvalid,
+  output logic        axi_wready,
+  input  logic [31:0] axi_wdata,
+  input  logic [3:0]  axi_wstrb,
+  output logic        axi_bvalid,
+  input  logic        axi_bready,
+  output logic [1:0]  axi_bresp,
+  input  logic        axi_arvalid,
+  output logic        axi_arready,
+  input  logic [7:2]  axi_araddr,
+  output logic        axi_rvalid,
+  input  logic        axi_rready,
+  output logic [31:0] axi_rdata,
+  output logic [1:0]  axi_rresp,
+
+  // register file in the clk domain
+  output logic        write_request,
+  output logic [7:2]  write_address,
+  output logic [31:0] write_data,
+  output logic [3:0]  write_strobe,
+  input  logic        write_done,
+  input  logic        write_error,
+  output logic [7:2]  read_address,
+  input  logic [31:0] read_data,
+  input  logic        read_error
+);
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  logic awready_q;
+  logic wready_q;
+  logic arready_q;
+  logic aw_held_q;
+  logic w_held_q;
+  logic request_q;
+  logic bvalid_q;
+  logic rvalid_q;
+  logic aw_fire;
+  logic w_fire;
+  logic ar_fire;
+  logic completion;
+  logic aw_held_next;
+  logic w_held_next;
+  logic bvalid_next;
+  logic rvalid_next;
+
+  // Readies are also held low while the core is in reset, so no transfer
+  // reaches a register that is being reset.
+  assign axi_awready = awready_q && core_reset_n;
+  assign axi_wready = wready_q && core_reset_n;
+  assign axi_arready = arready_q && core_reset_n;
+
+  assign aw_fire = axi_awvalid && axi_awready;
+  assign w_fire = axi_wvalid && axi_wready;
+  assign ar_fire = axi_arvalid && axi_arready;
+
+  // write channels
+  assign completion = request_q && write_done;
+  assign aw_held_next = (aw_held_q || aw_fire) && !completion;
+  assign w_held_next = (w_held_q || w_fire) && !completion;
+  assign bvalid_next = completion || (bvalid_q && !axi_bready);
+
+  always_ff @(posedge aclk) begin
+    if (!areset_n) begin
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      aw_held_q <= 1'b0;
+      w_held_q <= 1'b0;
+      request_q <= 1'b0;
+      bvalid_q <= 1'b0;
+      axi_bresp <= OKAY;
+    end else begin
+      awready_q <= !aw_held_next;
+      wready_q <= !w_held_next;
+      aw_held_q <= aw_held_next;
+      w_held_q <= w_held_next;
+      request_q <= !completion && (request_q || (aw_held_next && w_held_next && !bvalid_q));
+      bvalid_q <= bvalid_next;
+      if (completion) begin
+        axi_bresp <= write_error ? SLVERR : OKAY;
+      end
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    if (aw_fire) begin
+      write_address <= axi_awaddr;
+    end
+    if (w_fire) begin
+      write_data <= axi_wdata;
+      write_strobe <= axi_wstrb;
+    end
+  end
+
+  // The write stays requested until the clk side has applied it once,
+  // which also holds it across a core reset.
+  assign write_request = request_q;
+  assign axi_bvalid = bvalid_q;
+
+  // read channels
+  assign read_address = axi_araddr;
+  assign rvalid_next = ar_fire || (rvalid_q && !axi_rready);
+
+  always_ff @(posedge aclk) begin
+    if (!areset_n) begin
+      arready_q <= 1'b0;
+      rvalid_q <= 1'b0;
+      axi_rresp <= OKAY;
+    end else begin
+      arready_q <= !rvalid_next;
+      rvalid_q <= rvalid_next;
+      if (ar_fire) begin
+        axi_rresp <= read_error ? SLVERR : OKAY;
+      end
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    if (ar_fire) begin
+      axi_rdata <= read_data;
+    end
+  end
+
+  assign axi_rvalid = rvalid_q;
+
+endmodule
