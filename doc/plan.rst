@@ -96,6 +96,9 @@ reserved, and a fill wins over a spill at issue.
      -
      - lanes expanded into the fill link output register or queue
 
+Stage Pk is cycle k, counted from the cycle in which the operation is on the bank's pins (P0) and is taken into the
+port register at the edge that ends it.
+
 .. list-table:: Reservations at issue
    :header-rows: 1
 

@@ -1,0 +1,327 @@
+Clarkia-SPC interface
+=====================
+
+The block has two levels with ports of their own. ``spc_top`` is the block as the shader core sees it. ``spc_bank`` is
+the hardened partition, placed eight times inside the top, and is tested on its own. Every link is a valid and ready
+pair unless its table says that it is a pulse. A transfer happens on a rising clock edge at which valid and ready are
+both high. Once valid is high, the sender holds valid and the payload until the transfer, and valid never waits for
+ready. A pulse is high for one cycle for each event and can't be refused.
+
+Top ports
+---------
+
+Bank b of each ``rf_`` vector uses bits ``[b]`` of the one-bit signals and ``[W*b+W-1 : W*b]`` of the wider ones, bank 0
+at the west end.
+
+.. csv-table:: Ports of spc_top
+   :header: Name, Direction, Width, Clock, Meaning
+   :widths: 24, 8, 8, 8, 52
+
+   ``clk``, in, 1, , core clock (1.111 ns)
+   ``rst_n``, in, 1, , core reset (active low)
+   ``aclk``, in, 1, , AXI clock (``clk`` divided by two with aligned rising edges)
+   ``aresetn``, in, 1, , AXI reset (active low)
+   ``rf_spill_valid``, in, 8, clk, a register to park on the bank's spill link
+   ``rf_spill_ready``, out, 8, clk, the bank takes the spill
+   ``rf_spill_wave``, in, 8 x 6, clk, wave of the register
+   ``rf_spill_index``, in, 8 x 3, clk, index of the register within the bank (0 to 7)
+   ``rf_spill_data``, in, 8 x 512, clk, "the register, lane i at bits [32i+31 : 32i]"
+   ``rf_fill_valid``, out, 8, clk, a resumed register on the bank's fill link
+   ``rf_fill_ready``, in, 8, clk, the register file takes the register
+   ``rf_fill_wave``, out, 8 x 6, clk, wave of the register
+   ``rf_fill_index``, out, 8 x 3, clk, index of the register within the bank
+   ``rf_fill_data``, out, 8 x 512, clk, the register
+   ``sch_park_valid``, in, 1, clk, park request
+   ``sch_park_ready``, out, 1, clk, the sequencer takes the park request
+   ``sch_park_wave``, in, 6, clk, wave to park
+   ``sch_resume_valid``, in, 1, clk, resume request
+   ``sch_resume_ready``, out, 1, clk, the sequencer takes the resume request
+   ``sch_resume_wave``, in, 6, clk, wave to resume
+   ``sch_park_done_valid``, out, 1, clk, "pulse, all 64 registers of the wave are stored"
+   ``sch_park_done_wave``, out, 6, clk, wave of the park done
+   ``sch_resume_done_valid``, out, 1, clk, "pulse, all 64 registers of the wave have left on the fill links"
+   ``sch_resume_done_wave``, out, 6, clk, wave of the resume done
+   ``sch_error_valid``, out, 1, clk, "pulse, a request was taken and refused"
+   ``sch_error_resume``, out, 1, clk, "1 for a refused resume, 0 for a refused park"
+   ``sch_error_wave``, out, 6, clk, wave of the refused request
+   ``l1_req_valid``, out, 1, clk, request beat to the L1
+   ``l1_req_ready``, in, 1, clk, the L1 takes the beat
+   ``l1_req_write``, out, 1, clk, "1 for a write, 0 for a read"
+   ``l1_req_addr``, out, 32, clk, "byte address of the 32-byte beat, ``{L1_BASE[31:18], bank[2:0], entry[8:0], beat, 5'b0}``"
+   ``l1_req_data``, out, 256, clk, "write data, register bits [255:0] for beat 0 and [511:256] for beat 1, zero for a read"
+   ``l1_rsp_valid``, in, 1, clk, response beat from the L1
+   ``l1_rsp_ready``, out, 1, clk, "the top takes the response, high except while the core is in reset"
+   ``l1_rsp_write``, in, 1, clk, "1 for a write acknowledgement, 0 for read data"
+   ``l1_rsp_data``, in, 256, clk, read data
+   ``axi_awvalid``, in, 1, aclk, write address valid
+   ``axi_awready``, out, 1, aclk, write address ready
+   ``axi_awaddr``, in, 8, aclk, write byte address
+   ``axi_awprot``, in, 3, aclk, ignored
+   ``axi_wvalid``, in, 1, aclk, write data valid
+   ``axi_wready``, out, 1, aclk, write data ready
+   ``axi_wdata``, in, 32, aclk, write data
+   ``axi_wstrb``, in, 4, aclk, byte strobes
+   ``axi_bvalid``, out, 1, aclk, write response valid
+   ``axi_bready``, in, 1, aclk, write response ready
+   ``axi_bresp``, out, 2, aclk, "OKAY (0) or SLVERR (2)"
+   ``axi_arvalid``, in, 1, aclk, read address valid
+   ``axi_arready``, out, 1, aclk, read address ready
+   ``axi_araddr``, in, 8, aclk, read byte address
+   ``axi_arprot``, in, 3, aclk, ignored
+   ``axi_rvalid``, out, 1, aclk, read data valid
+   ``axi_rready``, in, 1, aclk, read data ready
+   ``axi_rdata``, out, 32, aclk, read data
+   ``axi_rresp``, out, 2, aclk, "OKAY (0) or SLVERR (2)"
+   ``scan_en``, in, 1, , "shift enable, 0 in func"
+   ``scan_in``, in, 133, , "chain inputs, bank b chain k on bit 16b+k, the top's ``clk`` chains on bits 131:128 and its ``aclk`` chain on bit 132"
+   ``scan_out``, out, 133, , "chain outputs, numbered as ``scan_in``"
+
+Bank ports
+----------
+
+.. csv-table:: Ports of spc_bank
+   :header: Name, Direction, Width, Clock, Meaning
+   :widths: 24, 8, 8, 8, 52
+
+   ``clk``, in, 1, , core clock
+   ``rst_n``, in, 1, clk, "core reset (active low), driven from a register in the top"
+   ``rf_spill_valid``, in, 1, clk, a register to park
+   ``rf_spill_ready``, out, 1, clk, "the bank takes the spill (from a register)"
+   ``rf_spill_wave``, in, 6, clk, wave of the register
+   ``rf_spill_index``, in, 3, clk, index of the register
+   ``rf_spill_data``, in, 512, clk, the register
+   ``rf_fill_valid``, out, 1, clk, a resumed register
+   ``rf_fill_ready``, in, 1, clk, the register file takes the register
+   ``rf_fill_wave``, out, 6, clk, wave of the register
+   ``rf_fill_index``, out, 3, clk, index of the register
+   ``rf_fill_data``, out, 512, clk, "the register, all zero for a fill of an entry that is not stored"
+   ``seq_fill_valid``, in, 1, clk, fill request from the sequencer
+   ``seq_fill_ready``, out, 1, clk, "the bank takes the fill request (from a register)"
+   ``seq_fill_wave``, in, 6, clk, wave to fill
+   ``seq_fill_index``, in, 3, clk, index to fill
+   ``seq_stored_valid``, out, 1, clk, "pulse, one register of the wave is stored"
+   ``seq_stored_wave``, out, 6, clk, wave of the stored report
+   ``seq_filled_valid``, out, 1, clk, "pulse, one register of the wave left on the fill link"
+   ``seq_filled_wave``, out, 6, clk, wave of the filled report
+   ``l1_req_valid``, out, 1, clk, request beat
+   ``l1_req_ready``, in, 1, clk, the arbiter takes the beat
+   ``l1_req_write``, out, 1, clk, "1 for a write, 0 for a read"
+   ``l1_req_addr``, out, 10, clk, "bank address ``{entry[8:0], beat}``"
+   ``l1_req_data``, out, 256, clk, "write data, zero for a read"
+   ``l1_rsp_valid``, in, 1, clk, "pulse, a response to this bank's oldest outstanding request"
+   ``l1_rsp_write``, in, 1, clk, "1 for a write acknowledgement, 0 for read data"
+   ``l1_rsp_data``, in, 256, clk, read data
+   ``cfg_store_enable``, in, 1, clk, "level, 0 makes every spill overflow"
+   ``cfg_compress_enable``, in, 1, clk, "level, 0 makes every register RAW"
+   ``cfg_stored_pulse``, out, 1, clk, "pulse, a register was stored on chip (P4)"
+   ``cfg_overflow_pulse``, out, 1, clk, "pulse, a register overflows to the L1 (P3)"
+   ``cfg_filled_pulse``, out, 1, clk, "pulse, a register left on the fill link"
+   ``cfg_held_error``, out, 1, clk, "pulse, a spill to a stored entry was dropped (issue)"
+   ``cfg_empty_error``, out, 1, clk, "pulse, a fill of an entry that is not stored (issue)"
+   ``cfg_free_granules``, out, 11, clk, "registered count of free granules, 1024 after reset"
+   ``scan_en``, in, 1, , shift enable
+   ``scan_in``, in, 16, , chain inputs
+   ``scan_out``, out, 16, , "chain outputs, tied low in the RTL and driven by the chains after stitching"
+
+Links
+-----
+
+Spill link
+~~~~~~~~~~
+
+A spill carries a register, its wave and its index. The bank takes at most one operation per cycle, and a spill waits
+while a fill issues. The register file sends the registers of a wave only after the sequencer has taken the wave's park
+request. A spill to an entry that is already stored, or that has a spill in flight, is taken and dropped. It raises
+``cfg_held_error`` and sends no stored report.
+
+Fill link
+~~~~~~~~~
+
+The bank returns every filled register with its wave and index, because a register read back from the L1 can leave
+later than registers filled after it. Count as cycle 0 the cycle in which a fill request is on the ``seq_fill`` pins
+and is taken at the edge that ends it. A register held on chip is then on ``rf_fill`` in cycle 7, when
+``rf_fill_ready`` is high. Registers from the pipeline leave in the order of their requests. A register
+from the L1 leaves only in a cycle with no pipeline result waiting.
+
+Fill requests
+~~~~~~~~~~~~~
+
+In the top, the sequencer sends one request (wave and index) to all eight banks with a valid for each bank. A bank's
+valid falls after the edge at which that bank takes the request, and the next index is sent once all eight banks have
+taken the current one. A bank that is ready again never sees the same request twice. Index 0 to 7 of a resume are
+sent in order, and accepted resumes follow each other without a gap.
+
+Stored and filled reports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``seq_stored_valid`` pulses once for every register stored, with its wave. A register stored on chip is reported at P4.
+An overflowed register is reported once its second write acknowledgement has arrived. ``seq_filled_valid`` pulses
+once for each register that leaves on ``rf_fill`` (valid and ready), an all-zero register of an empty fill included.
+A report can wait a few cycles behind another one, because each report output gives one report per cycle.
+Spills dropped with ``cfg_held_error`` are never reported.
+
+L1 port
+~~~~~~~
+
+The L1 answers every request beat with exactly one response beat, in request order across the port. An overflowing
+spill writes beat 0 and then beat 1, and a fill of an overflowed entry reads beat 0 and then beat 1. The L1 must return
+for a read the data of the latest write to its address that was requested before the read. The top routes each
+response to the bank that sent the request, raising that bank's ``l1_rsp_valid`` and broadcasting ``l1_rsp_write``
+and ``l1_rsp_data`` to all banks. A bank presents a request only when it can take its response, so the bank side has
+no ready. The top bounds its outstanding requests and stops granting at that bound, and it keeps ``l1_rsp_ready``
+high except while the core is in reset.
+
+Scheduler link
+~~~~~~~~~~~~~~
+
+A park or resume request is taken by its valid and ready. A request of a wave whose state makes it wait (a park of a
+RESUMING wave or a resume of a PARKING wave) is not taken until the state has moved on. A taken request is either
+accepted or refused. A refused request changes no state and is answered with one ``sch_error_valid`` pulse that
+carries the wave and whether it was a resume. An accepted park or resume is answered later with one done pulse. The
+state rules are in the specification, section Wave states. ``sch_park_done_valid``, ``sch_resume_done_valid`` and
+``sch_error_valid`` are pulses, each at most one per cycle.
+
+AXI4-Lite slave
+~~~~~~~~~~~~~~~
+
+The slave follows AXI4-Lite with 8-bit addresses and 32-bit data. The write address and write data can arrive in
+either order or together, and the slave answers each write with one response and each read with one read beat. It
+handles one write and one read at a time. ``axi_awprot`` and ``axi_arprot`` are ignored. The registers live in the
+``clk`` domain, and every write updates its register exactly once.
+
+Registers
+---------
+
+Addresses are decoded in full, so every address that is not in the table, an unaligned one included, gets SLVERR, reads
+0 and is not written. Bits that the table does not name read 0. ``wstrb`` selects the bytes that a write changes in the
+RW registers and the bytes whose ones clear bits in ERROR.
+
+.. csv-table:: Register map
+   :header: Address, Name, Access, Bits, Reset, Meaning
+   :widths: 9, 16, 8, 10, 8, 49
+
+   0x00, CTRL, RW, 0, 1, "store_enable, 0 makes every spill overflow to the L1"
+   , , RW, 1, 1, "compress_enable, 0 stores every register RAW"
+   0x04, L1_BASE, RW, 31:18, 0, "base of the L1 window, bits 17:0 read 0"
+   0x08, ERROR, W1C, 7:0, 0, "spill to a stored entry, one bit per bank"
+   , , W1C, 15:8, 0, "fill of an entry that is not stored, one bit per bank (bit 8+b)"
+   , , W1C, 16, 0, park refused
+   , , W1C, 17, 0, resume refused
+   , , W1C, 18, 0, "report for a wave that is not parking or resuming"
+   0x0C, STORED, RO, 31:0, 0, "registers stored on chip, cleared by any write"
+   0x10, OVERFLOWED, RO, 31:0, 0, "registers written to the L1, cleared by any write"
+   0x14, FILLED, RO, 31:0, 0, "registers returned on the fill links, cleared by any write"
+   0x20 + 4b, FREE_GRANULES b, RO, 10:0, 1024, "free granules of bank b, writes ignored"
+
+The counters are 32 bits wide and wrap. STORED counts ``cfg_stored_pulse``, OVERFLOWED counts
+``cfg_overflow_pulse`` and FILLED counts ``cfg_filled_pulse`` of all eight banks, up to eight a cycle. A write to a
+counter clears it whatever its strobes. The enables reach the banks as levels and are sampled at P3, so a spill takes
+the enables that are in force when it reaches P3.
+
+Resets
+------
+
+Each reset pin is sampled by its own two-stage synchronizer. In the tables below, edge 1 is the first rising edge of the
+pin's clock that samples the pin high, and a port can transfer at the edge given and at no earlier edge. Hold each pin
+low for at least four cycles of its clock.
+
+What each reset does
+~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` alone empties the spill store: the bitmap, the held and overflow vectors, the queues, the L1 return buffers
+and the wave states. It returns CTRL, L1_BASE, ERROR and the counters to their reset values and drops every
+outstanding L1 request, whose responses never come because the L1 resets with it. The register file and the scheduler
+reset their sides of the links too. While the core is in reset the AXI slave holds ``axi_awready``, ``axi_wready``
+and ``axi_arready`` low, so a write whose address was taken before the reset waits for the core to leave reset and
+then completes. A read or write response already waiting is still given.
+
+``aresetn`` alone returns the AXI channels to idle and drops a waiting response. The core and its registers keep
+running. A write whose data had been taken before the reset updates its register at most once.
+
+Reset release
+~~~~~~~~~~~~~
+
+The synchronized core reset rises after edge 2 and the top's logic runs from edge 3. The top drives each bank's
+``rst_n`` pin from one register, so the pin rises after edge 3. The bank registers its pin once more and runs from
+its own edge 2 (top edge 5). Every ready is a register cleared by the reset and set at the first edge at which its
+logic runs.
+
+.. csv-table:: First transfer after a reset
+   :header: Reset, Ports, First edge
+   :widths: 14, 56, 30
+
+   ``rst_n``, "``sch_park``, ``sch_resume``, ``l1_rsp`` of the top", clk edge 4
+   ``rst_n``, "``rf_spill`` and the fill requests of the top (eight banks)", clk edge 6
+   bank ``rst_n``, "``rf_spill``, ``seq_fill`` of a bank on its own", clk edge 3 of the bank's pin
+   ``rst_n`` alone, "``axi_aw``, ``axi_w``, ``axi_ar``", "aclk edge 2, counted from the ``rst_n`` pin's rise"
+   ``aresetn`` alone, "``axi_aw``, ``axi_w``, ``axi_ar``", aclk edge 4
+   both, every port, the later of its two edges
+
+The edges above are a rule that the RTL must meet. An output valid (``rf_fill_valid``, ``l1_req_valid``, the
+``sch_`` pulses) is low through reset and rises only for traffic that arrived after it.
+
+Reset assertion
+~~~~~~~~~~~~~~~
+
+Every ready and valid output is the AND of its register and the synchronized reset of its logic, so it falls in the
+cycle after the synchronizer output falls, before any register behind it is reset. No transfer happens from then on
+until the release, and a transfer completed before it is dropped with the rest of the store. The AXI readies are
+also ANDed with the synchronized core reset (a synchronous crossing), so no write reaches a register while the core is
+in reset.
+
+Collisions
+----------
+
+Where two requests meet on one entry, register or resource, the outcome is the following.
+
+.. list-table:: Outcomes when requests meet
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Spill and fill of one entry at issue in one cycle
+     - The fill wins and issues first with the entry's old content, or as an empty fill. The spill issues later and
+       stores its register.
+   * - Fill of an entry whose spill is in P1 to P3
+     - The fill waits at issue until the spill has left P3, and then returns the spilled register, from the granule
+       store or from the L1. The L1 sees the two writes before the two reads.
+   * - Spill of an entry whose fill has issued
+     - The fill cleared the entry at issue, so the spill stores its register normally. The fill returns the old
+       register.
+   * - Two spills of one entry
+     - The second is taken and dropped with ``cfg_held_error``, and the stored register and the free granule count
+       are unchanged.
+   * - Park and resume of one wave in one cycle
+     - Both are judged by the state at the start of the cycle. IDLE: the park is accepted and the resume refused.
+       PARKING: the park is refused and the resume waits. PARKED: the park is refused and the resume accepted.
+       RESUMING: the park waits and the resume is refused.
+   * - Park of a wave in the cycle its resume done pulses
+     - The wave is IDLE from the next cycle, and the park is taken then at the earliest.
+   * - Resume of a wave in the cycle its park done pulses
+     - The wave is PARKED from the next cycle, and the resume is taken then at the earliest.
+   * - Two done reports of one kind in one cycle
+     - One is given per cycle, lowest wave first, and the other follows in a later cycle.
+   * - On-chip stored report and overflow acknowledgement of one bank in one cycle
+     - Both are reported, one per cycle, each exactly once. Their order is free.
+   * - Stored or filled reports from eight banks in one cycle
+     - The sequencer counts all 16 reports of a cycle.
+   * - L1 responses
+     - Each response belongs to the oldest outstanding request (in request order), so a bank sees its own
+       responses in the order of its requests.
+   * - Header written at P4 while a fill reads the same header SRAM
+     - The header waits in the buffer. A waiting header is written before a newer one of the same SRAM, and a fill
+       of its entry is forwarded the newest waiting header. A fill always returns the latest register stored in its
+       entry.
+   * - Free and allocation in one cycle
+     - Both take effect on the same edge. The search of that cycle does not see the freed granule, so with a full
+       store the spill overflows. A search in the next cycle can take it. ``cfg_free_granules`` counts both.
+   * - AXI write and read of one register in one cycle
+     - The order is free. The read returns the whole value before the write or the whole value after it.
+   * - Counter increment and clear in one cycle
+     - The clear wins, and the events of that cycle are not counted. A read after the write response returns at
+       most the number of events since the write data was taken, and at least the number since the write response.
+   * - Error set and W1C clear in one cycle
+     - The set wins, and the bit stays 1.
+   * - Writes to CTRL while spills are in flight
+     - Each spill uses the enables in force when it reaches P3.
