@@ -192,8 +192,8 @@ handles one write and one read at a time. ``axi_awprot`` and ``axi_arprot`` are 
 Registers
 ---------
 
-Addresses are decoded in full, so every address that is not in the table, an unaligned one included, gets SLVERR, reads
-0 and is not written. Bits that the table does not name read 0. ``wstrb`` selects the bytes that a write changes in the
+Address bits 1:0 are ignored, so an unaligned address reaches the word that contains it. Every other address that is
+not in the table gets SLVERR, reads 0 and is not written. Bits that the table does not name read 0. ``wstrb`` selects the bytes that a write changes in the
 RW registers and the bytes whose ones clear bits in ERROR.
 
 .. csv-table:: Register map
@@ -319,8 +319,9 @@ Where two requests meet on one entry, register or resource, the outcome is the f
    * - AXI write and read of one register in one cycle
      - The order is free. The read returns the whole value before the write or the whole value after it.
    * - Counter increment and clear in one cycle
-     - The clear wins, and the events of that cycle are not counted. A read after the write response returns at
-       most the number of events since the write data was taken, and at least the number since the write response.
+     - The counter restarts from the events of that cycle, so no event is lost. A read after the write response
+       returns at most the number of events since the write data was taken, and at least the number since the write
+       response.
    * - Error set and W1C clear in one cycle
      - The set wins, and the bit stays 1.
    * - Writes to CTRL while spills are in flight

@@ -372,7 +372,7 @@ class Registers:
         self.counters[name] = (self.counters[name] + amount) & MASK32
 
     def write(self, address, data, strobe=0xF):
-        name = REGISTER_MAP.get(address)
+        name = REGISTER_MAP.get(address & 0xFC)
         if name is None:
             return "SLVERR"
         mask = strobe_mask(strobe)
@@ -387,7 +387,7 @@ class Registers:
         return "OKAY"
 
     def read(self, address):
-        name = REGISTER_MAP.get(address)
+        name = REGISTER_MAP.get(address & 0xFC)
         if name is None:
             return 0, "SLVERR"
         if name == "CTRL":
@@ -791,6 +791,7 @@ def test_registers(checker):
     checker.equal("FILLED wraps", registers.read(0x14)[0], 0)
     checker.equal("FREE_GRANULES reset", registers.read(0x3C), (1024, "OKAY"))
     checker.equal("unmapped read", registers.read(0x18), (0, "SLVERR"))
+    checker.equal("address bits 1:0 ignored", registers.read(0x03), (registers.ctrl, "OKAY"))
     checker.equal("unmapped write", registers.write(0x40, 1), "SLVERR")
 
 
