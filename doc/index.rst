@@ -10,7 +10,7 @@ designer, verifier or integrator.
    * - Document
      - Contents
    * - `Specification <plan.rst>`_
-     - the plan: levels, clocks, the bank pipeline and its units, the top, scan, floorplan, budgets and size
+     - the plan with levels, clocks, the bank pipeline and its units, the top, scan, floorplan, budgets and size
    * - `Interface <interface.rst>`_
      - every port of ``spc_top`` and ``spc_bank``, transfer rules, the register map, resets and collisions
    * - `Integration notes <integration.rst>`_

@@ -72,8 +72,8 @@ Pins and outline
    south, "``sch_*``, ``l1_*``, ``scan_*``, ``clk`` and ``rst_n`` near the centre"
    west, "``axi_*``, ``aclk`` and ``aresetn``"
 
-The outline is about 718 um by 304 um: eight partitions of 81 um by 284 um in one row with 10 um channels, over a strip
-about 20 um tall. The top routes up to M7 and keeps M8 for the straps and supply pins. Over the south 116 um of each
+The outline is about 718 um by 304 um. It holds eight partitions of 81 um by 284 um in one row with 10 um channels, over
+a strip about 20 um tall. The top routes up to M7 and keeps M8 for the straps and supply pins. Over the south 116 um of each
 partition the top runs its east-west buses on M6, so the partitions leave that band free of signals on M6.
 
 Views

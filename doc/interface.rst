@@ -293,9 +293,9 @@ Where two requests meet on one entry, register or resource, the outcome is the f
      - The second is taken and dropped with ``cfg_held_error``, and the stored register and the free granule count
        are unchanged.
    * - Park and resume of one wave in one cycle
-     - Both are judged by the state at the start of the cycle. IDLE: the park is accepted and the resume refused.
-       PARKING: the park is refused and the resume waits. PARKED: the park is refused and the resume accepted.
-       RESUMING: the park waits and the resume is refused.
+     - Both are judged by the state at the start of the cycle. An IDLE wave takes the park and refuses the resume. A
+       PARKING wave refuses the park and makes the resume wait. A PARKED wave refuses the park and takes the resume.
+       A RESUMING wave makes the park wait and refuses the resume.
    * - Park of a wave in the cycle its resume done pulses
      - The wave is IDLE from the next cycle, and the park is taken then at the earliest.
    * - Resume of a wave in the cycle its park done pulses

@@ -132,7 +132,7 @@ Issue rules
 A spill to an entry that is stored, or that has a spill in flight, is consumed. It stores nothing, sends no report and
 pulses ``cfg_held_error``. Otherwise the held bit is set at issue, so the entry is taken from then on. At P3, with
 ``cfg_store_enable`` high and a slot found (or a uniform register), the slot is allocated and the two reserved write
-beats are returned. Otherwise the register overflows at P3: the held bit is cleared, the overflow bit is set and the
+beats are returned. Otherwise the register overflows at P3. Its held bit is cleared, its overflow bit is set and the
 two reserved beats are queued.
 
 A fill of a held entry goes through the pipeline and clears the held bit at issue. A fill of an overflowed entry sends
@@ -206,8 +206,7 @@ lowest row that fits.
 
 The search and the bitmap update finish in one cycle at P3. The free of a fill at P3 and the allocation of a spill
 at P3 are applied on the same clock edge. The search sees the registered bitmap, so a granule freed at edge t can be
-allocated by a search in the cycle after edge t, after its data has been read at P4. ``cfg_free_granules`` is a
-registered count of free granules, 1024 after reset.
+allocated by a search in the cycle after edge t, after its data has been read at P4.
 
 Header store
 ~~~~~~~~~~~~
@@ -248,8 +247,8 @@ Four 256x128 SRAMs share the row address, one for each granule column. A one-gra
 two-granule slot in columns ``column`` and ``column + 1`` with granule k in ``column + k``, and a raw slot in all four
 columns with granule k in column k. Every simulation uses the project's own plain-write model of each SRAM, named as
 the macro, because the kit's model ORs each write into the stored word. The project's model keeps the kit's read
-behaviour: read data is the old word at the address (read before write) and is unknown after a cycle with ``ce_in``
-low.
+behaviour, in which read data is the old word at the address (read before write) and is unknown after a cycle with
+``ce_in`` low.
 
 Fill path
 ~~~~~~~~~
@@ -421,7 +420,7 @@ SRAMs reach into the band, which they may, because their obstructions stop at M4
 North-edge pins
 ~~~~~~~~~~~~~~~
 
-The register-file links take the north edge: 523 pins for the spill link and 523 for the fill link, 1,046 in all. Over
+The register-file links take the north edge with 523 pins for the spill link and 523 for the fill link, 1,046 in all. Over
 the 81 um edge they are 77 nm apart on average. They are spread over M5 and M3, so each layer carries a pin every
 155 nm, about three M5 tracks (48 nm pitch) or four M3 tracks (36 nm pitch). The ``seq_``, ``l1_``, ``cfg_``, clock,
 reset and scan pins take the south edge, and the ``clk`` pin sits in the middle of it.
