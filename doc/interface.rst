@@ -48,7 +48,7 @@ at the west end.
    ``l1_req_ready``, in, 1, clk, the L1 takes the beat
    ``l1_req_write``, out, 1, clk, "1 for a write, 0 for a read"
    ``l1_req_addr``, out, 32, clk, "byte address of the 32-byte beat, ``{L1_BASE[31:18], bank[2:0], entry[8:0], beat, 5'b0}``"
-   ``l1_req_data``, out, 256, clk, "write data, register bits [255:0] for beat 0 and [511:256] for beat 1, zero for a read"
+   ``l1_req_data``, out, 256, clk, "write data, register bits [255:0] for beat 0 and [511:256] for beat 1, not used for a read"
    ``l1_rsp_valid``, in, 1, clk, response beat from the L1
    ``l1_rsp_ready``, out, 1, clk, "the top takes the response, high except while the core is in reset"
    ``l1_rsp_write``, in, 1, clk, "1 for a write acknowledgement, 0 for read data"
@@ -107,7 +107,7 @@ Bank ports
    ``l1_req_ready``, in, 1, clk, the arbiter takes the beat
    ``l1_req_write``, out, 1, clk, "1 for a write, 0 for a read"
    ``l1_req_addr``, out, 10, clk, "bank address ``{entry[8:0], beat}``"
-   ``l1_req_data``, out, 256, clk, "write data, zero for a read"
+   ``l1_req_data``, out, 256, clk, "write data, not used for a read"
    ``l1_rsp_valid``, in, 1, clk, "pulse, a response to this bank's oldest outstanding request"
    ``l1_rsp_write``, in, 1, clk, "1 for a write acknowledgement, 0 for read data"
    ``l1_rsp_data``, in, 256, clk, read data
