@@ -1,0 +1,90 @@
+// Resume queue and fill request broadcast
+module spc_resume_broadcast
+  import spc_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset_n,
+
+  // accepted resumes
+  input  logic                  push,
+  input  logic [WAVE_BITS-1:0]  push_wave,
+  output logic                  room,
+
+  // fill requests to the banks
+  output logic [BANKS-1:0]      fill_valid,
+  input  logic [BANKS-1:0]      fill_ready,
+  output logic [WAVE_BITS-1:0]  fill_wave,
+  output logic [INDEX_BITS-1:0] fill_index
+);
+
+  localparam int DEPTH = 4;
+
+  logic [WAVE_BITS-1:0] queue_q [DEPTH];
+  logic [1:0]           write_pointer_q;
+  logic [1:0]           read_pointer_q;
+  logic [2:0]           count_q;
+  logic                 pop;
+  logic                 active_q;
+  logic                 all_taken;
+  logic                 last_index;
+
+  // The room flag looks one cycle ahead without the pop, so a resume taken
+  // in the next cycle always finds a free entry.
+  assign room = count_q <= 3'(DEPTH - 2);
+
+  // a request is done once every bank has taken it
+  assign all_taken = &(~fill_valid | fill_ready);
+  assign last_index = fill_index == INDEX_BITS'(7);
+  assign pop = (!active_q || (all_taken && last_index)) && count_q != 3'd0;
+
+  // queue of waves waiting for their broadcast
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue_q[write_pointer_q] <= push_wave;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer_q <= '0;
+      read_pointer_q <= '0;
+      count_q <= '0;
+    end else begin
+      if (push) begin
+        write_pointer_q <= write_pointer_q + 1'b1;
+      end
+      if (pop) begin
+        read_pointer_q <= read_pointer_q + 1'b1;
+      end
+      count_q <= count_q + 3'(push) - 3'(pop);
+    end
+  end
+
+  // broadcast of index 0 to 7
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      active_q <= 1'b0;
+      fill_valid <= '0;
+      fill_index <= '0;
+    end else if (pop) begin
+      active_q <= 1'b1;
+      fill_valid <= '1;
+      fill_index <= '0;
+    end else if (active_q && all_taken && last_index) begin
+      active_q <= 1'b0;
+      fill_valid <= '0;
+    end else if (active_q && all_taken) begin
+      fill_valid <= '1;
+      fill_index <= fill_index + 1'b1;
+    end else begin
+      fill_valid <= fill_valid & ~fill_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      fill_wave <= queue_q[read_pointer_q];
+    end
+  end
+
+endmodule
