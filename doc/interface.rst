@@ -242,19 +242,19 @@ Reset release
 ~~~~~~~~~~~~~
 
 The synchronized core reset rises after edge 2 and the top's logic runs from edge 3. The top drives each bank's
-``rst_n`` pin from one register, so the pin rises after edge 3. The bank registers its pin once more and runs from
-its own edge 2 (top edge 5). Every ready is a register cleared by the reset and set at the first edge at which its
-logic runs.
+``rst_n`` pin straight from the synchronizer, so the bank's own edge 1 is top edge 3. The bank registers its pin once
+more and runs from its own edge 2 (top edge 4). Every ready is a register cleared by the reset and set at the first
+edge at which its logic runs, so a port can transfer one edge later.
 
 .. csv-table:: First transfer after a reset
    :header: Reset, Ports, First edge
    :widths: 14, 56, 30
 
-   ``rst_n``, "``sch_park``, ``sch_resume``, ``l1_rsp`` of the top", clk edge 4
-   ``rst_n``, "``rf_spill`` and the fill requests of the top (eight banks)", clk edge 6
-   bank ``rst_n``, "``rf_spill``, ``seq_fill`` of a bank on its own", clk edge 3 of the bank's pin
-   ``rst_n`` alone, "``axi_aw``, ``axi_w``, ``axi_ar``", "aclk edge 2, counted from the ``rst_n`` pin's rise"
-   ``aresetn`` alone, "``axi_aw``, ``axi_w``, ``axi_ar``", aclk edge 4
+   ``rst_n``, "``sch_park``, ``sch_resume`` and ``l1_rsp`` of the top", clk edge 4
+   ``rst_n``, "``rf_spill`` of the top (every bank)", clk edge 5
+   ``rst_n`` of a bank, "``rf_spill`` and ``seq_fill`` of a bank tested on its own", "clk edge 3, counted from the bank's pin"
+   ``rst_n`` alone, "``axi_aw``, ``axi_w`` and ``axi_ar``", "the first aclk edge at or after clk edge 3, which is the second aclk edge after the ``rst_n`` pin's rise"
+   ``aresetn`` alone, "``axi_aw``, ``axi_w`` and ``axi_ar``", aclk edge 4
    both, every port, the later of its two edges
 
 The edges above are a rule that the RTL must meet. An output valid (``rf_fill_valid``, ``l1_req_valid``, the
