@@ -831,6 +831,17 @@ def test_vector_file(checker, root):
     checker.check("at least 256 registers", len(forms) >= 256, str(len(forms)))
     checker.equal("every form present", sorted(set(forms)), [UNIFORM, DELTA8, DELTA16, RAW])
 
+    # edge deltas present
+    deltas = set()
+    wraps = 0
+    for line in committed[1:]:
+        lanes = register_to_lanes(int(line[:128], 16))
+        deltas.update(signed(lane - lanes[0], 32) for lane in lanes[1:])
+        wraps += any(lane < lanes[0] and signed(lane - lanes[0], 32) > 0 for lane in lanes[1:])
+    for edge in (127, -128, 128, -129, 32767, -32768, 32768, -32769):
+        checker.check("delta %d present" % edge, edge in deltas)
+    checker.check("deltas across the 32-bit wrap", wraps > 0)
+
 
 def self_test(root):
     checker = Checker()
