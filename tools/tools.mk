@@ -1,0 +1,34 @@
+# Tool command lines
+# Every rule outside tools/ reaches the four tools through these names.
+
+SYNTHESIS_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIVALENCE_TOOL := eqcheck
+SIMULATOR := poppy
+TOOL_THREADS := 4
+
+# Synthesis: $(call synthesize,top,sources,constraints,folder)
+synthesize = SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
+	$(SYNTHESIS_TOOL) tools/synth.tcl > $(4)/synth.log 2>&1
+
+# Equivalence reference: $(call reference,top,sources,libraries,file,removed ports)
+reference = $(SYNTHESIS_TOOL) ref --top $(1) $(addprefix --lib ,$(3)) $(addprefix --remove-port ,$(5)) \
+	--threads $(TOOL_THREADS) -o $(4) $(2)
+
+# Layout session: $(call layout,level,stages,folder,log name), with LAYOUT_NETLIST or LAYOUT_DB and LAYOUT_SDC set
+layout = LAYOUT_LEVEL='$(1)' LAYOUT_STAGES='$(2)' LAYOUT_OUT='$(3)' \
+	$(LAYOUT_TOOL) -threads $(TOOL_THREADS) -no_splash -exit -log $(3)/$(4).log flow/layout.tcl > /dev/null
+
+# Equivalence job: $(call equivalence_job,top,libraries,clock,constants,job file)
+equivalence_job = sed -e 's|@TOP@|$(1)|g' -e 's|@LIBRARIES@|$(2)|g' -e 's|@CLOCK@|$(3)|g' \
+	-e 's|@CONSTANTS@|$(4)|g' -e 's|@THREADS@|$(TOOL_THREADS)|g' tools/equivalence.yaml.in > $(5)
+
+# Equivalence run in the job's real folder: $(call equivalence,folder)
+equivalence = (cd $(realpath $(1)) && $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1)
+
+# Versions
+tool-versions:
+	@$(SYNTHESIS_TOOL) --version
+	@$(LAYOUT_TOOL) -version
+	@$(EQUIVALENCE_TOOL) --version
+	@$(SIMULATOR) --version
