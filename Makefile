@@ -1,0 +1,46 @@
+# Clarkia-SPC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+
+# List helpers
+comma := ,
+space := $(subst ,, )
+quoted_list = $(subst $(space),$(comma)$(space),$(foreach item,$(1),"$(item)"))
+
+# Liberty of the slow corner, as the flow reads it
+SLOW_LIBRARIES := $(shell echo 'source flow/common.tcl; puts [corner_libs SS $$vt_flavours]' | tclsh)
+
+# Write a content stamp: $(call stamp,file,words,files)
+# The stamp is rewritten only when the words or the files' contents change, so that rules which depend on
+# it are redone for a change of content and never for a date alone.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ printf '%s\n' '$(2)'; sha256sum $(3) /dev/null; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
+endef
+
+include flow/bank.mk
+-include flow/top.mk
+
+# Protocol models
+ifneq ($(wildcard model/murphi/model.mk),)
+include model/murphi/model.mk
+else
+.PHONY: model
+model:
+	@echo "model: model/murphi/model.mk is missing"; exit 1
+endif
+
+# Continuous integration
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -1,0 +1,57 @@
+# Bank layout settings
+
+set design spc_bank
+set clock_port clk
+
+# Floorplan
+set utilization 0.50
+set aspect_ratio 3.5
+set core_margin 1.08
+set row_height 0.27
+set site_width 0.054
+set north_band 12.96
+set routing_layers M1-M6
+set signal_layers M2-M6
+
+# Reserved M6 band
+# The band must leave a third of the partition's M6 tracks free for the top's buses. Each 5.4 um pitch of
+# the grid's M6 straps takes about 12 of its 84 tracks, so the band is 0.39 of the height.
+set band_share 0.39
+set band_layer M6
+
+# Macros
+set data_sram fakeram_256x128
+set header_sram fakeram_256x64
+set macro_halo 2.16
+
+# Taps
+set tap_distance 25
+
+# Pins
+# North pins are spread over two vertical layers in port order, lowest bit to the west.
+set pin_layers {M5 M3}
+set pin_corner_space 1.0
+set north_ports {rf_spill_valid rf_spill_ready rf_spill_wave rf_spill_index rf_spill_data
+    rf_fill_valid rf_fill_ready rf_fill_wave rf_fill_index rf_fill_data}
+set south_ports {seq_fill_valid seq_fill_ready seq_fill_wave seq_fill_index seq_stored_valid
+    seq_stored_wave seq_filled_valid seq_filled_wave rst_n
+    l1_req_valid l1_req_ready l1_req_write l1_req_addr l1_req_data l1_rsp_valid l1_rsp_write l1_rsp_data
+    cfg_store_enable cfg_compress_enable cfg_stored_pulse cfg_overflow_pulse cfg_filled_pulse
+    cfg_held_error cfg_empty_error cfg_free_granules scan_en scan_in scan_out}
+
+# Power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+
+# Scan
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains 16
+set scan_chain_limit 1000
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# Placement
+set placement_density 0.60
+set placement_seed 1
