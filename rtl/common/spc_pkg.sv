@@ -16,6 +16,7 @@ package spc_pkg;
   localparam int ROW_BITS = $clog2(GRANULE_ROWS);
   localparam int COLUMNS = 4;
   localparam int GRANULE_BITS = 128;
+  localparam int FREE_COUNT_BITS = 11;
 
   // L1 link
   localparam int L1_DATA_BITS = 256;
