@@ -1,0 +1,117 @@
+// Spill compressor
+module spc_compress
+  import spc_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              scan_en,
+
+  input  logic                              issue_load,
+  input  logic [REG_BITS-1:0]               issue_data,
+
+  input  logic                              check_load,
+  input  logic                              compress_enable,
+
+  output form_t                             pack_form,
+  output logic                              pack_one,
+  output logic                              pack_two,
+  output logic                              pack_four,
+  output logic [LANE_BITS-1:0]              pack_base,
+  output logic [REG_BITS-1:0]               pack_raw,
+  output logic [COLUMNS*GRANULE_BITS-1:0]   pack_columns
+);
+
+  localparam int DELTAS = LANES - 1;
+
+  logic check_clk;
+  logic pack_clk;
+  logic [REG_BITS-1:0] check_data;
+
+  logic [LANE_BITS-1:0] base;
+  logic [DELTAS-1:0] lane_equal;
+  logic [DELTAS-1:0] lane_fits8;
+  logic [DELTAS-1:0] lane_fits16;
+  logic [DELTAS*16-1:0] delta16;
+  form_t form;
+
+  logic [DELTAS*16-1:0] pack_delta16;
+  logic [GRANULE_BITS-1:0] packed8;
+  logic [2*GRANULE_BITS-1:0] packed16;
+
+  // hold the register for the fit checks
+  spc_clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (issue_load),
+    .test_enable (scan_en),
+    .gated_clk   (check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
+    check_data <= issue_data;
+  end
+
+  // check every delta against lane 0
+  assign base = check_data[LANE_BITS-1:0];
+
+  for (genvar i = 1; i < LANES; i++) begin : g_lane
+    logic [LANE_BITS-1:0] lane;
+    logic [LANE_BITS-1:0] delta;
+
+    assign lane = check_data[i*LANE_BITS +: LANE_BITS];
+    assign delta = lane - base;
+    assign lane_equal[i-1] = lane == base;
+    assign lane_fits8[i-1] = (&delta[31:7]) | ~|delta[31:7];
+    assign lane_fits16[i-1] = (&delta[31:15]) | ~|delta[31:15];
+    assign delta16[(i-1)*16 +: 16] = delta[15:0];
+  end
+
+  // choose the smallest form that fits
+  always_comb begin
+    if (!compress_enable)
+      form = FORM_RAW;
+    else if (&lane_equal)
+      form = FORM_UNIFORM;
+    else if (&lane_fits8)
+      form = FORM_DELTA8;
+    else if (&lane_fits16)
+      form = FORM_DELTA16;
+    else
+      form = FORM_RAW;
+  end
+
+  // hold the register, its deltas and its form for packing
+  spc_clock_gate u_pack_gate (
+    .clk         (clk),
+    .enable      (check_load),
+    .test_enable (scan_en),
+    .gated_clk   (pack_clk)
+  );
+
+  always_ff @(posedge pack_clk) begin
+    pack_raw <= check_data;
+    pack_delta16 <= delta16;
+    pack_form <= form;
+    pack_one <= form == FORM_DELTA8;
+    pack_two <= form == FORM_DELTA16;
+    pack_four <= form == FORM_RAW;
+  end
+
+  assign pack_base = pack_raw[LANE_BITS-1:0];
+
+  // pack the deltas into granules
+  for (genvar i = 0; i < DELTAS; i++) begin : g_pack
+    assign packed8[i*8 +: 8] = pack_delta16[i*16 +: 8];
+  end
+
+  assign packed8[GRANULE_BITS-1 -: 8] = '0;
+  assign packed16 = {16'd0, pack_delta16};
+
+  // place granules by column; a one- or two-granule slot uses whichever columns the allocator picks
+  always_comb begin
+    case (pack_form)
+      FORM_RAW: pack_columns = pack_raw;
+      FORM_DELTA16: pack_columns = {packed16, packed16};
+      default: pack_columns = {4{packed8}};
+    endcase
+  end
+
+endmodule
