@@ -37,7 +37,7 @@ $(BANK_BUILD)/floorplan/spc_bank.odb: $(BANK_BUILD)/floorplan/inputs.sum $(BANK_
 	LAYOUT_NETLIST=$(BANK_BUILD)/synth/spc_bank.v LAYOUT_SDC=$(BANK_FUNC_SDC) \
 		$(call layout,bank,$(BANK_FLOOR_STAGES),$(@D),floorplan) \
 		|| { tail -30 $(@D)/floorplan.log; exit 1; }
-	@grep -h "^floorplan:\|^scan swap:" $(@D)/floorplan.log
+	@grep -h "^floorplan:\|^grid:\|^scan swap:" $(@D)/floorplan.log
 
 # Placement, scan stitch and reports
 place-bank: $(BANK_BUILD)/place/spc_bank.def

@@ -11,6 +11,7 @@ file mkdir $out
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach lib [corner_libs SS $vt_flavours] { read_liberty $lib }
+set_dont_use $dont_use_cells
 
 # Read the design
 if {[info exists ::env(LAYOUT_DB)]} {

@@ -35,11 +35,3 @@ initialize_floorplan -site $site \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $tracks_script
 set_routing_layers -signal $signal_layers
-
-# Reserve the M6 band along the south edge
-# The blockage keeps signals off M6 there and lets the supply straps cross it.
-set band_height [expr {ceil($band_share * $die_height / (2 * $row_height)) * 2 * $row_height}]
-set band [odb::dbObstruction_create $block [$tech findLayer $band_layer] \
-    0 0 [expr {round($die_width * $units)}] [expr {round($band_height * $units)}]]
-$band setExceptPGNetsObstruction
-puts [format "floorplan: reserved %s band %.2f um tall" $band_layer $band_height]

@@ -26,3 +26,14 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # Build and check
 pdngen
 foreach net {VDD VSS} { check_power_grid -net $net -floorplanning }
+
+# Reserve the M6 band along the south edge
+# The blockage keeps signals off M6 there. It is made after the grid, whose straps must cross it.
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($units)}]
+set die_height [expr {[$die dy] / double($units)}]
+set band_height [expr {ceil($band_share * $die_height / (2 * $row_height)) * 2 * $row_height}]
+set band [odb::dbObstruction_create $block [$tech findLayer $band_layer] \
+    0 0 [expr {round($die_width * $units)}] [expr {round($band_height * $units)}]]
+$band setExceptPGNetsObstruction
+puts [format "grid: reserved %s band %.2f um tall" $band_layer $band_height]
