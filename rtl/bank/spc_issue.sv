@@ -1,0 +1,181 @@
+// Port registers and issue stage
+module spc_issue
+  import spc_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      reset,
+  input  logic                      scan_en,
+
+  input  logic                      spill_valid,
+  output logic                      spill_ready,
+  input  logic [ENTRY_BITS-1:0]     spill_entry,
+  input  logic [REG_BITS-1:0]       spill_data,
+
+  input  logic                      fill_valid,
+  output logic                      fill_ready,
+  input  logic [ENTRY_BITS-1:0]     fill_entry,
+
+  input  logic                      slot_free,
+  input  logic                      pair_free,
+  input  logic                      pair_free_next,
+  input  logic                      return_taken,
+
+  input  logic                      check_spill,
+  input  logic [ENTRY_BITS-1:0]     check_entry,
+  input  logic                      pack_spill,
+  input  logic [ENTRY_BITS-1:0]     pack_entry,
+  input  logic                      pack_overflow,
+
+  output logic                      issue_spill,
+  output logic                      issue_fill,
+  output logic                      issue_held,
+  output logic                      issue_l1,
+  output logic [ENTRY_BITS-1:0]     issue_entry,
+  output logic [REG_BITS-1:0]       issue_data,
+  output logic                      reserve_slot,
+  output logic                      reserve_pair,
+
+  output logic                      held_error,
+  output logic                      empty_error
+);
+
+  logic spill_clk;
+  logic spill_take;
+  logic spill_present;
+  logic spill_present_next;
+  logic [ENTRY_BITS-1:0] spill_at;
+  logic spill_ready_q;
+
+  logic fill_take;
+  logic fill_present;
+  logic fill_present_next;
+  logic [ENTRY_BITS-1:0] fill_at;
+  logic spare_present;
+  logic spare_present_next;
+  logic [ENTRY_BITS-1:0] spare_at;
+  logic fill_ready_q;
+  logic fill_advance;
+
+  logic [ENTRIES-1:0] held;
+  logic [ENTRIES-1:0] overflow;
+  logic return_busy;
+
+  logic fill_is_held;
+  logic fill_is_overflow;
+  logic fill_conflict;
+  logic fill_resources;
+  logic spill_is_stored;
+  logic spill_leave;
+  logic spill_consumed;
+
+  // take a spill into the port register
+  assign spill_take = spill_valid & spill_ready;
+  assign spill_present_next = (spill_present & ~spill_leave) | spill_take;
+
+  spc_clock_gate u_spill_gate (
+    .clk         (clk),
+    .enable      (spill_take),
+    .test_enable (scan_en),
+    .gated_clk   (spill_clk)
+  );
+
+  always_ff @(posedge spill_clk) begin
+    spill_at <= spill_entry;
+    issue_data <= spill_data;
+  end
+
+  // take a fill request, with one spare place so that the ready can come from a register
+  assign fill_take = fill_valid & fill_ready;
+  assign fill_advance = ~fill_present | issue_fill;
+  assign fill_present_next = fill_advance ? (spare_present | fill_take) : fill_present;
+  assign spare_present_next = ~fill_advance & (spare_present | fill_take);
+
+  always_ff @(posedge clk) begin
+    if (fill_advance)
+      fill_at <= spare_present ? spare_at : fill_entry;
+    if (fill_take)
+      spare_at <= fill_entry;
+  end
+
+  // look up both entries
+  assign fill_is_held = held[fill_at];
+  assign fill_is_overflow = overflow[fill_at];
+  assign spill_is_stored = held[spill_at] | overflow[spill_at];
+
+  // let a fill wait for a spill of its entry still in P2 or P3, or for its resources
+  assign fill_conflict = (check_spill && check_entry == fill_at) || (pack_spill && pack_entry == fill_at);
+  assign fill_resources = fill_is_overflow ? (pair_free & ~return_busy) : slot_free;
+  assign issue_fill = fill_present & ~fill_conflict & fill_resources;
+
+  // give a spill the cycles that no fill takes
+  assign spill_leave = spill_present & ~issue_fill & (spill_is_stored | pair_free);
+  assign spill_consumed = spill_leave & spill_is_stored;
+  assign issue_spill = spill_leave & ~spill_is_stored;
+
+  assign issue_held = fill_is_held;
+  assign issue_l1 = fill_is_overflow;
+  assign issue_entry = issue_fill ? fill_at : spill_at;
+  assign reserve_slot = issue_fill & ~fill_is_overflow;
+  assign reserve_pair = issue_spill | (issue_fill & fill_is_overflow);
+
+  // mark entries taken, overflowed and filled
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held <= '0;
+      overflow <= '0;
+    end else begin
+      if (issue_spill)
+        held[spill_at] <= 1'b1;
+      if (issue_fill)
+        held[fill_at] <= 1'b0;
+      if (issue_fill)
+        overflow[fill_at] <= 1'b0;
+      if (pack_spill & pack_overflow)
+        held[pack_entry] <= 1'b0;
+      if (pack_spill & pack_overflow)
+        overflow[pack_entry] <= 1'b1;
+    end
+  end
+
+  // keep the L1 return buffer for one L1 fill at a time
+  always_ff @(posedge clk) begin
+    if (reset)
+      return_busy <= 1'b0;
+    else if (issue_fill & fill_is_overflow)
+      return_busy <= 1'b1;
+    else if (return_taken)
+      return_busy <= 1'b0;
+  end
+
+  // raise each ready only where the request is sure to move on
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      spill_present <= 1'b0;
+      fill_present <= 1'b0;
+      spare_present <= 1'b0;
+      spill_ready_q <= 1'b0;
+      fill_ready_q <= 1'b0;
+    end else begin
+      spill_present <= spill_present_next;
+      fill_present <= fill_present_next;
+      spare_present <= spare_present_next;
+      spill_ready_q <= ~spill_present_next | (~fill_present_next & pair_free_next);
+      fill_ready_q <= ~spare_present_next;
+    end
+  end
+
+  assign spill_ready = spill_ready_q & ~reset;
+  assign fill_ready = fill_ready_q & ~reset;
+
+  // flag errors one cycle after issue
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_error <= 1'b0;
+      empty_error <= 1'b0;
+    end else begin
+      held_error <= spill_consumed;
+      empty_error <= issue_fill & ~fill_is_held & ~fill_is_overflow;
+    end
+  end
+
+endmodule
