@@ -8,6 +8,7 @@ module spc_resume_broadcast
   // accepted resumes
   input  logic                  push,
   input  logic [WAVE_BITS-1:0]  push_wave,
+  input  logic [1:0]            pending,
   output logic                  room,
 
   // fill requests to the banks
@@ -28,9 +29,10 @@ module spc_resume_broadcast
   logic                 all_taken;
   logic                 last_index;
 
-  // The room flag looks one cycle ahead without the pop, so a resume taken
+  // A resume is pushed two cycles after it transfers. The room flag counts
+  // the transferred resumes not yet pushed and ignores the pop, so one taken
   // in the next cycle always finds a free entry.
-  assign room = count_q <= 3'(DEPTH - 2);
+  assign room = count_q + 3'(pending) <= 3'(DEPTH - 1);
 
   // a request is done once every bank has taken it
   assign all_taken = &(~fill_valid | fill_ready);
