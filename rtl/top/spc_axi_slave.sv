@@ -2,7 +2,7 @@
 module spc_axi_slave (
   input  logic        aclk,
   input  logic        areset_n,
-  input  logic        core_reset_n,
+  input  logic        core_running,
 
   // AXI4-Lite port
   input  logic        axi_awvalid,
@@ -55,11 +55,18 @@ module spc_axi_slave (
   logic bvalid_next;
   logic rvalid_next;
 
-  // Readies are also held low while the core is in reset, so no transfer
-  // reaches a register that is being reset.
-  assign axi_awready = awready_q && core_reset_n;
-  assign axi_wready = wready_q && core_reset_n;
-  assign axi_arready = arready_q && core_reset_n;
+  // Readies are also held low in every aclk cycle that the core spends in
+  // reset, in whole or in part, so no transfer reaches a register that is
+  // being reset.
+  logic core_running_q;
+
+  always_ff @(posedge aclk) begin
+    core_running_q <= core_running;
+  end
+
+  assign axi_awready = awready_q && core_running_q;
+  assign axi_wready = wready_q && core_running_q;
+  assign axi_arready = arready_q && core_running_q;
 
   assign aw_fire = axi_awvalid && axi_awready;
   assign w_fire = axi_wvalid && axi_wready;

@@ -32,7 +32,8 @@ module spc_l1_arbiter
 
   // Beats taken from the banks and not yet answered, the ones still in the
   // tree included. The halves grant a cycle ahead and each may take one beat
-  // a cycle, so granting stops four beats below the bound.
+  // a cycle, so granting stops four beats below the bound. A response counts
+  // a cycle late, from its register, which only delays a grant.
   localparam int OUTSTANDING = 32;
   localparam int POINTER_BITS = $clog2(OUTSTANDING);
   localparam int CENTRE_BITS = 14 + 3 + 1 + L1_BANK_ADDR_BITS + L1_DATA_BITS;
@@ -71,12 +72,12 @@ module spc_l1_arbiter
   logic                   centre_pick;
   logic                   last_pick_q;
   logic                   centre_take;
-  logic                   centre_main_valid_q;
-  logic                   centre_skid_valid_q;
-  logic                   centre_main_free;
   logic [CENTRE_BITS-1:0] centre_incoming;
-  logic [CENTRE_BITS-1:0] centre_main_q;
-  logic [CENTRE_BITS-1:0] centre_skid_q;
+  logic                   main_valid_q;
+  logic                   skid_valid_q;
+  logic                   main_free;
+  logic [CENTRE_BITS-1:0] main_q;
+  logic [CENTRE_BITS-1:0] skid_q;
   logic [13:0]            main_base;
   logic [2:0]             main_bank;
   logic [L1_BANK_ADDR_BITS-1:0] main_address;
@@ -90,7 +91,7 @@ module spc_l1_arbiter
     end
   end
 
-  assign centre_take = |half_valid && !centre_skid_valid_q;
+  assign centre_take = |half_valid && !skid_valid_q;
   assign half_ready[0] = centre_take && !centre_pick;
   assign half_ready[1] = centre_take && centre_pick;
 
@@ -105,47 +106,46 @@ module spc_l1_arbiter
   assign centre_incoming = {l1_base, centre_pick, half_bank[centre_pick], half_write[centre_pick], half_address[centre_pick], half_data[centre_pick]};
 
   // main and skid registers at the port
-  assign centre_main_free = !centre_main_valid_q || l1_req_ready;
+  assign main_free = !main_valid_q || l1_req_ready;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      centre_main_valid_q <= 1'b0;
-      centre_skid_valid_q <= 1'b0;
+      main_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
     end else begin
-      centre_main_valid_q <= centre_skid_valid_q || centre_take || !centre_main_free;
-      centre_skid_valid_q <= !centre_main_free && (centre_skid_valid_q || centre_take);
+      main_valid_q <= skid_valid_q || centre_take || !main_free;
+      skid_valid_q <= !main_free && (skid_valid_q || centre_take);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (centre_main_free) begin
-      centre_main_q <= centre_skid_valid_q ? centre_skid_q : centre_incoming;
+    if (main_free) begin
+      main_q <= skid_valid_q ? skid_q : centre_incoming;
     end
-    if (!centre_main_free && centre_take) begin
-      centre_skid_q <= centre_incoming;
+    if (!main_free && centre_take) begin
+      skid_q <= centre_incoming;
     end
   end
 
-  assign {main_base, main_bank, l1_req_write, main_address, l1_req_data} = centre_main_q;
-  assign l1_req_valid = centre_main_valid_q;
+  assign {main_base, main_bank, l1_req_write, main_address, l1_req_data} = main_q;
+  assign l1_req_valid = main_valid_q;
   assign l1_req_addr = {main_base, main_bank, main_address, 5'b0};
 
-  // bank of each request sent, in order
+  // The bank of each beat is queued as the beat enters the port registers,
+  // which keep their order, to keep the port ready off the queue.
   logic [2:0]            owner_q [OUTSTANDING];
   logic [POINTER_BITS:0] write_pointer_q;
   logic [POINTER_BITS:0] read_pointer_q;
   logic                  owner_empty;
-  logic                  request_sent;
   logic                  response_taken;
   logic [2:0]            response_owner;
 
-  assign request_sent = l1_req_valid && l1_req_ready;
   assign owner_empty = write_pointer_q == read_pointer_q;
   assign response_owner = owner_q[read_pointer_q[POINTER_BITS-1:0]];
 
   always_ff @(posedge clk) begin
-    if (request_sent) begin
-      owner_q[write_pointer_q[POINTER_BITS-1:0]] <= main_bank;
+    if (centre_take) begin
+      owner_q[write_pointer_q[POINTER_BITS-1:0]] <= {centre_pick, half_bank[centre_pick]};
     end
   end
 
@@ -154,7 +154,7 @@ module spc_l1_arbiter
       write_pointer_q <= '0;
       read_pointer_q <= '0;
     end else begin
-      if (request_sent) begin
+      if (centre_take) begin
         write_pointer_q <= write_pointer_q + 1'b1;
       end
       if (response_taken) begin
@@ -162,19 +162,6 @@ module spc_l1_arbiter
       end
     end
   end
-
-  // count beats in flight
-  logic [POINTER_BITS:0] in_flight_q;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      in_flight_q <= '0;
-    end else begin
-      in_flight_q <= in_flight_q + (POINTER_BITS+1)'(half_accepted[0]) + (POINTER_BITS+1)'(half_accepted[1]) - (POINTER_BITS+1)'(response_taken);
-    end
-  end
-
-  assign grant_enable = in_flight_q <= (POINTER_BITS+1)'(OUTSTANDING - 4);
 
   // register each response and route it to its bank
   logic                   rsp_ready_q;
@@ -203,5 +190,18 @@ module spc_l1_arbiter
   assign bank_rsp_valid = rsp_valid_q;
   assign bank_rsp_write = rsp_write_q;
   assign bank_rsp_data = rsp_data_q;
+
+  // count beats in flight
+  logic [POINTER_BITS:0] in_flight_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      in_flight_q <= '0;
+    end else begin
+      in_flight_q <= in_flight_q + (POINTER_BITS+1)'(half_accepted[0]) + (POINTER_BITS+1)'(half_accepted[1]) - (POINTER_BITS+1)'(|rsp_valid_q);
+    end
+  end
+
+  assign grant_enable = in_flight_q <= (POINTER_BITS+1)'(OUTSTANDING - 4);
 
 endmodule

@@ -128,6 +128,22 @@ module spc_registers
   logic [31:0] stored_count_q;
   logic [31:0] overflowed_count_q;
   logic [31:0] filled_count_q;
+  logic [3:0]  stored_increment;
+  logic [3:0]  overflowed_increment;
+  logic [3:0]  filled_increment;
+
+  // add up the pulses of a cycle
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stored_increment <= '0;
+      overflowed_increment <= '0;
+      filled_increment <= '0;
+    end else begin
+      stored_increment <= 4'($countones(stored_q));
+      overflowed_increment <= 4'($countones(overflow_q));
+      filled_increment <= 4'($countones(filled_q));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -135,9 +151,9 @@ module spc_registers
       overflowed_count_q <= '0;
       filled_count_q <= '0;
     end else begin
-      stored_count_q <= ((apply && write_word == WORD_STORED) ? 32'd0 : stored_count_q) + 32'($countones(stored_q));
-      overflowed_count_q <= ((apply && write_word == WORD_OVERFLOWED) ? 32'd0 : overflowed_count_q) + 32'($countones(overflow_q));
-      filled_count_q <= ((apply && write_word == WORD_FILLED) ? 32'd0 : filled_count_q) + 32'($countones(filled_q));
+      stored_count_q <= (apply && write_word == WORD_STORED) ? 32'(stored_increment) : stored_count_q + 32'(stored_increment);
+      overflowed_count_q <= (apply && write_word == WORD_OVERFLOWED) ? 32'(overflowed_increment) : overflowed_count_q + 32'(overflowed_increment);
+      filled_count_q <= (apply && write_word == WORD_FILLED) ? 32'(filled_increment) : filled_count_q + 32'(filled_increment);
     end
   end
 

@@ -77,14 +77,27 @@ module spc_top
 /* verilator lint_on UNUSEDSIGNAL */
 
   // reset synchronizers
-  logic core_reset_n;
-  logic axi_reset_n;
+  logic       core_sync_reset_n;
+  logic [1:0] core_reset_delay_q;
+  logic       core_reset_n;
+  logic       core_running;
+  logic       axi_reset_n;
 
   spc_reset_sync u_core_reset_sync (
     .clk           (clk),
     .async_reset_n (rst_n),
-    .sync_reset_n  (core_reset_n)
+    .sync_reset_n  (core_sync_reset_n)
   );
+
+  // The core takes its reset two edges after the synchronizer, so the aclk
+  // logic can tell at each of its edges whether the core is out of reset for
+  // the whole aclk cycle and gate its readies with a register of its own.
+  always_ff @(posedge clk) begin
+    core_reset_delay_q <= {core_reset_delay_q[0], core_sync_reset_n};
+  end
+
+  assign core_reset_n = core_reset_delay_q[1];
+  assign core_running = core_sync_reset_n && core_reset_delay_q[0];
 
   spc_reset_sync u_axi_reset_sync (
     .clk           (aclk),
@@ -192,7 +205,7 @@ module spc_top
   spc_axi_slave u_axi_slave (
     .aclk          (aclk),
     .areset_n      (axi_reset_n),
-    .core_reset_n  (core_reset_n),
+    .core_running  (core_running),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),
     .axi_awaddr    (axi_awaddr[7:2]),
