@@ -1,0 +1,47 @@
+# Top level floorplan
+
+# Read the banks' timing view
+if {[file exists $bank_lib]} {
+    read_liberty $bank_lib
+} else {
+    puts "floorplan: no bank timing view at $bank_lib, so paths into the banks are not timed"
+}
+
+# Size the die from the bank outline
+set bank [[ord::get_db] findMaster $bank_master]
+set bank_width [expr {double([$bank getWidth]) / $units}]
+set bank_height [expr {double([$bank getHeight]) / $units}]
+proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
+set bank_pitch [snap_up [expr {$bank_width + $channel_width}] $x_step]
+set bank_x0 [snap_up $edge_margin $x_step]
+set bank_y0 [snap_up $strip_height $y_step]
+set die_width [snap_up [expr {2 * $bank_x0 + ($bank_count - 1) * $bank_pitch + $bank_width}] $x_step]
+set die_height [snap_up [expr {$bank_y0 + $bank_height + $north_gap}] $y_step]
+puts [format "floorplan: bank %.3f x %.3f um, pitch %.3f um, die %.3f x %.3f um" $bank_width $bank_height $bank_pitch $die_width $die_height]
+
+initialize_floorplan -site $site -die_area "0 0 $die_width $die_height" \
+    -core_area "0.54 0.54 [expr {$die_width - 0.54}] [expr {$die_height - 0.54}]"
+source $tracks_script
+
+# Place the banks in one row, bank 0 at the west
+set banks {}
+for {set index 0} {$index < $bank_count} {incr index} {
+    set instance [bank_instance $index]
+    set x [expr {$bank_x0 + $index * $bank_pitch}]
+    place_macro -macro_name [$instance getName] -location "$x $bank_y0" -orientation R0
+    $instance setPlacementStatus FIRM
+    lappend banks $instance
+}
+
+# Keep rows in the south strip only, clear of the banks' halo, since the channels are left to the top's wires
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] > ($bank_y0 - $row_gap) * $units} { odb::dbRow_destroy $row }
+}
+
+# Keep the top's M6 wires over each bank inside its reserved band
+set m6 [$tech findLayer M6]
+foreach instance $banks {
+    set box [$instance getBBox]
+    set band_top [expr {[$box yMin] + round($band_share * [$box getDY])}]
+    odb::dbObstruction_create $block $m6 [$box xMin] $band_top [$box xMax] [$box yMax]
+}

@@ -1,0 +1,10 @@
+# Top level timing-driven placement
+
+# Place again with the chains in, timing driven
+global_placement -timing_driven -density $place_density
+
+# Repair slew, load and fanout, then legalize so that the placement and the macros can be checked
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
