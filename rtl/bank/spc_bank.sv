@@ -56,6 +56,7 @@ module spc_bank
 );
 
   logic reset;
+  logic port_reset;
 
   logic issue_spill;
   logic issue_fill;
@@ -124,15 +125,17 @@ module spc_bank
   logic held_error;
   logic empty_error;
 
-  // register the reset once more before it fans out
+  // register the reset once more before it fans out, with a copy of its own for the port handshakes
   always_ff @(posedge clk) begin
     reset <= ~rst_n;
+    port_reset <= ~rst_n;
   end
 
   // ports and issue
   spc_issue u_issue (
     .clk            (clk),
     .reset          (reset),
+    .port_reset     (port_reset),
     .scan_en        (scan_en),
     .spill_valid    (rf_spill_valid),
     .spill_ready    (rf_spill_ready),
@@ -149,7 +152,8 @@ module spc_bank
     .check_entry    (check_entry),
     .pack_spill     (pack_valid & pack_spill),
     .pack_entry     (pack_entry),
-    .pack_overflow  (pack_overflow),
+    .settle_overflow (overflow_report),
+    .settle_entry   (access_entry),
     .issue_spill    (issue_spill),
     .issue_fill     (issue_fill),
     .issue_held     (issue_held),
@@ -330,10 +334,10 @@ module spc_bank
     .left_wave    (seq_filled_wave)
   );
 
-  assign rf_fill_valid = fill_out_valid & ~reset;
+  assign rf_fill_valid = fill_out_valid & ~port_reset;
   assign rf_fill_wave = fill_out_entry[ENTRY_BITS-1 -: WAVE_BITS];
   assign rf_fill_index = fill_out_entry[INDEX_BITS-1:0];
-  assign seq_filled_valid = left_valid & ~reset;
+  assign seq_filled_valid = left_valid & ~port_reset;
 
   // L1 requests, responses and return buffer
   spc_l1_queue u_l1_queue (
@@ -364,7 +368,7 @@ module spc_bank
     .return_taken   (return_taken)
   );
 
-  assign l1_req_valid = request_valid & ~reset;
+  assign l1_req_valid = request_valid & ~port_reset;
 
   // reports and status
   spc_report u_report (
@@ -378,7 +382,7 @@ module spc_bank
     .stored_wave    (seq_stored_wave)
   );
 
-  assign seq_stored_valid = stored_valid & ~reset;
+  assign seq_stored_valid = stored_valid & ~port_reset;
   assign cfg_stored_pulse = onchip_report;
   assign cfg_overflow_pulse = overflow_report;
   assign cfg_filled_pulse = left_valid;

@@ -25,8 +25,10 @@ module spc_compress
   logic check_clk;
   logic pack_clk;
   logic [REG_BITS-1:0] check_data;
+  logic [DELTAS-1:0] issue_equal;
+  logic [DELTAS-1:0] issue_fits8;
+  logic [DELTAS-1:0] issue_fits16;
 
-  logic [LANE_BITS-1:0] base;
   logic [DELTAS-1:0] lane_equal;
   logic [DELTAS-1:0] lane_fits8;
   logic [DELTAS-1:0] lane_fits16;
@@ -37,7 +39,19 @@ module spc_compress
   logic [GRANULE_BITS-1:0] packed8;
   logic [2*GRANULE_BITS-1:0] packed16;
 
-  // hold the register for the fit checks
+  // check every delta against lane 0 while the spill waits at issue, a cycle ahead of the form choice
+  for (genvar i = 1; i < LANES; i++) begin : g_lane
+    logic [LANE_BITS-1:0] lane;
+    logic [LANE_BITS-8:0] high;
+
+    assign lane = issue_data[i*LANE_BITS +: LANE_BITS];
+    assign high = (LANE_BITS-7)'((lane - issue_data[LANE_BITS-1:0]) >> 7);
+    assign issue_equal[i-1] = lane == issue_data[LANE_BITS-1:0];
+    assign issue_fits8[i-1] = (&high) | ~|high;
+    assign issue_fits16[i-1] = (&high[LANE_BITS-8:8]) | ~|high[LANE_BITS-8:8];
+  end
+
+  // hold the register and its checks
   spc_clock_gate u_check_gate (
     .clk         (clk),
     .enable      (issue_load),
@@ -47,21 +61,14 @@ module spc_compress
 
   always_ff @(posedge check_clk) begin
     check_data <= issue_data;
+    lane_equal <= issue_equal;
+    lane_fits8 <= issue_fits8;
+    lane_fits16 <= issue_fits16;
   end
 
-  // check every delta against lane 0
-  assign base = check_data[LANE_BITS-1:0];
-
-  for (genvar i = 1; i < LANES; i++) begin : g_lane
-    logic [LANE_BITS-1:0] lane;
-    logic [LANE_BITS-1:0] delta;
-
-    assign lane = check_data[i*LANE_BITS +: LANE_BITS];
-    assign delta = lane - base;
-    assign lane_equal[i-1] = lane == base;
-    assign lane_fits8[i-1] = (&delta[31:7]) | ~|delta[31:7];
-    assign lane_fits16[i-1] = (&delta[31:15]) | ~|delta[31:15];
-    assign delta16[(i-1)*16 +: 16] = delta[15:0];
+  // take the low half of each delta for packing
+  for (genvar i = 1; i < LANES; i++) begin : g_low
+    assign delta16[(i-1)*16 +: 16] = check_data[i*LANE_BITS +: 16] - check_data[15:0];
   end
 
   // choose the smallest form that fits

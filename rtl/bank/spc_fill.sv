@@ -45,11 +45,15 @@ module spc_fill
 
   logic expand_clk;
   logic expand_valid;
-  logic expand_empty;
-  form_t expand_form;
+  logic expand_raw;
+  logic expand_delta8;
+  logic expand_delta;
   logic [LANE_BITS-1:0] expand_base;
+  logic [15:0] expand_high_up;
+  logic [15:0] expand_high_down;
   logic [ENTRY_BITS-1:0] expand_entry;
   logic [REG_BITS-1:0] expand_data;
+  logic [LANE_BITS-1:0] start_base;
   logic [REG_BITS-1:0] result;
 
   logic [REG_BITS-1:0] queue_data [QUEUE];
@@ -117,41 +121,48 @@ module spc_fill
       expand_valid <= align_valid;
   end
 
+  // decode the form and prepare the upper halves of the lanes once for all lanes
+  assign start_base = align_empty ? '0 : align_base;
+
   always_ff @(posedge clk) begin
-    expand_empty <= align_empty;
-    expand_form <= align_form;
-    expand_base <= align_base;
+    expand_raw <= ~align_empty & (align_form == FORM_RAW);
+    expand_delta8 <= align_form == FORM_DELTA8;
+    expand_delta <= ~align_empty & (align_form == FORM_DELTA8 | align_form == FORM_DELTA16);
+    expand_base <= start_base;
+    expand_high_up <= start_base[31:16] + 16'd1;
+    expand_high_down <= start_base[31:16] - 16'd1;
     expand_entry <= align_entry;
   end
 
-  // rebuild the lanes from the base
-  for (genvar i = 0; i < LANES; i++) begin : g_lane
-    logic [LANE_BITS-1:0] delta;
-    logic [LANE_BITS-1:0] lane;
+  // rebuild each lane as the base plus its delta; the upper half only moves by one
+  assign result[LANE_BITS-1:0] = expand_raw ? expand_data[LANE_BITS-1:0] : expand_base;
 
-    if (i == 0) begin : g_base
-      assign delta = '0;
-    end else begin : g_delta
-      always_comb begin
-        if (expand_form == FORM_DELTA8)
-          delta = {{24{expand_data[8*(i-1)+7]}}, expand_data[8*(i-1) +: 8]};
-        else
-          delta = {{16{expand_data[16*(i-1)+15]}}, expand_data[16*(i-1) +: 16]};
-      end
-    end
+  for (genvar i = 1; i < LANES; i++) begin : g_lane
+    logic [15:0] delta;
+    logic [16:0] low;
+    logic [15:0] high;
 
     always_comb begin
-      if (expand_empty)
-        lane = '0;
-      else if (expand_form == FORM_RAW)
-        lane = expand_data[i*LANE_BITS +: LANE_BITS];
-      else if (expand_form == FORM_UNIFORM)
-        lane = expand_base;
+      if (!expand_delta)
+        delta = '0;
+      else if (expand_delta8)
+        delta = {{8{expand_data[8*(i-1)+7]}}, expand_data[8*(i-1) +: 8]};
       else
-        lane = expand_base + delta;
+        delta = expand_data[16*(i-1) +: 16];
     end
 
-    assign result[i*LANE_BITS +: LANE_BITS] = lane;
+    assign low = {1'b0, expand_base[15:0]} + {1'b0, delta};
+
+    always_comb begin
+      if (low[16] & ~delta[15])
+        high = expand_high_up;
+      else if (~low[16] & delta[15])
+        high = expand_high_down;
+      else
+        high = expand_base[31:16];
+    end
+
+    assign result[i*LANE_BITS +: LANE_BITS] = expand_raw ? expand_data[i*LANE_BITS +: LANE_BITS] : {high, low[15:0]};
   end
 
   // choose what the fill link carries next
@@ -162,8 +173,9 @@ module spc_fill
   assign return_taken = out_free && queued == '0 && !expand_valid && return_valid && reserved < SLOT_BITS'(SLOTS - 1);
   assign out_load = pop | (out_free & expand_valid) | return_taken;
 
+  // select from registered state alone, so that the fill link ready only gates the load
   always_comb begin
-    if (pop) begin
+    if (queued != '0) begin
       out_next_data = queue_data[head];
       out_next_entry = queue_entry[head];
     end else if (expand_valid) begin

@@ -4,6 +4,7 @@ module spc_issue
 (
   input  logic                      clk,
   input  logic                      reset,
+  input  logic                      port_reset,
   input  logic                      scan_en,
 
   input  logic                      spill_valid,
@@ -24,7 +25,8 @@ module spc_issue
   input  logic [ENTRY_BITS-1:0]     check_entry,
   input  logic                      pack_spill,
   input  logic [ENTRY_BITS-1:0]     pack_entry,
-  input  logic                      pack_overflow,
+  input  logic                      settle_overflow,
+  input  logic [ENTRY_BITS-1:0]     settle_entry,
 
   output logic                      issue_spill,
   output logic                      issue_fill,
@@ -60,6 +62,10 @@ module spc_issue
   logic [ENTRIES-1:0] overflow;
   logic return_busy;
 
+  logic update_spill;
+  logic [ENTRY_BITS-1:0] update_spill_entry;
+  logic update_fill;
+  logic [ENTRY_BITS-1:0] update_fill_entry;
   logic fill_is_held;
   logic fill_is_overflow;
   logic fill_conflict;
@@ -97,10 +103,14 @@ module spc_issue
       spare_at <= fill_entry;
   end
 
-  // look up both entries
-  assign fill_is_held = held[fill_at];
-  assign fill_is_overflow = overflow[fill_at];
-  assign spill_is_stored = held[spill_at] | overflow[spill_at];
+  // look up both entries, with the updates of the last cycle still on their way into the vectors
+  assign fill_is_held = (held[fill_at] | (update_spill && update_spill_entry == fill_at))
+                      & ~(update_fill && update_fill_entry == fill_at)
+                      & ~(settle_overflow && settle_entry == fill_at);
+  assign fill_is_overflow = (overflow[fill_at] | (settle_overflow && settle_entry == fill_at))
+                          & ~(update_fill && update_fill_entry == fill_at);
+  assign spill_is_stored = (held[spill_at] | overflow[spill_at] | (update_spill && update_spill_entry == spill_at))
+                         & ~(update_fill && update_fill_entry == spill_at);
 
   // let a fill wait for a spill of its entry still in P2 or P3, or for its resources
   assign fill_conflict = (check_spill && check_entry == fill_at) || (pack_spill && pack_entry == fill_at);
@@ -118,22 +128,37 @@ module spc_issue
   assign reserve_slot = issue_fill & ~fill_is_overflow;
   assign reserve_pair = issue_spill | (issue_fill & fill_is_overflow);
 
-  // mark entries taken, overflowed and filled
+  // mark entries taken, overflowed and filled one cycle after the decision, to keep issue off the vector fan-out
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      update_spill <= 1'b0;
+      update_fill <= 1'b0;
+    end else begin
+      update_spill <= issue_spill;
+      update_fill <= issue_fill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_spill_entry <= spill_at;
+    update_fill_entry <= fill_at;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       held <= '0;
       overflow <= '0;
     end else begin
-      if (issue_spill)
-        held[spill_at] <= 1'b1;
-      if (issue_fill)
-        held[fill_at] <= 1'b0;
-      if (issue_fill)
-        overflow[fill_at] <= 1'b0;
-      if (pack_spill & pack_overflow)
-        held[pack_entry] <= 1'b0;
-      if (pack_spill & pack_overflow)
-        overflow[pack_entry] <= 1'b1;
+      if (settle_overflow)
+        held[settle_entry] <= 1'b0;
+      if (settle_overflow)
+        overflow[settle_entry] <= 1'b1;
+      if (update_spill)
+        held[update_spill_entry] <= 1'b1;
+      if (update_fill)
+        held[update_fill_entry] <= 1'b0;
+      if (update_fill)
+        overflow[update_fill_entry] <= 1'b0;
     end
   end
 
@@ -164,8 +189,8 @@ module spc_issue
     end
   end
 
-  assign spill_ready = spill_ready_q & ~reset;
-  assign fill_ready = fill_ready_q & ~reset;
+  assign spill_ready = spill_ready_q & ~port_reset;
+  assign fill_ready = fill_ready_q & ~port_reset;
 
   // flag errors one cycle after issue
   always_ff @(posedge clk) begin

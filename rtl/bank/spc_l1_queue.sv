@@ -52,6 +52,14 @@ module spc_l1_queue
   logic [PAIR_POINTER_BITS-1:0] tail;
   logic [PAIR_BITS-1:0] queued;
   logic beat;
+  logic present_free;
+  logic present_load;
+  logic present_clk;
+  logic present_valid;
+  logic present_write;
+  logic [ENTRY_BITS-1:0] present_entry;
+  logic present_beat;
+  logic [L1_DATA_BITS-1:0] present_data;
   logic send;
   logic pop;
 
@@ -108,22 +116,36 @@ module spc_l1_queue
     assign pair_data[p] = data;
   end
 
-  // send beat 0 then beat 1 of the oldest pair
-  assign req_valid = queued != '0 && room;
-  assign req_write = pair_write[head];
-  assign req_addr = {pair_entry[head], beat};
-  assign req_data = beat ? pair_data[head][L1_DATA_BITS +: L1_DATA_BITS] : pair_data[head][0 +: L1_DATA_BITS];
-  assign send = req_valid & req_ready;
-  assign pop = send & beat;
+  // move beat 0 then beat 1 of the oldest pair into the request register
+  assign present_free = ~present_valid | send;
+  assign present_load = present_free && queued != '0;
+  assign pop = present_load & beat;
+
+  spc_clock_gate u_present_gate (
+    .clk         (clk),
+    .enable      (present_load),
+    .test_enable (scan_en),
+    .gated_clk   (present_clk)
+  );
+
+  always_ff @(posedge present_clk) begin
+    present_write <= pair_write[head];
+    present_entry <= pair_entry[head];
+    present_beat <= beat;
+    present_data <= beat ? pair_data[head][L1_DATA_BITS +: L1_DATA_BITS] : pair_data[head][0 +: L1_DATA_BITS];
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      present_valid <= 1'b0;
       head <= '0;
       tail <= '0;
       queued <= '0;
       beat <= 1'b0;
     end else begin
-      if (send)
+      if (present_free)
+        present_valid <= present_load;
+      if (present_load)
         beat <= ~beat;
       if (pop)
         head <= (head == PAIR_POINTER_BITS'(PAIRS - 1)) ? '0 : head + 1'b1;
@@ -132,6 +154,12 @@ module spc_l1_queue
       queued <= queued + PAIR_BITS'(push) - PAIR_BITS'(pop);
     end
   end
+
+  assign req_valid = present_valid & room;
+  assign req_write = present_write;
+  assign req_addr = {present_entry, present_beat};
+  assign req_data = present_data;
+  assign send = req_valid & req_ready;
 
   // track requests until their responses return in order
   always_ff @(posedge clk) begin
@@ -153,14 +181,22 @@ module spc_l1_queue
   always_ff @(posedge clk) begin
     if (send) begin
       sent_write[sent_tail] <= req_write;
-      sent_beat[sent_tail] <= beat;
-      sent_wave[sent_tail] <= pair_entry[head][ENTRY_BITS-1 -: WAVE_BITS];
+      sent_beat[sent_tail] <= present_beat;
+      sent_wave[sent_tail] <= present_entry[ENTRY_BITS-1 -: WAVE_BITS];
     end
   end
 
-  // report a spilled register at its second write acknowledgement
-  assign stored_valid = rsp_valid & rsp_write & sent_write[sent_head] & sent_beat[sent_head];
-  assign stored_wave = sent_wave[sent_head];
+  // report a spilled register after its second write acknowledgement
+  always_ff @(posedge clk) begin
+    if (reset)
+      stored_valid <= 1'b0;
+    else
+      stored_valid <= rsp_valid & rsp_write & sent_write[sent_head] & sent_beat[sent_head];
+  end
+
+  always_ff @(posedge clk) begin
+    stored_wave <= sent_wave[sent_head];
+  end
 
   // gather the two read beats of an L1 fill
   assign return_load[0] = rsp_valid & ~rsp_write & ~sent_beat[sent_head];

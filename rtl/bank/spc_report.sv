@@ -24,9 +24,9 @@ module spc_report
   logic pop;
   logic push;
 
-  // send an on-chip report in its own cycle, then waiting ones oldest first
+  // send an on-chip report in its own cycle, then queued ones oldest first
   assign pop = !onchip_valid && count != '0;
-  assign push = overflow_valid && (onchip_valid || count != '0);
+  assign push = overflow_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -35,7 +35,7 @@ module spc_report
       tail <= '0;
       count <= '0;
     end else begin
-      stored_valid <= onchip_valid | overflow_valid | (count != '0);
+      stored_valid <= onchip_valid | (count != '0);
       if (pop)
         head <= head + 1'b1;
       if (push)
@@ -47,10 +47,8 @@ module spc_report
   always_ff @(posedge clk) begin
     if (onchip_valid)
       stored_wave <= onchip_wave;
-    else if (pop)
-      stored_wave <= waiting[head];
     else
-      stored_wave <= overflow_wave;
+      stored_wave <= waiting[head];
     if (push)
       waiting[tail] <= overflow_wave;
   end
