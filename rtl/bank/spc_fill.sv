@@ -45,9 +45,9 @@ module spc_fill
 
   logic expand_clk;
   logic expand_valid;
-  logic expand_raw;
-  logic expand_delta8;
-  logic expand_delta;
+  logic [LANES-1:0] expand_raw;
+  logic [LANES-1:1] expand_delta8;
+  logic [LANES-1:1] expand_delta;
   logic [LANE_BITS-1:0] expand_base;
   logic [15:0] expand_high_up;
   logic [15:0] expand_high_down;
@@ -124,10 +124,14 @@ module spc_fill
   // decode the form and prepare the upper halves of the lanes once for all lanes
   assign start_base = align_empty ? '0 : align_base;
 
+  // give each lane its own copy of the form, which would else drive some 500 loads
   always_ff @(posedge clk) begin
-    expand_raw <= ~align_empty & (align_form == FORM_RAW);
-    expand_delta8 <= align_form == FORM_DELTA8;
-    expand_delta <= ~align_empty & (align_form == FORM_DELTA8 | align_form == FORM_DELTA16);
+    expand_raw <= {LANES{~align_empty & (align_form == FORM_RAW)}};
+    expand_delta8 <= {(LANES-1){align_form == FORM_DELTA8}};
+    expand_delta <= {(LANES-1){~align_empty & (align_form == FORM_DELTA8 | align_form == FORM_DELTA16)}};
+  end
+
+  always_ff @(posedge clk) begin
     expand_base <= start_base;
     expand_high_up <= start_base[31:16] + 16'd1;
     expand_high_down <= start_base[31:16] - 16'd1;
@@ -135,7 +139,7 @@ module spc_fill
   end
 
   // rebuild each lane as the base plus its delta; the upper half only moves by one
-  assign result[LANE_BITS-1:0] = expand_raw ? expand_data[LANE_BITS-1:0] : expand_base;
+  assign result[LANE_BITS-1:0] = expand_raw[0] ? expand_data[LANE_BITS-1:0] : expand_base;
 
   for (genvar i = 1; i < LANES; i++) begin : g_lane
     logic [15:0] delta;
@@ -143,9 +147,9 @@ module spc_fill
     logic [15:0] high;
 
     always_comb begin
-      if (!expand_delta)
+      if (!expand_delta[i])
         delta = '0;
-      else if (expand_delta8)
+      else if (expand_delta8[i])
         delta = {{8{expand_data[8*(i-1)+7]}}, expand_data[8*(i-1) +: 8]};
       else
         delta = expand_data[16*(i-1) +: 16];
@@ -162,7 +166,7 @@ module spc_fill
         high = expand_base[31:16];
     end
 
-    assign result[i*LANE_BITS +: LANE_BITS] = expand_raw ? expand_data[i*LANE_BITS +: LANE_BITS] : {high, low[15:0]};
+    assign result[i*LANE_BITS +: LANE_BITS] = expand_raw[i] ? expand_data[i*LANE_BITS +: LANE_BITS] : {high, low[15:0]};
   end
 
   // choose what the fill link carries next
