@@ -1,10 +1,13 @@
 # Synthesis of one level
-# Run from the repository root: gatesyn tools/synth.tcl, with SYNTH_TOP, SYNTH_FILES, SYNTH_SDC, SYNTH_OUT set.
+# Run from the repository root: gatesyn tools/synth.tcl, with SYNTH_LEVEL, SYNTH_TOP, SYNTH_FILES, SYNTH_SDC
+# and SYNTH_OUT set. The level's settings may give synth_flavours and synth_effort.
 
 source flow/common.tcl
+source flow/$::env(SYNTH_LEVEL)/settings.tcl
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
-set flavours [expr {[info exists ::env(SYNTH_VT)] ? $::env(SYNTH_VT) : $vt_flavours}]
+set flavours [expr {[info exists synth_flavours] ? $synth_flavours : $vt_flavours}]
+set effort [expr {[info exists synth_effort] ? $synth_effort : "medium"}]
 file mkdir $out
 
 # Read libraries and sources
@@ -25,7 +28,7 @@ link_design $top
 foreach sdc $::env(SYNTH_SDC) { read_sdc -read_dir /opt/signoff $sdc }
 
 # Build
-synthesize -stages $out/stages
+synthesize -effort $effort -stages $out/stages
 write_netlist $out/$top.v
 
 # Report

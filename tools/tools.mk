@@ -7,9 +7,9 @@ EQUIVALENCE_TOOL := eqcheck
 SIMULATOR := poppy
 TOOL_THREADS := 4
 
-# Synthesis: $(call synthesize,top,sources,constraints,folder)
-synthesize = SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
-	$(SYNTHESIS_TOOL) tools/synth.tcl > $(4)/synth.log 2>&1
+# Synthesis: $(call synthesize,level,top,sources,constraints,folder)
+synthesize = SYNTH_LEVEL='$(1)' SYNTH_TOP='$(2)' SYNTH_FILES='$(3)' SYNTH_SDC='$(4)' SYNTH_OUT='$(5)' \
+	$(SYNTHESIS_TOOL) tools/synth.tcl > $(5)/synth.log 2>&1
 
 # Equivalence reference: $(call reference,top,sources,libraries,file,removed ports)
 reference = $(SYNTHESIS_TOOL) ref --top $(1) $(addprefix --lib ,$(3)) $(addprefix --remove-port ,$(5)) \
