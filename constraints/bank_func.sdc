@@ -30,7 +30,8 @@ set_load 5 [all_outputs]
 set north_inputs [get_ports -filter "direction == input" rf_*]
 set north_outputs [get_ports -filter "direction == output" rf_*]
 set south_inputs [get_ports -filter "direction == input" {rst_n seq_* l1_* cfg_* scan_in*}]
-set south_outputs [get_ports -filter "direction == output" {seq_* l1_* cfg_* scan_out*}]
+set sequencer_outputs [get_ports -filter "direction == output" {seq_* cfg_* scan_out*}]
+set l1_outputs [get_ports -filter "direction == output" l1_*]
 
 # Budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
@@ -45,10 +46,16 @@ set_output_delay {*}$outside -max 470 $north_outputs
 set_output_delay {*}$outside -min 0 $north_outputs
 
 # Sequencer, L1, configuration and reset
-# These pins face registers in the top's strip, whose wires run up to half the row (about 360 um) and
-# through the arbiter's first mux. The top gets 600 ps of the 1076 ps left after uncertainty, and the bank,
-# which registers these pins near its south edge, gets 476 ps.
+# These pins face registers in the top's strip. Inputs come over the top's broadcasts from the middle of the
+# row (up to 360 um), so the top takes 600 ps of the 1076 ps left after uncertainty and the bank, which
+# registers them near its south edge, gets 476 ps. Sequencer and configuration outputs travel as far back.
 set_input_delay {*}$outside -max 600 $south_inputs
 set_input_delay {*}$outside -min 0 $south_inputs
-set_output_delay {*}$outside -max 600 $south_outputs
-set_output_delay {*}$outside -min 0 $south_outputs
+set_output_delay {*}$outside -max 600 $sequencer_outputs
+set_output_delay {*}$outside -min 0 $sequencer_outputs
+
+# L1 requests
+# The arbiter's first 4:1 level is registered under each half of the row, at most two bank widths from the
+# pins, so the top takes 450 ps and the bank keeps 626 ps to choose the beat.
+set_output_delay {*}$outside -max 450 $l1_outputs
+set_output_delay {*}$outside -min 0 $l1_outputs

@@ -17,18 +17,19 @@ BANK_LAYOUT_COMMON := flow/common.tcl flow/layout.tcl flow/bank/settings.tcl too
 synth-bank: $(BANK_BUILD)/synth/spc_bank.v
 
 $(BANK_BUILD)/synth/inputs.sum: FORCE
-	$(call stamp,$@,$(BANK_RTL),$(BANK_RTL) $(BANK_FUNC_SDC) flow/common.tcl tools/synth.tcl tools/tools.mk)
+	$(call stamp,$@,$(BANK_RTL),$(BANK_RTL) $(BANK_FUNC_SDC) flow/common.tcl flow/bank/settings.tcl tools/synth.tcl tools/tools.mk)
 
 $(BANK_BUILD)/synth/spc_bank.v: $(BANK_BUILD)/synth/inputs.sum
 	@echo "synthesis of spc_bank"
 	rm -rf $(@D)/stages
-	$(call synthesize,spc_bank,$(BANK_RTL),$(BANK_FUNC_SDC),$(@D))
+	mkdir -p $(@D)
+	$(call synthesize,bank,spc_bank,$(BANK_RTL),$(BANK_FUNC_SDC),$(@D))
 	@grep -h "cells," $(@D)/synth.log || true
 
 # Floorplan, macros, taps, pins, grid and scan swap
 floorplan-bank: $(BANK_BUILD)/floorplan/spc_bank.odb
 
-$(BANK_BUILD)/floorplan/inputs.sum: FORCE
+$(BANK_BUILD)/floorplan/inputs.sum: FORCE $(BANK_BUILD)/synth/spc_bank.v
 	$(call stamp,$@,$(BANK_FLOOR_STAGES),$(BANK_BUILD)/synth/spc_bank.v $(BANK_FUNC_SDC) $(BANK_LAYOUT_COMMON) \
 		$(addprefix flow/bank/,$(addsuffix .tcl,$(BANK_FLOOR_STAGES))))
 
@@ -42,7 +43,7 @@ $(BANK_BUILD)/floorplan/spc_bank.odb: $(BANK_BUILD)/floorplan/inputs.sum $(BANK_
 # Placement, scan stitch and reports
 place-bank: $(BANK_BUILD)/place/spc_bank.def
 
-$(BANK_BUILD)/place/inputs.sum: FORCE
+$(BANK_BUILD)/place/inputs.sum: FORCE $(BANK_BUILD)/floorplan/spc_bank.odb
 	$(call stamp,$@,$(BANK_PLACE_STAGES),$(BANK_BUILD)/floorplan/spc_bank.odb $(BANK_FUNC_SDC) $(BANK_LAYOUT_COMMON) \
 		$(addprefix flow/bank/,$(addsuffix .tcl,$(BANK_PLACE_STAGES))))
 
@@ -56,7 +57,7 @@ $(BANK_BUILD)/place/spc_bank.def: $(BANK_BUILD)/place/inputs.sum $(BANK_BUILD)/f
 # Equivalence of the placed netlist with the RTL
 eqcheck-bank: $(BANK_BUILD)/eqcheck/passed
 
-$(BANK_BUILD)/eqcheck/inputs.sum: FORCE
+$(BANK_BUILD)/eqcheck/inputs.sum: FORCE $(BANK_BUILD)/place/spc_bank.def
 	$(call stamp,$@,$(BANK_RTL),$(BANK_RTL) $(BANK_BUILD)/place/spc_bank.def tools/equivalence.yaml.in tools/tools.mk \
 		scripts/remove_ports.py)
 

@@ -18,9 +18,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-# Size the core for the utilization
+# Size the core for the utilization after placement
 # Taps take one cell every tap distance in each row, counted here as 1 % of the core.
-set core_area [expr {($cell_area + $macro_area) / ($utilization - 0.01)}]
+set core_area [expr {($cell_area * (1 + $placement_growth) + $macro_area) / ($utilization - 0.01)}]
 set core_width [expr {sqrt($core_area / $aspect_ratio)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width * $aspect_ratio / (2 * $row_height)) * 2 * $row_height}]

@@ -28,7 +28,8 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
     -digits 1 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.rpt
-set wns [expr {min(0, [sta::worst_slack_cmd max])}]
+set worst [sta::worst_slack_cmd max]
+set wns [expr {min(0, $worst)}]
 set tns [sta::total_negative_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 
@@ -51,6 +52,7 @@ set core_area [expr {[$core dx] * [$core dy] / double($units * $units)}]
 
 # Write the figures
 set figures [open $out/figures.txt w]
+puts $figures [format "setup_worst_slack_ns %.4f" [expr {$worst * 1e9}]]
 puts $figures [format "setup_wns_ns %.4f" [expr {$wns * 1e9}]]
 puts $figures [format "setup_tns_ns %.4f" [expr {$tns * 1e9}]]
 puts $figures [format "hold_wns_ns %.4f" [expr {$hold * 1e9}]]

@@ -1,10 +1,17 @@
-# Bank layout settings
+# Bank flow settings
 
 set design spc_bank
 set clock_port clk
 
+# Synthesis
+set synth_flavours {R L}
+set synth_effort medium
+
 # Floorplan
 set utilization 0.50
+# Timing-driven placement added 21 % to the cell area of the first full bank, so the core is sized for the
+# cells after that growth.
+set placement_growth 0.20
 set aspect_ratio 3.5
 set core_margin 1.08
 set row_height 0.27
