@@ -74,3 +74,18 @@ set_output_delay {*}$axi_clock -min 0 $axi_outputs
 set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 2222 -from [get_ports aresetn]
 set_false_path -hold -from [get_ports {rst_n aresetn}]
+
+# Bound the scan ports' wires to one period of their chain's clock. With scan_en held low they carry nothing,
+# and the specification gives them a budget only in the shift mode.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 132} {incr chain} {
+    lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_max_delay -ignore_clock_latency 1111 -from $core_scan_inputs
+set_max_delay -ignore_clock_latency 1111 -to $core_scan_outputs
+set_max_delay -ignore_clock_latency 2222 -from [get_ports {scan_in[132]}]
+set_max_delay -ignore_clock_latency 2222 -to [get_ports {scan_out[132]}]
+set_false_path -hold -from [get_ports scan_in*]
+set_false_path -hold -to [get_ports scan_out*]

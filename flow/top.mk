@@ -29,7 +29,7 @@ $(TOP_BUILD)/synth/spc_top.v: $(TOP_BUILD)/synth/inputs.sum
 	rm -rf $(@D)/stages
 	{ echo '// Black box of spc_bank, made by flow/top.mk from its port header'; echo '(* blackbox *)'; \
 		sed -n '/^module spc_bank/,/^);/p' rtl/bank/spc_bank.sv; echo 'endmodule'; } > $(@D)/spc_bank_box.sv
-	$(call synthesize,spc_top,$(TOP_SOURCES) $(@D)/spc_bank_box.sv,$(TOP_FUNC_SDC),$(@D))
+	$(call synthesize,top,spc_top,$(TOP_SOURCES) $(@D)/spc_bank_box.sv,$(TOP_FUNC_SDC),$(@D))
 	@grep -h "cells," $(@D)/synth.log || true
 
 # Floorplan, pins, grid, taps and scan swap
