@@ -64,9 +64,9 @@ module spc_axi_slave (
     core_running_q <= core_running;
   end
 
-  assign axi_awready = awready_q && core_running_q;
-  assign axi_wready = wready_q && core_running_q;
-  assign axi_arready = arready_q && core_running_q;
+  assign axi_awready = awready_q && core_running_q && areset_n;
+  assign axi_wready = wready_q && core_running_q && areset_n;
+  assign axi_arready = arready_q && core_running_q && areset_n;
 
   assign aw_fire = axi_awvalid && axi_awready;
   assign w_fire = axi_wvalid && axi_wready;
@@ -113,7 +113,7 @@ module spc_axi_slave (
   // The write stays requested until the clk side has applied it once,
   // which also holds it across a core reset.
   assign write_request = request_q;
-  assign axi_bvalid = bvalid_q;
+  assign axi_bvalid = bvalid_q && areset_n;
 
   // read channels
   assign read_address = axi_araddr;
@@ -139,6 +139,6 @@ module spc_axi_slave (
     end
   end
 
-  assign axi_rvalid = rvalid_q;
+  assign axi_rvalid = rvalid_q && areset_n;
 
 endmodule

@@ -128,7 +128,7 @@ module spc_l1_arbiter
   end
 
   assign {main_base, main_bank, l1_req_write, main_address, l1_req_data} = main_q;
-  assign l1_req_valid = main_valid_q;
+  assign l1_req_valid = main_valid_q && reset_n;
   assign l1_req_addr = {main_base, main_bank, main_address, 5'b0};
 
   // The bank of each beat is queued as the beat enters the port registers,
@@ -186,7 +186,7 @@ module spc_l1_arbiter
     rsp_data_q <= l1_rsp_data;
   end
 
-  assign l1_rsp_ready = rsp_ready_q;
+  assign l1_rsp_ready = rsp_ready_q && reset_n;
   assign bank_rsp_valid = rsp_valid_q;
   assign bank_rsp_write = rsp_write_q;
   assign bank_rsp_data = rsp_data_q;

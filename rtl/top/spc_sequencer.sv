@@ -143,8 +143,10 @@ module spc_sequencer
     end
   end
 
-  assign sch_park_ready = park_ready_q;
-  assign sch_resume_ready = resume_ready_q;
+  // Readies and valids also fall in the first cycle of a reset, before the
+  // registers behind them are cleared.
+  assign sch_park_ready = park_ready_q && reset_n;
+  assign sch_resume_ready = resume_ready_q && reset_n;
 
   // Register the reports with their waves split into two one-hot groups,
   // which leaves a single AND of decode in front of the counters.
@@ -262,32 +264,36 @@ module spc_sequencer
   end
 
   // done outputs
+  logic park_done_valid_q;
+  logic resume_done_valid_q;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      sch_park_done_valid <= 1'b0;
+      park_done_valid_q <= 1'b0;
       sch_park_done_wave <= '0;
-      sch_resume_done_valid <= 1'b0;
+      resume_done_valid_q <= 1'b0;
       sch_resume_done_wave <= '0;
     end else begin
-      sch_park_done_valid <= park_done;
+      park_done_valid_q <= park_done;
       sch_park_done_wave <= park_done_wave;
-      sch_resume_done_valid <= resume_done;
+      resume_done_valid_q <= resume_done;
       sch_resume_done_wave <= resume_done_wave;
     end
   end
 
   // error output, park refusal first
+  logic                 error_valid_q;
   logic                 deferred_q;
   logic [WAVE_BITS-1:0] deferred_wave_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      sch_error_valid <= 1'b0;
+      error_valid_q <= 1'b0;
       sch_error_resume <= 1'b0;
       sch_error_wave <= '0;
       deferred_q <= 1'b0;
     end else begin
-      sch_error_valid <= park_error || resume_error || deferred_q;
+      error_valid_q <= park_error || resume_error || deferred_q;
       sch_error_resume <= !park_error && (resume_error || deferred_q);
       if (park_error) begin
         sch_error_wave <= park_wave_q;
@@ -303,6 +309,10 @@ module spc_sequencer
   always_ff @(posedge clk) begin
     deferred_wave_q <= resume_wave_q;
   end
+
+  assign sch_park_done_valid = park_done_valid_q && reset_n;
+  assign sch_resume_done_valid = resume_done_valid_q && reset_n;
+  assign sch_error_valid = error_valid_q && reset_n;
 
   assign park_refused = park_error;
   assign resume_refused = resume_error;
