@@ -241,33 +241,36 @@ running. A write whose data had been taken before the reset updates its register
 Reset release
 ~~~~~~~~~~~~~
 
-The synchronized core reset rises after edge 2 and the top's logic runs from edge 3. The top drives each bank's
-``rst_n`` pin straight from the synchronizer, so the bank's own edge 1 is top edge 3. The bank registers its pin once
-more and runs from its own edge 2 (top edge 4). Every ready is a register cleared by the reset and set at the first
-edge at which its logic runs, so a port can transfer one edge later.
+The core synchronizer's output rises after edge 2. The top passes it through two more registers, so that the AXI
+slave can tell from a register of its own whether the core is out of reset for a whole ``aclk`` cycle. The core reset
+therefore rises after edge 4, and the top's logic runs from edge 5. The top drives each bank's ``rst_n`` pin from the
+last of these registers, so the bank's own edge 1 is top edge 5. The bank registers its pin once more and runs from its
+own edge 2. Every ready is a register cleared by the reset and set at the first edge at which its logic runs, so a port
+can transfer one edge later.
 
 .. csv-table:: First transfer after a reset
    :header: Reset, Ports, First edge
    :widths: 14, 56, 30
 
-   ``rst_n``, "``sch_park``, ``sch_resume`` and ``l1_rsp`` of the top", clk edge 4
-   ``rst_n``, "``rf_spill`` of the top (every bank)", clk edge 5
+   ``rst_n``, "``sch_park``, ``sch_resume`` and ``l1_rsp`` of the top", clk edge 6
+   ``rst_n``, "``rf_spill`` of the top (every bank)", clk edge 7
    ``rst_n`` of a bank, "``rf_spill`` and ``seq_fill`` of a bank tested on its own", "clk edge 3, counted from the bank's pin"
-   ``rst_n`` alone, "``axi_aw``, ``axi_w`` and ``axi_ar``", "the first aclk edge at or after clk edge 3, which is the second aclk edge after the ``rst_n`` pin's rise"
+   ``rst_n`` alone, "``axi_aw``, ``axi_w`` and ``axi_ar``", "the second aclk edge at or after clk edge 4"
    ``aresetn`` alone, "``axi_aw``, ``axi_w`` and ``axi_ar``", aclk edge 4
    both, every port, the later of its two edges
 
-The edges above are a rule that the RTL must meet. An output valid (``rf_fill_valid``, ``l1_req_valid``, the
+A testbench offers a transfer at exactly the edge given and checks that it is not taken one edge earlier. An output
+valid (``rf_fill_valid``, ``l1_req_valid``, the
 ``sch_`` pulses) is low through reset and rises only for traffic that arrived after it.
 
 Reset assertion
 ~~~~~~~~~~~~~~~
 
-Every ready and valid output is the AND of its register and the synchronized reset of its logic, so it falls in the
-cycle after the synchronizer output falls, before any register behind it is reset. No transfer happens from then on
-until the release, and a transfer completed before it is dropped with the rest of the store. The AXI readies are
-also ANDed with the synchronized core reset (a synchronous crossing), so no write reaches a register while the core is
-in reset.
+Every ready and valid output is the AND of its register and the reset of its logic, so it falls right after the edge
+at which that reset falls, before any register behind it is reset. No transfer happens from then on until the
+release, and a transfer completed before it is dropped with the rest of the store. The AXI readies are also gated by
+an ``aclk`` register that is low in every ``aclk`` cycle that the core spends in reset, in whole or in part, so no
+write reaches a register while the core is in reset.
 
 Collisions
 ----------

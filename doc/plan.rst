@@ -49,9 +49,10 @@ Resets
 Each domain has an active-low reset pin, ``rst_n`` for ``clk`` and ``aresetn`` for ``aclk``. Both are taken through a
 two-stage synchronizer (``spc_reset_sync``) in the top, clocked by their own domain, on assertion as well as on
 release. No flip-flop uses an asynchronous reset, because an asynchronous assertion could drop a ready within the
-output budget of its port or corrupt a register that is being written, and no ASAP7 scan flop has one. The
-synchronized core reset reaches the ``rst_n`` pin of each bank from a register, and the bank registers it once more
-before it fans it out. Every other flip-flop has a synchronous reset, or none where it holds pure data whose valid bit
+output budget of its port or corrupt a register that is being written, and no ASAP7 scan flop has one. The top
+delays the synchronized core reset by two more registers before its own logic and the banks' ``rst_n`` pins take it,
+so that the AXI slave can tell from an ``aclk`` register whether the core is out of reset for a whole ``aclk`` cycle.
+The bank registers its pin once more before it fans it out. Every other flip-flop has a synchronous reset, or none where it holds pure data whose valid bit
 is reset.
 
 A ``rst_n`` reset alone empties the spill store (bitmap, held and overflow vectors, queues and wave states), returns
@@ -431,9 +432,10 @@ Port budgets
 The top's budgets are set at its ports and counted from the mean clock arrival. The bank's budgets follow from them.
 The ``rf_`` ports of the top stand right above the bank's ``rf_`` pins, so the bank gets the top's 445 ps plus 25 ps
 for the top's port buffer and the stub down to the pin. The ``seq_``, ``l1_`` and ``cfg_`` pins face registers in
-the top's strip, whose wires run up to half the row (about 360 um) and through the first level of the arbiter. Of the
-1,076 ps left after the setup uncertainty, the top takes 600 ps and the bank keeps 476 ps, which it spends on a
-register near its south edge.
+the top's strip, whose wires run up to half the row (about 360 um). Of the 1,076 ps left after the setup
+uncertainty, the top takes 600 ps and the bank keeps 476 ps, which it spends on a register near its south edge. The
+L1 request pins are the exception, because the first 4:1 level of the arbiter is registered under each half of the
+row, at most two bank widths away. The top takes 450 ps of them and the bank keeps 626 ps to choose its beat.
 
 .. list-table:: Port budgets in func
    :header-rows: 1
@@ -462,9 +464,13 @@ register near its south edge.
      - bank
      - 470 ps
      - ``clk``
-   * - ``seq_``, ``l1_``, ``cfg_``, ``rst_n``
+   * - ``seq_``, ``cfg_``, ``rst_n``, and the ``l1_`` inputs
      - bank
      - 600 ps
+     - ``clk``
+   * - ``l1_`` outputs
+     - bank
+     - 450 ps
      - ``clk``
    * - every port
      - both, in shift
