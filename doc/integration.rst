@@ -32,7 +32,7 @@ asynchronous reset. Hold each one low for at least four cycles of its clock. Kee
 constraints bound the wire from each reset pin to its synchronizer to one period of its clock.
 
 The register file, the scheduler and the L1 must reset their sides of the links together with ``rst_n``. A ``rst_n``
-reset drops every outstanding L1 request, and the block then expects no response for them. The interface document
+reset drops every outstanding L1 request, and the block then expects no response for them. "Clarkia-SPC interface"
 gives the first edge at which each port can transfer after each reset.
 
 Scan

@@ -178,7 +178,7 @@ A park or resume request is taken by its valid and ready. A request of a wave wh
 RESUMING wave or a resume of a PARKING wave) is not taken until the state has moved on. A taken request is either
 accepted or refused. A refused request changes no state and is answered with one ``sch_error_valid`` pulse that
 carries the wave and whether it was a resume. An accepted park or resume is answered later with one done pulse. The
-state rules are in the specification, section Wave states. ``sch_park_done_valid``, ``sch_resume_done_valid`` and
+state rules are in "Clarkia-SPC specification", section Wave states. ``sch_park_done_valid``, ``sch_resume_done_valid`` and
 ``sch_error_valid`` are pulses, each at most one per cycle.
 
 AXI4-Lite slave

@@ -11,8 +11,8 @@ patterns described in "DC-Patch: A Microarchitectural Fault Patching Technique f
 patching of that paper is not part of this block.
 
 The design is built in ASAP7 for a 1.111 ns core clock (900 MHz) at the SS corner (0.63 V, 100 C). The ports,
-transfer rules and registers are specified in the interface document, and the clocks, pins and views that you need to
-place the block in the Integration notes.
+transfer rules and registers are specified in "Clarkia-SPC interface", and the clocks, pins and views that you need
+to place the block in "Clarkia-SPC integration notes".
 
 Levels, clocks and modes
 ------------------------
@@ -52,14 +52,14 @@ release. No flip-flop uses an asynchronous reset, because an asynchronous assert
 output budget of its port or corrupt a register that is being written, and no ASAP7 scan flop has one. The top
 delays the synchronized core reset by two more registers before its own logic and the banks' ``rst_n`` pins take it,
 so that the AXI slave can tell from an ``aclk`` register whether the core is out of reset for a whole ``aclk`` cycle.
-The bank registers its pin once more before it fans it out. Every other flip-flop has a synchronous reset, or none where it holds pure data whose valid bit
-is reset.
+The bank registers its pin once more before it fans it out. Every other flip-flop has a synchronous
+reset, or none where it holds pure data whose valid bit is reset.
 
 A ``rst_n`` reset alone empties the spill store (bitmap, held and overflow vectors, queues and wave states), returns
 the configuration registers to their reset values and drops every outstanding L1 request. The L1, the register file
 and the scheduler reset their sides of the links with it. An ``aresetn`` reset alone returns the AXI channels to idle
-and leaves the core running. The interface document gives the first clock edge at which each port can transfer after
-each reset.
+and leaves the core running. The first clock edge at which each port can transfer after each reset is given in
+"Clarkia-SPC interface", section Reset release.
 
 Bank pipeline
 -------------
@@ -334,7 +334,7 @@ AXI4-Lite slave
 ~~~~~~~~~~~~~~~
 
 The slave runs on ``aclk`` and its registers live in the ``clk`` domain. The crossing is synchronous, and a write
-updates its register exactly once. The register map is in the interface document.
+updates its register exactly once. The register map is in "Clarkia-SPC interface", section Registers.
 
 Scan
 ----
@@ -499,7 +499,7 @@ whenever the fill is not made to wait at issue and ``rf_fill_ready`` is high. Fi
 results win the fill link, so neither a spill nor an L1 return can lengthen it.
 
 Each bank takes one spill or one fill per cycle, so the eight banks move eight registers per cycle (4,096 bits, about
-3.6 Tbit/s at 900 MHz). A 64-register wave is parked in eight cycles and restored in eight cycles plus the latency.
+3.7 Tbit/s at 900 MHz). A 64-register wave is parked in eight cycles and restored in eight cycles plus the latency.
 The L1 port moves one 256-bit beat per cycle for the whole row, so registers that overflow move at half a register per
 cycle. The number of granule rows changes only how often registers overflow, not the throughput of a bank.
 
