@@ -83,7 +83,7 @@ First review
        plan allowed a transfer in the first cycle after a reset.
      - medium
      - Readies and valids are gated by the reset of their logic, the AXI readies stay low during ``rst_n``, and the
-       interface specification gives the first edge at which each port can transfer.
+       document "Clarkia-SPC interface" gives the first edge at which each port can transfer.
      - bank and top testbenches, each reset alone in mid-traffic with an AXI write caught between address and data,
        and a transfer offered at exactly the first allowed edge
      - not yet run

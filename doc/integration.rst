@@ -3,8 +3,8 @@ Clarkia-SPC integration notes
 
 Clarkia-SPC is delivered as one hardened top (``spc_top``) that contains eight copies of the bank partition
 (``spc_bank``). You place it in the shader core with its register-file links facing the register file, and you connect
-its clocks, resets, scan ports and supplies as described here. The ports themselves are specified in the interface
-document.
+its clocks, resets, scan ports and supplies as described here. The ports themselves are specified in "Clarkia-SPC
+interface".
 
 Clocks
 ------
