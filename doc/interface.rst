@@ -286,7 +286,7 @@ Where two requests meet on one entry, register or resource, the outcome is the f
    * - Spill and fill of one entry at issue in one cycle
      - The fill wins and issues first with the entry's old content, or as an empty fill. The spill issues later and
        stores its register.
-   * - Fill of an entry whose spill is in P1 to P3
+   * - Fill of an entry whose spill is in P2 or P3
      - The fill waits at issue until the spill has left P3, and then returns the spilled register, from the granule
        store or from the L1. The L1 sees the two writes before the two reads.
    * - Spill of an entry whose fill has issued
