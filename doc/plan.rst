@@ -328,7 +328,7 @@ L1 arbiter
 The arbiter takes one request beat per cycle from the eight banks in round robin, as a 4:1 tree under each half of the
 row and 2:1 at the centre, with registers between the levels. It keeps the bank of each outstanding request in order,
 broadcasts each response to every bank and raises ``l1_rsp_valid`` of the owning bank only. It bounds its outstanding
-requests (for example to 32) and stops granting at that bound.
+requests to 32 and stops granting at that bound.
 
 AXI4-Lite slave
 ~~~~~~~~~~~~~~~
