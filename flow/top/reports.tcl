@@ -21,6 +21,12 @@ puts $figures "total_negative_slack_ps [format %.1f [sta::total_negative_slack -
 puts $figures "worst_hold_slack_ps [format %.1f [sta::worst_slack -min]]"
 puts $figures "slew_violations [sta::max_slew_violation_count]"
 puts $figures "cells [llength [$block getInsts]]"
+set cell_area 0
+foreach instance [$block getInsts] {
+    set master [$instance getMaster]
+    if {![$master isBlock]} { set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}] }
+}
+puts $figures "cell_area_um2 [format %.1f [expr {$cell_area / $units / $units}]]"
 close $figures
 puts [exec cat $out/figures.txt]
 

@@ -3,8 +3,9 @@
 # Place again with the chains in, timing driven
 global_placement -timing_driven -density $place_density
 
-# Repair slew, load and fanout, then legalize so that the placement and the macros can be checked
+# Repair slew, load and fanout, then setup, and legalize so that the placement and the macros can be checked
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement -verbose
