@@ -10,8 +10,8 @@ the sequencer's per-wave report counts through a chain of adders into ``u_sequen
 arbiter's ``main_valid_q`` of a half to the enables of its 269-bit skid register, both stretched by wires
 along the strip::
 
-    u_sequencer.filled_low_q[4][2]/CLK -> u_sequencer.count_q[2][6]/D    slack -135.97
-    u_l1_arbiter.g_half[0].u_half.main_valid_q/CLK -> ...skid_q[186]/D   slack  -97
+    u_sequencer.filled_low_q[4][2]/CLK -> u_sequencer.count_q[2][6]/D    slack -135.97 (VIOLATED)
+    u_l1_arbiter.g_half[0].u_half.main_valid_q/CLK -> ...skid_q[186]/D   next worst group
 
 A setup repair now follows repair_design in the placement stage. It resized about 29,000 cells, took out
 2,300 of the placement's buffers and put in 1,200, and left the worst path at the L1 ready output.
