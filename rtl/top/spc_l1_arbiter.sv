@@ -31,9 +31,10 @@ module spc_l1_arbiter
 );
 
   // Beats taken from the banks and not yet answered, the ones still in the
-  // tree included. The halves grant a cycle ahead and each may take one beat
-  // a cycle, so granting stops four beats below the bound. A response counts
-  // a cycle late, from its register, which only delays a grant.
+  // tree included. Each half may take one beat a cycle, counted a cycle late
+  // from a register, and grants a cycle ahead, so granting stops six beats
+  // below the bound. A response also counts a cycle late, which only delays
+  // a grant.
   localparam int OUTSTANDING = 32;
   localparam int POINTER_BITS = $clog2(OUTSTANDING);
   localparam int CENTRE_BITS = 14 + 3 + 1 + L1_BANK_ADDR_BITS + L1_DATA_BITS;
@@ -193,15 +194,24 @@ module spc_l1_arbiter
 
   // count beats in flight
   logic [POINTER_BITS:0] in_flight_q;
+  logic [1:0]            accepted_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      accepted_q <= '0;
+    end else begin
+      accepted_q <= half_accepted;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       in_flight_q <= '0;
     end else begin
-      in_flight_q <= in_flight_q + (POINTER_BITS+1)'(half_accepted[0]) + (POINTER_BITS+1)'(half_accepted[1]) - (POINTER_BITS+1)'(|rsp_valid_q);
+      in_flight_q <= in_flight_q + (POINTER_BITS+1)'(accepted_q[0]) + (POINTER_BITS+1)'(accepted_q[1]) - (POINTER_BITS+1)'(|rsp_valid_q);
     end
   end
 
-  assign grant_enable = in_flight_q <= (POINTER_BITS+1)'(OUTSTANDING - 4);
+  assign grant_enable = in_flight_q <= (POINTER_BITS+1)'(OUTSTANDING - 6);
 
 endmodule

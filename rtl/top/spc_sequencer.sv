@@ -212,29 +212,18 @@ module spc_sequencer
 
   spc_lowest_select u_park_done_select (
     .request (park_complete),
-    .select  (park_done_select)
+    .select  (park_done_select),
+    .index   (park_done_wave)
   );
 
   spc_lowest_select u_resume_done_select (
     .request (resume_complete),
-    .select  (resume_done_select)
+    .select  (resume_done_select),
+    .index   (resume_done_wave)
   );
 
   assign park_done = |park_complete;
   assign resume_done = |resume_complete;
-
-  always_comb begin
-    park_done_wave = '0;
-    resume_done_wave = '0;
-    for (int w = 0; w < WAVES; w++) begin
-      if (park_done_select[w]) begin
-        park_done_wave = park_done_wave | WAVE_BITS'(w);
-      end
-      if (resume_done_select[w]) begin
-        resume_done_wave = resume_done_wave | WAVE_BITS'(w);
-      end
-    end
-  end
 
   // wave states and counts
   always_ff @(posedge clk) begin
