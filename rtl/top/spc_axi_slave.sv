@@ -35,9 +35,6 @@ module spc_axi_slave (
   input  logic        read_error
 );
 
-  localparam logic [1:0] OKAY = 2'b00;
-  localparam logic [1:0] SLVERR = 2'b10;
-
   logic awready_q;
   logic wready_q;
   logic arready_q;
@@ -54,6 +51,8 @@ module spc_axi_slave (
   logic w_held_next;
   logic bvalid_next;
   logic rvalid_next;
+  logic write_slverr_q;
+  logic read_slverr_q;
 
   // Readies are also held low in every aclk cycle that the core spends in
   // reset, in whole or in part, so no transfer reaches a register that is
@@ -86,7 +85,7 @@ module spc_axi_slave (
       w_held_q <= 1'b0;
       request_q <= 1'b0;
       bvalid_q <= 1'b0;
-      axi_bresp <= OKAY;
+      write_slverr_q <= 1'b0;
     end else begin
       awready_q <= !aw_held_next;
       wready_q <= !w_held_next;
@@ -95,7 +94,7 @@ module spc_axi_slave (
       request_q <= !completion && (request_q || (aw_held_next && w_held_next && !bvalid_q));
       bvalid_q <= bvalid_next;
       if (completion) begin
-        axi_bresp <= write_error ? SLVERR : OKAY;
+        write_slverr_q <= write_error;
       end
     end
   end
@@ -114,6 +113,7 @@ module spc_axi_slave (
   // which also holds it across a core reset.
   assign write_request = request_q;
   assign axi_bvalid = bvalid_q && areset_n;
+  assign axi_bresp = {write_slverr_q, 1'b0};
 
   // read channels
   assign read_address = axi_araddr;
@@ -123,12 +123,12 @@ module spc_axi_slave (
     if (!areset_n) begin
       arready_q <= 1'b0;
       rvalid_q <= 1'b0;
-      axi_rresp <= OKAY;
+      read_slverr_q <= 1'b0;
     end else begin
       arready_q <= !rvalid_next;
       rvalid_q <= rvalid_next;
       if (ar_fire) begin
-        axi_rresp <= read_error ? SLVERR : OKAY;
+        read_slverr_q <= read_error;
       end
     end
   end
@@ -140,5 +140,6 @@ module spc_axi_slave (
   end
 
   assign axi_rvalid = rvalid_q && areset_n;
+  assign axi_rresp = {read_slverr_q, 1'b0};
 
 endmodule
