@@ -10,7 +10,7 @@ TOP_FLOOR_STAGES := floorplan pins grid taps scan_swap
 TOP_PLACE_STAGES := global_place scan_stitch timing_place reports
 TOP_LAYOUT_COMMON := flow/common.tcl flow/layout.tcl flow/top/settings.tcl tools/tools.mk
 
-# Bank views from the bank flow; name others on the command line to try the top without them
+# Bank views from the bank flow; name others on the command line to try the top before they exist
 BANK_LEF ?= build/bank/final/spc_bank.lef
 BANK_LIB ?= build/bank/final/spc_bank_slow.lib
 TOP_BANK_VIEWS = $(BANK_LEF) $(wildcard $(BANK_LIB))
