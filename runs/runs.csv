@@ -4,3 +4,4 @@ top_place_1,2026-12-21,c0d7663,global placement,-0.136,-0.508,-0.003,,,
 top_place_2,2026-12-21,01ecc86,global placement,0.006,0.000,-0.003,,,4209.4
 top_place_3,2026-12-21,a6d3905,global placement,-0.054,-0.087,-0.004,,,5148.6
 top_early_place_3,2026-12-21,a6d3905,global placement (early sign-off),,,,,,
+top_place_4,2026-12-21,3a3e6b6,global placement,0.009,0.000,-0.004,,,5005.4
