@@ -62,10 +62,10 @@ $(TOP_BUILD)/place/spc_top.def: $(TOP_BUILD)/floorplan/spc_top.odb $(TOP_BUILD)/
 
 # Constraints on the synthesized netlist, and constraints and taps on the placed design
 early-top-synth: $(TOP_BUILD)/synth/spc_top.v
-	signoff run signoff/top.toml --early $< --out $(TOP_SCRATCH)/early-synth -j $(TOOL_THREADS)
+	signoff run signoff/top.toml --early $< --out $(TOP_SCRATCH)/early -j $(TOOL_THREADS)
 
 early-top: $(TOP_BUILD)/place/spc_top.def
-	signoff run signoff/top.toml --early $< --out $(TOP_SCRATCH)/early -j $(TOOL_THREADS)
+	signoff run signoff/top.toml --early $< --out $(TOP_SCRATCH)/early-placed -j $(TOOL_THREADS)
 
 # Layout picture
 picture-top: doc/images/top_placed.png
