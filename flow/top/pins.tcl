@@ -59,16 +59,29 @@ set scheduler [ports_of sch_*]
 place_row $scheduler south [expr {$request_start - 1.0 - [llength $scheduler] * $south_pin_step}] $south_pin_step \
     $pin_layer_south
 
-# Scan chains under their bank, at its outer end; the top's own clk chains east of the L1 pins
+# Scan chains under the bank's own scan pins, or at the bank's west end where those lie in the centre's span
+set centre_west [expr {$request_start - 1.0 - [llength $scheduler] * $south_pin_step}]
+set centre_east [expr {$after_responses + 1.0 + 8 * $south_pin_step}]
 for {set index 0} {$index < $bank_count} {incr index} {
     set names {}
+    set bank_pins {}
     for {set chain [expr {$index * 16}]} {$chain < ($index + 1) * 16} {incr chain} {
         lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
     }
-    set box [[bank_instance $index] getBBox]
-    set start [expr {$index < $bank_count / 2 ? [$box xMin] / $units + 1.0 : [$box xMax] / $units - 1.0 - [llength $names] * $south_pin_step}]
+    foreach name $names {
+        foreach pin [[[$block findBTerm $name] getNet] getITerms] {
+            if {[[[$pin getInst] getMaster] getName] eq $bank_master} { lappend bank_pins [[$pin getBBox] xMin] }
+        }
+    }
+    set width [expr {[llength $names] * $south_pin_step}]
+    set start [expr {[tcl::mathfunc::min {*}$bank_pins] / $units}]
+    if {$start < $centre_east && $start + $width > $centre_west} {
+        set start [expr {[[[bank_instance $index] getBBox] xMin] / $units + 1.0}]
+    }
     place_row $names south $start $south_pin_step $pin_layer_south
 }
+
+# Put the top's own clk chains east of the L1 pins
 set names {}
 for {set chain 128} {$chain < 132} {incr chain} { lappend names "scan_in\[$chain\]" "scan_out\[$chain\]" }
 place_row $names south [expr {$after_responses + 1.0}] $south_pin_step $pin_layer_south
