@@ -6,7 +6,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# Rails and straps of the strip, M7 and M8 over the whole die
+# Lay rails and straps over the strip, and M7 and M8 over the whole die
 define_pdn_grid -name top -pins M8
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins

@@ -4,7 +4,7 @@ set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $units}]
 set die_height [expr {double([$die yMax]) / $units}]
 
-# Ports of one prefix, buses in bit order
+# List the ports of one pattern, buses in bit order
 proc ports_of {pattern} {
     set names [lmap port [[ord::get_db_block] getBTerms] { $port getName }]
     lsort -dictionary [lsearch -all -inline -glob $names $pattern]

@@ -1,7 +1,7 @@
 # Top level scan chains, stitched by location
 
 
-# The clock port behind a register's clock pin, through buffers and clock gates
+# Find the clock port behind a register's clock pin, through buffers and clock gates
 proc clock_port {pin} {
     set net [$pin getNet]
     while {$net ne "NULL"} {

@@ -21,3 +21,10 @@ foreach instance [$block getInsts] {
 }
 puts "scan: $swapped flops swapped for scan flops"
 global_connect
+
+# Check that no flop outside the synchronizers is left without scan
+set plain [lmap instance [$block getInsts] {
+    expr {[regexp {^(DFF|DHL|DLL)} [[$instance getMaster] getName]] && ![string match $scan_skip [$instance getName]]
+        ? [$instance getName] : [continue]}
+}]
+if {[llength $plain]} { error "scan: [llength $plain] flops have no scan twin, such as [lindex $plain 0]" }
