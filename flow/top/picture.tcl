@@ -11,4 +11,4 @@ read_def $::env(PICTURE_DEF)
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Shape Types/Vias" visible false
-save_image -resolution 0.5 $::env(PICTURE_FILE)
+save_image -resolution 0.8 $::env(PICTURE_FILE)
