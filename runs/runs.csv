@@ -7,3 +7,4 @@ top_early_place_3,2026-12-21,a6d3905,global placement (early sign-off),,,,,,
 top_place_4,2026-12-21,3a3e6b6,global placement,0.009,0.000,-0.004,,,5005.4
 top_checks_place_4,2026-12-21,60deaa4,global placement (sign-off placement macros grid structure crossings),,,,,,4963.4
 top_place_5,2026-12-21,b0556a4,global placement,-0.007,-0.037,-0.004,,,4989.3
+top_early_place_5,2026-12-21,9419797,global placement (early sign-off),,,,,,
