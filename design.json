@@ -4,13 +4,21 @@
     "rtl/common/spc_pkg.sv",
     "rtl/common/spc_clock_gate.sv",
     "rtl/common/spc_reset_sync.sv",
-    "rtl/common/spc_sram_256x64.sv",
     "rtl/common/spc_sram_256x128.sv",
+    "rtl/common/spc_sram_256x64.sv",
     "rtl/bank/spc_alloc.sv",
     "rtl/bank/spc_bank.sv",
+    "rtl/bank/spc_compress.sv",
+    "rtl/bank/spc_data.sv",
+    "rtl/bank/spc_fill.sv",
+    "rtl/bank/spc_header.sv",
+    "rtl/bank/spc_issue.sv",
+    "rtl/bank/spc_l1_queue.sv",
+    "rtl/bank/spc_report.sv",
     "rtl/top/spc_axi_slave.sv",
     "rtl/top/spc_l1_arbiter.sv",
     "rtl/top/spc_l1_half.sv",
+    "rtl/top/spc_lowest_select.sv",
     "rtl/top/spc_registers.sv",
     "rtl/top/spc_resume_broadcast.sv",
     "rtl/top/spc_sequencer.sv",
@@ -18,12 +26,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "aclk", "period_ns": 2.222, "target_ns": 2.222}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "aclk",
+      "period_ns": 2.222,
+      "target_ns": 2.222
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "aresetn", "active": "low", "sync": false}
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "spc_top_tb",
@@ -51,9 +75,22 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/spc_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "spc_bank"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "spc_bank"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/settings.tcl", "sdc": ["constraints/top_func.sdc", "constraints/top_shift.sdc"]},
+  "flow": {
+    "config": "flow/top/settings.tcl",
+    "sdc": [
+      "constraints/top_func.sdc",
+      "constraints/top_shift.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

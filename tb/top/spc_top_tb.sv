@@ -349,6 +349,7 @@ module spc_top_tb;
   int l1_latency_max = 6;
 
   // first transfers after a reset
+  bit report_release = 1'b0;
   int first_park_edge = -1;
   int first_resume_edge = -1;
   int first_spill_edge = -1;
@@ -836,6 +837,14 @@ module spc_top_tb;
 
   // Reset monitors
 
+  // print the readies at the first edges after a release
+  always @(posedge clk) begin
+    if (rst_n && core_edges < 8 && report_release) begin
+      $display("  core edge %0d: sch_park_ready %b sch_resume_ready %b l1_rsp_ready %b rf_spill_ready %b axi_awready %b axi_wready %b",
+               core_edges + 1, sch_park_ready, sch_resume_ready, l1_rsp_ready, rf_spill_ready, axi_awready, axi_wready);
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n && core_reset_edges >= RESET_SETTLE_EDGES) begin
       if (rf_spill_ready != '0 || rf_fill_valid != '0) begin
@@ -1289,6 +1298,7 @@ module spc_top_tb;
     request_park(20);
     request_resume(21);
     queue_wave_spills(20);
+    report_release = 1'b1;
     #(period_ns * 0.3);
     rst_n = 1'b1;
     core_in_reset = 1'b0;
@@ -1342,6 +1352,7 @@ module spc_top_tb;
       fail($sformatf("spill taken at edge %0d after rst_n, expected %0d", first_spill_edge, FIRST_EDGE_RF));
     end
     auto_spill = 1'b1;
+    report_release = 1'b0;
 
     // finish the wave whose spills went first
     wait_parked(20, 2000);
