@@ -109,6 +109,7 @@ module spc_bank
   logic overflow_report;
 
   logic slot_free;
+  logic slot_free_next;
   logic pair_free;
   logic pair_free_next;
   logic return_valid;
@@ -145,6 +146,7 @@ module spc_bank
     .fill_ready     (seq_fill_ready),
     .fill_entry     ({seq_fill_wave, seq_fill_index}),
     .slot_free      (slot_free),
+    .slot_free_next (slot_free_next),
     .pair_free      (pair_free),
     .pair_free_next (pair_free_next),
     .return_taken   (return_taken),
@@ -322,6 +324,7 @@ module spc_bank
     .read_columns (read_columns),
     .reserve      (reserve_slot),
     .slot_free    (slot_free),
+    .slot_free_next (slot_free_next),
     .return_valid (return_valid),
     .return_entry (return_entry),
     .return_data  (return_data),

@@ -16,6 +16,7 @@ module spc_fill
 
   input  logic                              reserve,
   output logic                              slot_free,
+  output logic                              slot_free_next,
 
   input  logic                              return_valid,
   input  logic [ENTRY_BITS-1:0]             return_entry,
@@ -67,6 +68,7 @@ module spc_fill
   logic pop;
 
   logic [SLOT_BITS-1:0] reserved;
+  logic [SLOT_BITS-1:0] reserved_next;
   logic leave;
   logic out_free;
   logic out_load;
@@ -248,14 +250,17 @@ module spc_fill
   end
 
   // count the places promised to fills in flight and to a waiting L1 return
+  assign reserved_next = reserved + SLOT_BITS'(reserve) + SLOT_BITS'(return_taken) - SLOT_BITS'(leave);
+
   always_ff @(posedge clk) begin
     if (reset)
       reserved <= '0;
     else
-      reserved <= reserved + SLOT_BITS'(reserve) + SLOT_BITS'(return_taken) - SLOT_BITS'(leave);
+      reserved <= reserved_next;
   end
 
   assign slot_free = reserved < SLOT_BITS'(SLOTS);
+  assign slot_free_next = reserved_next < SLOT_BITS'(SLOTS);
 
   // report each register one cycle after it leaves
   always_ff @(posedge clk) begin

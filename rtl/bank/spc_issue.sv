@@ -17,6 +17,7 @@ module spc_issue
   input  logic [ENTRY_BITS-1:0]     fill_entry,
 
   input  logic                      slot_free,
+  input  logic                      slot_free_next,
   input  logic                      pair_free,
   input  logic                      pair_free_next,
   input  logic                      return_taken,
@@ -52,11 +53,13 @@ module spc_issue
   logic fill_present;
   logic fill_present_next;
   logic [ENTRY_BITS-1:0] fill_at;
-  logic spare_present;
-  logic spare_present_next;
-  logic [ENTRY_BITS-1:0] spare_at;
+  logic [ENTRY_BITS-1:0] fill_at_next;
   logic fill_ready_q;
   logic fill_advance;
+  logic return_busy_next;
+  logic fill_conflict_next;
+  logic fill_resources_next;
+  logic fill_blocked_next;
 
   logic [ENTRIES-1:0] held;
   logic [ENTRIES-1:0] overflow;
@@ -90,17 +93,15 @@ module spc_issue
     issue_data <= spill_data;
   end
 
-  // take a fill request, with one spare place so that the ready can come from a register
+  // take a fill request into the port register
   assign fill_take = fill_valid & fill_ready;
   assign fill_advance = ~fill_present | issue_fill;
-  assign fill_present_next = fill_advance ? (spare_present | fill_take) : fill_present;
-  assign spare_present_next = ~fill_advance & (spare_present | fill_take);
+  assign fill_present_next = fill_advance ? fill_take : fill_present;
+  assign fill_at_next = fill_advance ? fill_entry : fill_at;
 
   always_ff @(posedge clk) begin
     if (fill_advance)
-      fill_at <= spare_present ? spare_at : fill_entry;
-    if (fill_take)
-      spare_at <= fill_entry;
+      fill_at <= fill_entry;
   end
 
   // look up both entries, with the updates of the last cycle still on their way into the vectors
@@ -172,20 +173,29 @@ module spc_issue
       return_busy <= 1'b0;
   end
 
-  // raise each ready only where the request is sure to move on
+  // predict whether the fill in the port register next cycle will issue then
+  assign return_busy_next = (return_busy & ~return_taken) | (issue_fill & fill_is_overflow);
+  assign fill_conflict_next = (issue_spill && spill_at == fill_at_next)
+                            || (check_spill && check_entry == fill_at_next);
+
+  // the kind of the next fill may still change, so ask for the resources of every kind
+  assign fill_resources_next = slot_free_next & pair_free_next & ~return_busy_next;
+
+  // a fill that stays and is sure to wait next cycle leaves that cycle to a spill
+  assign fill_blocked_next = ~fill_advance & (fill_conflict_next | (fill_is_overflow & return_busy_next));
+
+  // raise each ready only where the request in the port register is sure to move on
   always_ff @(posedge clk) begin
     if (reset) begin
       spill_present <= 1'b0;
       fill_present <= 1'b0;
-      spare_present <= 1'b0;
       spill_ready_q <= 1'b0;
       fill_ready_q <= 1'b0;
     end else begin
       spill_present <= spill_present_next;
       fill_present <= fill_present_next;
-      spare_present <= spare_present_next;
-      spill_ready_q <= ~spill_present_next | (~fill_present_next & pair_free_next);
-      fill_ready_q <= ~spare_present_next;
+      spill_ready_q <= ~spill_present_next | ((~fill_present_next | fill_blocked_next) & pair_free_next);
+      fill_ready_q <= ~fill_present_next | (~fill_conflict_next & fill_resources_next);
     end
   end
 
