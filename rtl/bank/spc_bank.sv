@@ -134,41 +134,41 @@ module spc_bank
 
   // ports and issue
   spc_issue u_issue (
-    .clk            (clk),
-    .reset          (reset),
-    .port_reset     (port_reset),
-    .scan_en        (scan_en),
-    .spill_valid    (rf_spill_valid),
-    .spill_ready    (rf_spill_ready),
-    .spill_entry    ({rf_spill_wave, rf_spill_index}),
-    .spill_data     (rf_spill_data),
-    .fill_valid     (seq_fill_valid),
-    .fill_ready     (seq_fill_ready),
-    .fill_entry     ({seq_fill_wave, seq_fill_index}),
-    .slot_free      (slot_free),
-    .slot_free_next (slot_free_next),
-    .pair_free      (pair_free),
-    .pair_free_next (pair_free_next),
-    .return_taken   (return_taken),
-    .check_spill    (check_valid & check_spill),
-    .check_entry    (check_entry),
-    .pack_spill     (pack_valid & pack_spill),
-    .pack_entry     (pack_entry),
+    .clk             (clk),
+    .reset           (reset),
+    .port_reset      (port_reset),
+    .scan_en         (scan_en),
+    .spill_valid     (rf_spill_valid),
+    .spill_ready     (rf_spill_ready),
+    .spill_entry     ({rf_spill_wave, rf_spill_index}),
+    .spill_data      (rf_spill_data),
+    .fill_valid      (seq_fill_valid),
+    .fill_ready      (seq_fill_ready),
+    .fill_entry      ({seq_fill_wave, seq_fill_index}),
+    .slot_free       (slot_free),
+    .slot_free_next  (slot_free_next),
+    .pair_free       (pair_free),
+    .pair_free_next  (pair_free_next),
+    .return_taken    (return_taken),
+    .check_spill     (check_valid & check_spill),
+    .check_entry     (check_entry),
+    .pack_spill      (pack_valid & pack_spill),
+    .pack_entry      (pack_entry),
     .settle_overflow (overflow_report),
-    .settle_entry   (access_entry),
-    .issue_spill    (issue_spill),
-    .issue_fill     (issue_fill),
-    .issue_held     (issue_held),
-    .issue_l1       (issue_l1),
-    .issue_entry    (issue_entry),
-    .issue_data     (issue_data),
-    .reserve_slot   (reserve_slot),
-    .reserve_pair   (reserve_pair),
-    .held_error     (held_error),
-    .empty_error    (empty_error)
+    .settle_entry    (access_entry),
+    .issue_spill     (issue_spill),
+    .issue_fill      (issue_fill),
+    .issue_held      (issue_held),
+    .issue_l1        (issue_l1),
+    .issue_entry     (issue_entry),
+    .issue_data      (issue_data),
+    .reserve_slot    (reserve_slot),
+    .reserve_pair    (reserve_pair),
+    .held_error      (held_error),
+    .empty_error     (empty_error)
   );
 
-  // P2: fit checks and header read
+  // check the fits and read the header at P2
   always_ff @(posedge clk) begin
     if (reset)
       check_valid <= 1'b0;
@@ -210,7 +210,7 @@ module spc_bank
     .write_header (access_header)
   );
 
-  // P3: slot search and free, overflow decision
+  // search and free slots and decide overflow at P3
   always_ff @(posedge clk) begin
     if (reset)
       pack_valid <= 1'b0;
@@ -261,7 +261,7 @@ module spc_bank
     end
   end
 
-  // P4: data SRAM access and header write
+  // access the data SRAMs and write the header at P4
   always_ff @(posedge clk) begin
     if (reset) begin
       access_write <= 1'b0;
@@ -310,31 +310,31 @@ module spc_bank
     .read_columns  (read_columns)
   );
 
-  // P5 and P6: slot read, lane expansion and the fill link
+  // expand the slot onto the fill link at P5 and P6
   spc_fill u_fill (
-    .clk          (clk),
-    .reset        (reset),
-    .scan_en      (scan_en),
-    .read_valid   (access_read),
-    .read_empty   (access_empty),
-    .read_form    (access_header.form),
-    .read_column  (access_header.column),
-    .read_base    (access_header.base),
-    .read_entry   (access_entry),
-    .read_columns (read_columns),
-    .reserve      (reserve_slot),
-    .slot_free    (slot_free),
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .read_valid     (access_read),
+    .read_empty     (access_empty),
+    .read_form      (access_header.form),
+    .read_column    (access_header.column),
+    .read_base      (access_header.base),
+    .read_entry     (access_entry),
+    .read_columns   (read_columns),
+    .reserve        (reserve_slot),
+    .slot_free      (slot_free),
     .slot_free_next (slot_free_next),
-    .return_valid (return_valid),
-    .return_entry (return_entry),
-    .return_data  (return_data),
-    .return_taken (return_taken),
-    .out_valid    (fill_out_valid),
-    .out_ready    (rf_fill_ready),
-    .out_entry    (fill_out_entry),
-    .out_data     (rf_fill_data),
-    .left_valid   (left_valid),
-    .left_wave    (seq_filled_wave)
+    .return_valid   (return_valid),
+    .return_entry   (return_entry),
+    .return_data    (return_data),
+    .return_taken   (return_taken),
+    .out_valid      (fill_out_valid),
+    .out_ready      (rf_fill_ready),
+    .out_entry      (fill_out_entry),
+    .out_data       (rf_fill_data),
+    .left_valid     (left_valid),
+    .left_wave      (seq_filled_wave)
   );
 
   assign rf_fill_valid = fill_out_valid & ~port_reset;
@@ -392,7 +392,7 @@ module spc_bank
   assign cfg_held_error = held_error;
   assign cfg_empty_error = empty_error;
 
-  // chains are stitched after placement
+  // tie off the scan outputs, whose chains are stitched after placement
   assign scan_out = '0;
 
   function automatic logic [COLUMNS-1:0] slot_columns(form_t form, logic [1:0] column);

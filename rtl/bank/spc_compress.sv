@@ -112,7 +112,7 @@ module spc_compress
   assign packed8[GRANULE_BITS-1 -: 8] = '0;
   assign packed16 = {16'd0, pack_delta16};
 
-  // place granules by column; a one- or two-granule slot uses whichever columns the allocator picks
+  // copy the granules to every column that the allocator may pick for them
   always_comb begin
     case (pack_form)
       FORM_RAW: pack_columns = pack_raw;

@@ -92,7 +92,7 @@ module spc_fill
     align_entry <= read_entry;
   end
 
-  // line the slot up at bit 0; a raw slot always starts in column 0
+  // line the slot up at bit 0, where a raw slot already starts
   always_comb begin
     aligned = read_columns;
     case (align_column)
@@ -123,7 +123,7 @@ module spc_fill
       expand_valid <= align_valid;
   end
 
-  // decode the form and prepare the upper halves of the lanes once for all lanes
+  // decode the form and prepare the upper half of the lanes once
   assign start_base = align_empty ? '0 : align_base;
 
   // give each lane its own copy of the form, which would else drive some 500 loads
@@ -140,7 +140,7 @@ module spc_fill
     expand_entry <= align_entry;
   end
 
-  // rebuild each lane as the base plus its delta; the upper half only moves by one
+  // rebuild each lane from the base, whose upper half moves by one at most
   assign result[LANE_BITS-1:0] = expand_raw[0] ? expand_data[LANE_BITS-1:0] : expand_base;
 
   for (genvar i = 1; i < LANES; i++) begin : g_lane
