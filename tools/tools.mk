@@ -13,7 +13,7 @@ synthesize = SYNTH_LEVEL='$(1)' SYNTH_TOP='$(2)' SYNTH_FILES='$(3)' SYNTH_SDC='$
 
 # Equivalence reference: $(call reference,top,sources,libraries,file,removed ports)
 reference = $(SYNTHESIS_TOOL) ref --top $(1) $(addprefix --lib ,$(3)) $(addprefix --remove-port ,$(5)) \
-	--threads $(TOOL_THREADS) -o $(4) $(2)
+	--threads $(TOOL_THREADS) --findings $(4).findings -o $(4) $(2)
 
 # Layout session: $(call layout,level,stages,folder,log name), with LAYOUT_NETLIST or LAYOUT_DB and LAYOUT_SDC set
 layout = LAYOUT_LEVEL='$(1)' LAYOUT_STAGES='$(2)' LAYOUT_OUT='$(3)' \
