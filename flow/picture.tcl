@@ -6,8 +6,9 @@ read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 read_def $::env(PICTURE_DEF)
 
-# Show cells, macros and pins without the grid's vias
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Shape Types/Vias" visible false
-save_image -resolution 0.25 $::env(PICTURE_FILE)
+# Show macros, pins and the density of the cells, without the supply nets and blockages
+set options {}
+foreach {control visible} {Nets/Power false Nets/Ground false Blockages/* false {Heat Maps/Placement Density} true} {
+    lappend options -display_option [list $control $visible]
+}
+save_image -resolution 0.4 {*}$options $::env(PICTURE_FILE)
