@@ -8,3 +8,9 @@ top_place_4,2026-12-21,3a3e6b6,global placement,0.009,0.000,-0.004,,,5005.4
 top_checks_place_4,2026-12-21,60deaa4,global placement (sign-off placement macros grid structure crossings),,,,,,4963.4
 top_place_5,2026-12-21,b0556a4,global placement,-0.007,-0.037,-0.004,,,4989.3
 top_early_place_5,2026-12-21,9419797,global placement (early sign-off),,,,,,
+bank_place_1,2026-12-21,f705e30,global placement,-0.159,-16.723,-0.004,,,8453.2
+bank_place_2,2026-12-21,b1d3732,global placement,0.031,0.000,-0.004,,,8510.2
+bank_place_3,2026-12-21,3e8044c,global placement,0.013,0.000,-0.004,,,8537.5
+bank_eqcheck_1,2026-12-21,3e8044c,equivalence (no answer),,,,,,
+bank_place_4,2026-12-21,f96dd4d,global placement and repair,0.062,0.000,-0.004,,,8640.0
+bank_place_5,2026-12-21,0b49767,global placement and repair,0.052,0.000,-0.004,,,8691.2
