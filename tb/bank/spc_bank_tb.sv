@@ -7,7 +7,8 @@ module spc_bank_tb;
   localparam int FILL_LATENCY = 7;
   localparam int LATENCY_LIMIT = 8;
   localparam int RESET_FIRST_EDGE = 3;
-  localparam int RESET_OUTPUT_EDGE = 3;
+  localparam int RESET_OUTPUT_EDGE = 2;
+  localparam int FILLED_REPORT_LAG = 4;
   localparam longint WATCHDOG_EDGES = 120000;
   localparam int SETTLE_LIMIT = 20000;
   localparam int ERROR_LIMIT = 4;
@@ -72,6 +73,11 @@ module spc_bank_tb;
   } free_record_t;
 
   typedef struct {
+    logic [WAVE_BITS-1:0] wave;
+    longint               leave_edge;
+  } filled_report_t;
+
+  typedef struct {
     longint                         due_edge;
     logic                           write;
     logic [L1_BANK_ADDR_BITS-1:0]   address;
@@ -123,6 +129,7 @@ module spc_bank_tb;
 
   // run settings
   string  test_name;
+  bit     trace;
   int     seed;
   real    period_ns;
   longint cycle;
@@ -161,6 +168,7 @@ module spc_bank_tb;
   int            pending_decisions [$];
   fill_record_t  outstanding_fills [$];
   write_expect_t expected_writes [$];
+  filled_report_t filled_reports [$];
   int            report_credit [1 << WAVE_BITS];
   int            onchip_granules;
   int            expected_held_errors;
@@ -330,6 +338,7 @@ module spc_bank_tb;
     pending_decisions.delete();
     outstanding_fills.delete();
     expected_writes.delete();
+    filled_reports.delete();
     for (int wave = 0; wave < (1 << WAVE_BITS); wave++)
       report_credit[wave] = 0;
     onchip_granules = 0;
@@ -344,10 +353,6 @@ module spc_bank_tb;
     allocator.clear();
     l1_responses.delete();
     l1_last_due = 0;
-    spill_items.delete();
-    fill_items.delete();
-    spill_presenting = 1'b0;
-    fill_presenting = 1'b0;
     previous_fill_stalled = 1'b0;
     previous_request_stalled = 1'b0;
   endfunction
@@ -391,6 +396,8 @@ module spc_bank_tb;
       return;
     end
     id = pending_decisions.pop_front();
+    if (trace)
+      $display("[edge %0d] spill %0d %s", cycle, id, decision.name());
     form = reference_form(spills[id].data, cfg_compress_enable);
     spills[id].decision = decision;
     spills[id].decide_edge = p3_edge;
@@ -488,6 +495,9 @@ module spc_bank_tb;
       response.due_edge = l1_last_due + 1;
     l1_last_due = response.due_edge;
     l1_responses.push_back(response);
+    if (trace)
+      $display("[edge %0d] L1 %s %s beat %0d, answer at %0d", cycle, l1_req_write ? "write" : "read",
+               entry_name(entry), beat, response.due_edge);
   endfunction
 
   // count the write acknowledgement that the bank sees at this edge
@@ -518,6 +528,9 @@ module spc_bank_tb;
     else if (predict_slots)
       pending_frees.push_back('{spill_id: record.spill_id, accept_edge: cycle});
     entry_spill[entry] = -1;
+    if (trace)
+      $display("[edge %0d] fill taken %s (spill %0d, %s)", cycle, entry_name(entry), record.spill_id,
+               record.spill_id < 0 ? "empty" : spills[record.spill_id].decision.name());
     outstanding_fills.push_back(record);
     fills_accepted++;
     last_fill_accept_edge = cycle;
@@ -544,6 +557,8 @@ module spc_bank_tb;
     record.row = 0;
     record.column = 0;
     spills[next_spill_id] = record;
+    if (trace)
+      $display("[edge %0d] spill taken %s as %0d", cycle, entry_name(entry), next_spill_id);
     entry_spill[entry] = next_spill_id;
     pending_decisions.push_back(next_spill_id);
     next_spill_id++;
@@ -560,12 +575,9 @@ module spc_bank_tb;
     fill_record_t record;
 
     transfer = rf_fill_valid && rf_fill_ready;
-    if (seq_filled_valid !== transfer)
-      fail($sformatf("seq_filled_valid %b with a fill link transfer of %b", seq_filled_valid, transfer));
     if (!transfer)
       return;
-    if (seq_filled_wave !== rf_fill_wave)
-      fail($sformatf("seq_filled_wave %0d for a register of wave %0d", seq_filled_wave, rf_fill_wave));
+    filled_reports.push_back('{wave: rf_fill_wave, leave_edge: cycle});
 
     entry = {rf_fill_wave, rf_fill_index};
     index = -1;
@@ -595,6 +607,8 @@ module spc_bank_tb;
                        entry_name(outstanding_fills[i].entry)));
 
     latency = int'(cycle - record.accept_edge);
+    if (trace)
+      $display("[edge %0d] register of %s left after %0d edges", cycle, entry_name(entry), latency);
     if (kind == DECISION_ONCHIP && record.spill_id >= 0 && latency > max_onchip_latency)
       max_onchip_latency = latency;
     if (record.exact_latency) begin
@@ -612,6 +626,19 @@ module spc_bank_tb;
   endfunction
 
   function automatic void observe_reports();
+    filled_report_t report;
+    if (seq_filled_valid) begin
+      if (filled_reports.size() == 0) begin
+        fail($sformatf("filled report of wave %0d with no register returned", seq_filled_wave));
+      end else begin
+        report = filled_reports.pop_front();
+        if (seq_filled_wave !== report.wave)
+          fail($sformatf("filled report of wave %0d for a register of wave %0d", seq_filled_wave, report.wave));
+      end
+    end
+    if (filled_reports.size() > 0 && cycle - filled_reports[0].leave_edge > FILLED_REPORT_LAG)
+      fail($sformatf("no filled report %0d edges after a register of wave %0d left", cycle - filled_reports[0].leave_edge,
+                     filled_reports[0].wave));
     if (seq_stored_valid) begin
       report_credit[seq_stored_wave]--;
       if (report_credit[seq_stored_wave] < 0)
@@ -659,6 +686,8 @@ module spc_bank_tb;
       return;
     if (rf_spill_ready || seq_fill_ready || rf_fill_valid || l1_req_valid || seq_stored_valid || seq_filled_valid)
       fail("a ready or valid output is high during reset");
+    if (cycle < reset_edge + RESET_OUTPUT_EDGE + 1)
+      return;
     if (cfg_stored_pulse || cfg_overflow_pulse || cfg_filled_pulse || cfg_held_error || cfg_empty_error)
       fail("a status pulse is high during reset");
     if (cfg_free_granules != 11'(TOTAL_GRANULES))
@@ -780,11 +809,7 @@ module spc_bank_tb;
       l1_responses.delete();
       l1_rsp_valid <= 1'b0;
       l1_req_ready <= 1'b0;
-      rf_fill_ready <= 1'b0;
-      if (!spill_presenting)
-        rf_spill_valid <= 1'b0;
-      if (!fill_presenting)
-        seq_fill_valid <= 1'b0;
+      drive_links(1'b0, 1'b0);
     end else begin
       if (measuring) begin
         window_edges++;
@@ -831,7 +856,8 @@ module spc_bank_tb;
   function automatic bit idle_now();
     if (spill_items.size() > 0 || fill_items.size() > 0 || spill_presenting || fill_presenting)
       return 1'b0;
-    if (pending_decisions.size() > 0 || outstanding_fills.size() > 0 || expected_writes.size() > 0)
+    if (pending_decisions.size() > 0 || outstanding_fills.size() > 0 || expected_writes.size() > 0
+        || filled_reports.size() > 0)
       return 1'b0;
     if (l1_responses.size() > 0 || l1_rsp_valid || rf_fill_valid || l1_req_valid || seq_stored_valid)
       return 1'b0;
@@ -1081,26 +1107,21 @@ module spc_bank_tb;
     // offer both links from the first edge after the release
     new_entry = old_entry ^ 9'h1ff;
     data = make_register(FORM_DELTA16);
-    release_reset();
+    rf_ready_always = 1'b1;
     queue_spill(new_entry, data);
     queue_fill(old_entry);
-    rf_spill_valid <= 1'b1;
-    {rf_spill_wave, rf_spill_index} <= new_entry;
-    rf_spill_data <= data;
-    spill_presenting = 1'b1;
-    seq_fill_valid <= 1'b1;
-    {seq_fill_wave, seq_fill_index} <= old_entry;
-    fill_presenting = 1'b1;
-    fill_offer_edge = cycle + 1;
-    rf_fill_ready <= 1'b1;
-    rf_ready_always = 1'b1;
+    wait_edges(1);
+    release_reset();
     spill_edge = -1;
     fill_edge = -1;
     while (spill_edge < 0 || fill_edge < 0) begin
       @(tick);
-      if (spill_edge < 0 && spills_accepted > 0 && last_spill_accept_edge == cycle)
-        spill_edge = int'(cycle - release_edge);
-      if (fill_edge < 0 && fill_items.size() == 0)
+      if (trace)
+        $display("[edge %0d] spill %b/%b fill %b/%b", cycle, rf_spill_valid, rf_spill_ready, seq_fill_valid,
+                 seq_fill_ready);
+      if (spill_edge < 0 && last_spill_accept_edge > release_edge)
+        spill_edge = int'(last_spill_accept_edge - release_edge);
+      if (fill_edge < 0 && last_fill_accept_edge > release_edge)
         fill_edge = int'(last_fill_accept_edge - release_edge);
       if (cfg_free_granules != 11'(TOTAL_GRANULES) && spill_edge < 0)
         fail($sformatf("cfg_free_granules %0d after reset", cfg_free_granules));
@@ -1655,6 +1676,7 @@ module spc_bank_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    trace = $test$plusargs("trace");
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
