@@ -3,10 +3,10 @@ Bank outline after placement growth
 
 The floorplan stage sizes the core from the synthesized netlist: the cell area, counted at the size of the
 scan twins, and the six SRAMs (7,022 um2), at 50 % utilization and a height of 3.5 times the width. Place 2
-came out at 54.1 % because timing-driven placement grew the cell area by about a fifth::
+came out at 54.1 % because timing-driven placement grew the cell area by 19.4 % (place 1, in
+``tools/logs/bank_place.txt``). The floorplan stage had printed::
 
-    [INFO GPL-1013] Total timing-driven delta area: 1356.09 (+19.40%)      (place 1)
-    floorplan: cells 7009.8 um2, macros 7022.4 um2, core 90.50 x 316.98 um (place 2)
+    floorplan: cells 7009.8 um2, macros 7022.4 um2, core 90.50 x 316.98 um, die 92.66 x 319.14 um
 
 The floorplan now counts the cells at 1.2 times their synthesized area. The bank synthesizes to 39,649 cells
 (11,682 flops), against the 25,000 planned, so the outline grows with it.
