@@ -11,7 +11,9 @@
     "rtl/bank/spc_data.sv",
     "rtl/bank/spc_fill.sv",
     "rtl/bank/spc_header.sv",
+    "rtl/bank/spc_issue.sv",
     "rtl/bank/spc_l1_queue.sv",
+    "rtl/bank/spc_report.sv",
     "rtl/bank/spc_bank.sv"
   ],
   "inc": [],
