@@ -67,3 +67,8 @@ puts [read [open $out/figures.txt]]
 
 # Write the placed netlist
 write_verilog $out/$design.v
+
+# Write early views of the partition for the top
+# They come before the clock tree and routing, so the top must take their timing as an estimate.
+write_abstract_lef -bloat_occupied_layers $out/$design.lef
+write_timing_model -library_name ${design}_placed_slow $out/${design}_placed_slow.lib
