@@ -43,12 +43,11 @@ module spc_fill
   logic [LANE_BITS-1:0] align_base;
   logic [ENTRY_BITS-1:0] align_entry;
   logic [REG_BITS-1:0] aligned;
+  logic [REG_BITS-1:0] staged;
 
   logic expand_clk;
   logic expand_valid;
   logic [LANES-1:0] expand_raw;
-  logic [LANES-1:1] expand_delta8;
-  logic [LANES-1:1] expand_delta;
   logic [LANE_BITS-1:0] expand_base;
   logic [15:0] expand_high_up;
   logic [15:0] expand_high_down;
@@ -105,6 +104,19 @@ module spc_fill
       aligned[GRANULE_BITS +: GRANULE_BITS] = read_columns[3*GRANULE_BITS +: GRANULE_BITS];
   end
 
+  // widen the deltas to 16 bits before the register, so that the adders start at once
+  always_comb begin
+    staged = aligned;
+    for (int i = 0; i < LANES - 1; i++) begin
+      if (align_empty)
+        staged[16*i +: 16] = '0;
+      else if (align_form == FORM_DELTA8)
+        staged[16*i +: 16] = {{8{aligned[8*i+7]}}, aligned[8*i +: 8]};
+      else if (align_form == FORM_UNIFORM)
+        staged[16*i +: 16] = '0;
+    end
+  end
+
   spc_clock_gate u_expand_gate (
     .clk         (clk),
     .enable      (align_valid),
@@ -113,7 +125,7 @@ module spc_fill
   );
 
   always_ff @(posedge expand_clk) begin
-    expand_data <= aligned;
+    expand_data <= staged;
   end
 
   always_ff @(posedge clk) begin
@@ -123,14 +135,12 @@ module spc_fill
       expand_valid <= align_valid;
   end
 
-  // decode the form and prepare the upper half of the lanes once
+  // prepare the upper half of the lanes once
   assign start_base = align_empty ? '0 : align_base;
 
-  // give each lane its own copy of the form, which would else drive some 500 loads
+  // give each lane its own copy of the raw flag, which would else drive some 500 loads
   always_ff @(posedge clk) begin
     expand_raw <= {LANES{~align_empty & (align_form == FORM_RAW)}};
-    expand_delta8 <= {(LANES-1){align_form == FORM_DELTA8}};
-    expand_delta <= {(LANES-1){~align_empty & (align_form == FORM_DELTA8 | align_form == FORM_DELTA16)}};
   end
 
   always_ff @(posedge clk) begin
@@ -148,15 +158,7 @@ module spc_fill
     logic [16:0] low;
     logic [15:0] high;
 
-    always_comb begin
-      if (!expand_delta[i])
-        delta = '0;
-      else if (expand_delta8[i])
-        delta = {{8{expand_data[8*(i-1)+7]}}, expand_data[8*(i-1) +: 8]};
-      else
-        delta = expand_data[16*(i-1) +: 16];
-    end
-
+    assign delta = expand_data[16*(i-1) +: 16];
     assign low = {1'b0, expand_base[15:0]} + {1'b0, delta};
 
     always_comb begin
