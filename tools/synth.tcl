@@ -1,7 +1,6 @@
 # Synthesis of one level
-# Run from the repository root: gatesyn tools/synth.tcl, with SYNTH_LEVEL, SYNTH_TOP, SYNTH_FILES, SYNTH_SDC
-# and SYNTH_OUT set. The level's settings may give synth_flavours and synth_effort.
 
+# Take the level, top, sources and folder from the make rule, and the flavours and effort from the settings
 source flow/common.tcl
 source flow/$::env(SYNTH_LEVEL)/settings.tcl
 set top $::env(SYNTH_TOP)
@@ -13,9 +12,7 @@ file mkdir $out
 # Read libraries and sources
 set_thread_count 4
 read_liberty -dont_use $dont_use_cells {*}[corner_libs SS $flavours]
-set defines {}
-foreach define [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : ""}] { lappend defines -D $define }
-read_slang -top $top {*}$defines {*}$::env(SYNTH_FILES)
+read_slang -top $top {*}$::env(SYNTH_FILES)
 
 # Keep every register of the RTL by name, in its own polarity, for the equivalence and scan steps
 set_register_policy keep
