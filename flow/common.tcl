@@ -29,16 +29,14 @@ set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs [list $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
     $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef $lef_dir/fakeram_256x128.lef $lef_dir/fakeram_256x64.lef]
 set rc_script $platform_dir/setRC.tcl
-set rcx_rules $platform_dir/rcx_patterns.rules
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 
 # Cells kept out of the netlist
-# DFFHQx4 has no scan twin, and scan flops and latches come only from the scan swap or the RTL.
+# DFFHQx4 has no scan twin. Scan flops come only from the scan swap, and clock gates only from the RTL.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG*}
 
 # Cells of the layout
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
-set scan_flop_of {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 set tie_high {TIEHIx1_ASAP7_75t_R H}

@@ -1,6 +1,6 @@
 # Layout session of one level
-# Reads LAYOUT_LEVEL, LAYOUT_STAGES, LAYOUT_OUT and either LAYOUT_NETLIST or LAYOUT_DB from the environment.
 
+# Take the level, its stages and the output folder from the make rule
 source flow/common.tcl
 set level $::env(LAYOUT_LEVEL)
 source flow/$level/settings.tcl
@@ -13,7 +13,7 @@ foreach lef $cell_lefs { read_lef $lef }
 foreach lib [corner_libs SS $vt_flavours] { read_liberty $lib }
 set_dont_use $dont_use_cells
 
-# Read the design
+# Read the design from a netlist or from the last stage's database
 if {[info exists ::env(LAYOUT_DB)]} {
     read_db $::env(LAYOUT_DB)
 } else {

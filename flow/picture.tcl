@@ -1,6 +1,6 @@
 # Layout picture
-# Reads PICTURE_DEF and writes PICTURE_FILE.
 
+# Read the kit and the placed design
 source flow/common.tcl
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }

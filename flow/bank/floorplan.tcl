@@ -6,14 +6,14 @@ set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($units * $units)}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         continue
     }
     if {[regexp {^DFFHQNx([0-9])_(.*)$} [$master getName] -> size flavour]} {
         set twin [[ord::get_db] findMaster SDFHx${size}_$flavour]
-        set area [expr {[$twin getWidth] * [$twin getHeight] / 1e6}]
+        set area [expr {[$twin getWidth] * [$twin getHeight] / double($units * $units)}]
     }
     set cell_area [expr {$cell_area + $area}]
 }
