@@ -38,5 +38,6 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* D
 # Cells of the layout
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
+set scan_flop_of {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 set tie_high {TIEHIx1_ASAP7_75t_R H}
