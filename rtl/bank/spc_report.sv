@@ -14,7 +14,7 @@ module spc_report
   output logic [WAVE_BITS-1:0]  stored_wave
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 16;
   localparam int POINTER_BITS = $clog2(DEPTH);
 
   logic [WAVE_BITS-1:0] waiting [DEPTH];
