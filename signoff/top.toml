@@ -1,3 +1,4 @@
+related_clocks = [["clk", "aclk"]]
 include = "signoff/top.limits.toml"
 design = "design.json"
 
@@ -27,3 +28,31 @@ name = "spc_bank"
 lef = "build/bank/final/spc_bank.lef"
 gds = "build/bank/final/spc_bank.gds"
 lib = { slow = "build/bank/final/spc_bank_slow.lib", typical = "build/bank/final/spc_bank_typical.lib", fast = "build/bank/final/spc_bank_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+reason = "each reset is synchronized on assertion and release by two plain flops in its own domain"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+modes = ["func"]
+reason = "scan_en is held low in func, so the banks' flops take D and the scan inputs carry nothing"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched after placement, and the RTL ties their scan outputs low"
+
+[[allow]]
+what = "constant_output"
+names = ["l1_req_addr[0]", "l1_req_addr[1]", "l1_req_addr[2]", "l1_req_addr[3]", "l1_req_addr[4]", "axi_bresp[0]", "axi_rresp[0]"]
+reason = "L1 beats are 32-byte aligned, and the slave answers only OKAY or SLVERR, which differ in bit 1"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_awprot", "axi_arprot"]
+reason = "the registers are whole 32-bit words, and the slave ignores the protection type"
