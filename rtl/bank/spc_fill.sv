@@ -74,6 +74,8 @@ module spc_fill
   logic out_clk;
   logic [REG_BITS-1:0] out_next_data;
   logic [ENTRY_BITS-1:0] out_next_entry;
+  logic [REG_BITS-1:0] head_data;
+  logic [ENTRY_BITS-1:0] head_entry;
 
   // carry the slot fields to the read data
   always_ff @(posedge clk) begin
@@ -181,11 +183,23 @@ module spc_fill
   assign return_taken = out_free && queued == '0 && !expand_valid && return_valid && reserved < SLOT_BITS'(SLOTS - 1);
   assign out_load = pop | (out_free & expand_valid) | return_taken;
 
+  // pick the oldest queued result, with no read past the last place
+  always_comb begin
+    head_data = queue_data[0];
+    head_entry = queue_entry[0];
+    for (int q = 1; q < QUEUE; q++) begin
+      if (head == POINTER_BITS'(q)) begin
+        head_data = queue_data[q];
+        head_entry = queue_entry[q];
+      end
+    end
+  end
+
   // select from registered state alone, so that the fill link ready only gates the load
   always_comb begin
     if (queued != '0) begin
-      out_next_data = queue_data[head];
-      out_next_entry = queue_entry[head];
+      out_next_data = head_data;
+      out_next_entry = head_entry;
     end else if (expand_valid) begin
       out_next_data = result;
       out_next_entry = expand_entry;

@@ -60,6 +60,9 @@ module spc_l1_queue
   logic [ENTRY_BITS-1:0] present_entry;
   logic present_beat;
   logic [L1_DATA_BITS-1:0] present_data;
+  logic head_write;
+  logic [ENTRY_BITS-1:0] head_entry;
+  logic [REG_BITS-1:0] head_data;
   logic send;
   logic pop;
 
@@ -121,6 +124,20 @@ module spc_l1_queue
   assign present_load = present_free && queued != '0;
   assign pop = present_load & beat;
 
+  // pick the oldest pair, with no read past the last place
+  always_comb begin
+    head_write = pair_write[0];
+    head_entry = pair_entry[0];
+    head_data = pair_data[0];
+    for (int p = 1; p < PAIRS; p++) begin
+      if (head == PAIR_POINTER_BITS'(p)) begin
+        head_write = pair_write[p];
+        head_entry = pair_entry[p];
+        head_data = pair_data[p];
+      end
+    end
+  end
+
   spc_clock_gate u_present_gate (
     .clk         (clk),
     .enable      (present_load),
@@ -129,10 +146,10 @@ module spc_l1_queue
   );
 
   always_ff @(posedge present_clk) begin
-    present_write <= pair_write[head];
-    present_entry <= pair_entry[head];
+    present_write <= head_write;
+    present_entry <= head_entry;
     present_beat <= beat;
-    present_data <= beat ? pair_data[head][L1_DATA_BITS +: L1_DATA_BITS] : pair_data[head][0 +: L1_DATA_BITS];
+    present_data <= beat ? head_data[L1_DATA_BITS +: L1_DATA_BITS] : head_data[0 +: L1_DATA_BITS];
   end
 
   always_ff @(posedge clk) begin
