@@ -37,7 +37,7 @@ module spc_l1_arbiter
   // a grant.
   localparam int OUTSTANDING = 32;
   localparam int POINTER_BITS = $clog2(OUTSTANDING);
-  localparam int CENTRE_BITS = 14 + 3 + 1 + L1_BANK_ADDR_BITS + L1_DATA_BITS;
+  localparam int CENTRE_BITS = 14 + 3 + L1_BANK_ADDR_BITS + L1_DATA_BITS;
 
   logic                         grant_enable;
   logic [1:0]                   half_accepted;
@@ -79,6 +79,8 @@ module spc_l1_arbiter
   logic                   main_free;
   logic [CENTRE_BITS-1:0] main_q;
   logic [CENTRE_BITS-1:0] skid_q;
+  logic                   main_write_q;
+  logic                   skid_write_q;
   logic [13:0]            main_base;
   logic [2:0]             main_bank;
   logic [L1_BANK_ADDR_BITS-1:0] main_address;
@@ -104,7 +106,7 @@ module spc_l1_arbiter
     end
   end
 
-  assign centre_incoming = {l1_base, centre_pick, half_bank[centre_pick], half_write[centre_pick], half_address[centre_pick], half_data[centre_pick]};
+  assign centre_incoming = {l1_base, centre_pick, half_bank[centre_pick], half_address[centre_pick], half_data[centre_pick]};
 
   // main and skid registers at the port
   assign main_free = !main_valid_q || l1_req_ready;
@@ -119,6 +121,21 @@ module spc_l1_arbiter
     end
   end
 
+  // The write flag has a reset, so the port shows no unknown control bit.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      main_write_q <= 1'b0;
+      skid_write_q <= 1'b0;
+    end else begin
+      if (main_free) begin
+        main_write_q <= skid_valid_q ? skid_write_q : half_write[centre_pick];
+      end
+      if (!main_free && centre_take) begin
+        skid_write_q <= half_write[centre_pick];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (main_free) begin
       main_q <= skid_valid_q ? skid_q : centre_incoming;
@@ -128,7 +145,8 @@ module spc_l1_arbiter
     end
   end
 
-  assign {main_base, main_bank, l1_req_write, main_address, l1_req_data} = main_q;
+  assign {main_base, main_bank, main_address, l1_req_data} = main_q;
+  assign l1_req_write = main_write_q;
   assign l1_req_valid = main_valid_q && reset_n;
   assign l1_req_addr = {main_base, main_bank, main_address, 5'b0};
 
