@@ -125,37 +125,64 @@ module spc_registers
 
   // Counters take the pulses of the cycle in which a write clears them, so
   // no register is lost from the count.
-  logic [31:0] stored_count_q;
-  logic [31:0] overflowed_count_q;
-  logic [31:0] filled_count_q;
+  logic [31:0] stored_count;
+  logic [31:0] overflowed_count;
+  logic [31:0] filled_count;
   logic [3:0]  stored_increment;
   logic [3:0]  overflowed_increment;
   logic [3:0]  filled_increment;
+  logic [3:0]  stored_sum;
+  logic [3:0]  overflowed_sum;
+  logic [3:0]  filled_sum;
 
   // add up the pulses of a cycle
+  always_comb begin
+    stored_sum = '0;
+    overflowed_sum = '0;
+    filled_sum = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      stored_sum = stored_sum + 4'(stored_q[b]);
+      overflowed_sum = overflowed_sum + 4'(overflow_q[b]);
+      filled_sum = filled_sum + 4'(filled_q[b]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       stored_increment <= '0;
       overflowed_increment <= '0;
       filled_increment <= '0;
     end else begin
-      stored_increment <= 4'($countones(stored_q));
-      overflowed_increment <= 4'($countones(overflow_q));
-      filled_increment <= 4'($countones(filled_q));
+      stored_increment <= stored_sum;
+      overflowed_increment <= overflowed_sum;
+      filled_increment <= filled_sum;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      stored_count_q <= '0;
-      overflowed_count_q <= '0;
-      filled_count_q <= '0;
-    end else begin
-      stored_count_q <= (apply && write_word == WORD_STORED) ? 32'(stored_increment) : stored_count_q + 32'(stored_increment);
-      overflowed_count_q <= (apply && write_word == WORD_OVERFLOWED) ? 32'(overflowed_increment) : overflowed_count_q + 32'(overflowed_increment);
-      filled_count_q <= (apply && write_word == WORD_FILLED) ? 32'(filled_increment) : filled_count_q + 32'(filled_increment);
-    end
-  end
+  // STORED, OVERFLOWED and FILLED
+  spc_event_counter u_stored_counter (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .clear     (apply && write_word == WORD_STORED),
+    .increment (stored_increment),
+    .count     (stored_count)
+  );
+
+  spc_event_counter u_overflowed_counter (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .clear     (apply && write_word == WORD_OVERFLOWED),
+    .increment (overflowed_increment),
+    .count     (overflowed_count)
+  );
+
+  spc_event_counter u_filled_counter (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .clear     (apply && write_word == WORD_FILLED),
+    .increment (filled_increment),
+    .count     (filled_count)
+  );
 
   // read
   always_comb begin
@@ -164,9 +191,9 @@ module spc_registers
       WORD_CTRL:       read_data = {30'd0, compress_enable, store_enable};
       WORD_L1_BASE:    read_data = {l1_base, 18'd0};
       WORD_ERROR:      read_data = {13'd0, error_q};
-      WORD_STORED:     read_data = stored_count_q;
-      WORD_OVERFLOWED: read_data = overflowed_count_q;
-      WORD_FILLED:     read_data = filled_count_q;
+      WORD_STORED:     read_data = stored_count;
+      WORD_OVERFLOWED: read_data = overflowed_count;
+      WORD_FILLED:     read_data = filled_count;
       default: begin
         if (read_word >= WORD_FREE && read_word < WORD_FREE + 6'd8) begin
           read_data = {21'd0, free_granules[11*read_word[2:0] +: 11]};

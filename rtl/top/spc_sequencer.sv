@@ -188,7 +188,10 @@ module spc_sequencer
         filled_hits[w][b] = filled_high_q[b][w / 8] && filled_low_q[b][w % 8];
       end
       counted_hits[w] = (parking_q[w] ? stored_hits[w] : '0) | (resuming_q[w] ? filled_hits[w] : '0);
-      count_sum[w] = count_q[w] + COUNT_BITS'($countones(counted_hits[w]));
+      count_sum[w] = count_q[w];
+      for (int b = 0; b < BANKS; b++) begin
+        count_sum[w] = count_sum[w] + COUNT_BITS'(counted_hits[w][b]);
+      end
       misplaced[w] = (|stored_hits[w] && !parking_q[w]) || (|filled_hits[w] && !resuming_q[w]);
     end
   end
