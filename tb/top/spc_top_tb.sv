@@ -293,7 +293,11 @@ module spc_top_tb;
 
   bit fill_pending [BANKS][ENTRIES];
   logic [REG_BITS-1:0] fill_data [BANKS][ENTRIES];
+  bit fill_from_l1 [BANKS][ENTRIES];
+  int pipeline_order [BANKS][$];
   int fills_outstanding = 0;
+  bit l1_write_beat [BANKS][ENTRIES];
+  bit l1_read_beat [BANKS][ENTRIES];
 
   wave_state_t wave_state [WAVES];
   int wave_spilled [WAVES];
@@ -345,6 +349,8 @@ module spc_top_tb;
   logic [BANKS-1:0] fill_hold = '0;
   int l1_ready_percent = 100;
   bit l1_hold = 1'b0;
+  bit l1_rsp_hold = 1'b0;
+  int l1_outstanding_peak = 0;
   int l1_latency_min = 2;
   int l1_latency_max = 6;
 
@@ -363,7 +369,11 @@ module spc_top_tb;
         entry_overflowed[b][e] = 1'b0;
         entry_granules[b][e] = 0;
         fill_pending[b][e] = 1'b0;
+        fill_from_l1[b][e] = 1'b0;
+        l1_write_beat[b][e] = 1'b0;
+        l1_read_beat[b][e] = 1'b0;
       end
+      pipeline_order[b].delete();
     end
     fills_outstanding = 0;
     for (int w = 0; w < wave_count; w++) begin
@@ -401,6 +411,10 @@ module spc_top_tb;
         end
         fill_pending[b][entry] = 1'b1;
         fills_outstanding++;
+        fill_from_l1[b][entry] = entry_stored[b][entry] && entry_overflowed[b][entry];
+        if (!fill_from_l1[b][entry]) begin
+          pipeline_order[b].push_back(entry);
+        end
         if (entry_stored[b][entry]) begin
           fill_data[b][entry] = entry_data[b][entry];
           expected_free[b] += entry_granules[b][entry];
@@ -589,6 +603,21 @@ module spc_top_tb;
       fail($sformatf("bank %0d wave %0d index %0d returned %h, expected %h", bank, wave, index, data,
                      fill_data[bank][entry]));
     end
+
+    // registers from the pipeline leave in broadcast order
+    if (!fill_from_l1[bank][entry]) begin
+      if (pipeline_order[bank].size() == 0 || pipeline_order[bank][0] != entry) begin
+        fail($sformatf("bank %0d returned wave %0d index %0d out of broadcast order", bank, wave, index));
+        foreach (pipeline_order[bank][k]) begin
+          if (pipeline_order[bank][k] == entry) begin
+            pipeline_order[bank].delete(k);
+            break;
+          end
+        end
+      end else begin
+        void'(pipeline_order[bank].pop_front());
+      end
+    end
     fill_pending[bank][entry] = 1'b0;
     fills_outstanding--;
     wave_fills_left[wave]--;
@@ -761,6 +790,10 @@ module spc_top_tb;
 
     // check a write against the spilled register
     if (write) begin
+      if (beat != int'(l1_write_beat[bank][entry])) begin
+        fail($sformatf("L1 write beat %0d of bank %0d entry %0d out of order", beat, bank, entry));
+      end
+      l1_write_beat[bank][entry] = !beat[0];
       l1_writes++;
       wave_writes_sent[wave]++;
       if (!entry_stored[bank][entry] || !entry_overflowed[bank][entry]) begin
@@ -771,8 +804,15 @@ module spc_top_tb;
       l1_memory[address] = data;
       response.data = '0;
     end else begin
+      if (beat != int'(l1_read_beat[bank][entry])) begin
+        fail($sformatf("L1 read beat %0d of bank %0d entry %0d out of order", beat, bank, entry));
+      end
+      l1_read_beat[bank][entry] = !beat[0];
+      if (data != '0) begin
+        fail($sformatf("L1 read of bank %0d entry %0d carries nonzero data", bank, entry));
+      end
       l1_reads++;
-      if (!fill_pending[bank][entry]) begin
+      if (!fill_pending[bank][entry] || !fill_from_l1[bank][entry]) begin
         fail($sformatf("L1 read of bank %0d entry %0d, which is not being filled", bank, entry));
       end
       if (l1_memory.exists(address)) begin
@@ -819,7 +859,10 @@ module spc_top_tb;
       l1_responses.delete();
       l1_last_due = 0;
     end
-    if (!l1_rsp_busy && l1_responses.size() > 0 && cycle + 1 >= l1_responses[0].due) begin
+    if (l1_responses.size() > l1_outstanding_peak) begin
+      l1_outstanding_peak = l1_responses.size();
+    end
+    if (!l1_rsp_busy && !l1_rsp_hold && l1_responses.size() > 0 && cycle + 1 >= l1_responses[0].due) begin
       l1_rsp_current = l1_responses.pop_front();
       l1_rsp_busy = 1'b1;
     end
@@ -832,6 +875,53 @@ module spc_top_tb;
   always @(posedge clk) begin
     if (flush_core) begin
       flush_core <= 1'b0;
+    end
+  end
+
+  // Valid and payload held until taken
+
+  bit fill_waiting [BANKS];
+  logic [WAVE_BITS+INDEX_BITS+REG_BITS-1:0] fill_waiting_payload [BANKS];
+  bit l1_waiting = 1'b0;
+  logic [L1_ADDR_BITS+L1_DATA_BITS:0] l1_waiting_payload;
+
+  always @(posedge clk) begin
+    if (!rst_n || core_in_reset) begin
+      l1_waiting = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        fill_waiting[b] = 1'b0;
+      end
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (fill_waiting[b] && (!rf_fill_valid[b] || fill_waiting_payload[b] !== {rf_fill_wave[b*WAVE_BITS +: WAVE_BITS],
+            rf_fill_index[b*INDEX_BITS +: INDEX_BITS], rf_fill_data[b*REG_BITS +: REG_BITS]})) begin
+          fail($sformatf("bank %0d fill link dropped or changed a register before it was taken", b));
+        end
+        fill_waiting[b] = rf_fill_valid[b] && !rf_fill_ready[b];
+        fill_waiting_payload[b] = {rf_fill_wave[b*WAVE_BITS +: WAVE_BITS], rf_fill_index[b*INDEX_BITS +: INDEX_BITS],
+                                   rf_fill_data[b*REG_BITS +: REG_BITS]};
+      end
+      if (l1_waiting && (!l1_req_valid || l1_waiting_payload !== {l1_req_write, l1_req_addr, l1_req_data})) begin
+        fail("L1 request dropped or changed before it was taken");
+      end
+      l1_waiting = l1_req_valid && !l1_req_ready;
+      l1_waiting_payload = {l1_req_write, l1_req_addr, l1_req_data};
+
+      // l1_rsp_ready stays high out of reset
+      if (!l1_rsp_ready && core_edges >= FIRST_EDGE_L1 + 4) begin
+        fail("l1_rsp_ready low out of reset");
+      end
+    end
+  end
+
+  // print the AXI channels around a reset
+  bit report_axi = 1'b0;
+
+  always @(posedge aclk) begin
+    if (report_axi) begin
+      $display("  aclk: aw %b%b %h w %b%b %h b %b%b %b ar %b%b %h r %b%b %h %b", axi_awvalid, axi_awready, axi_awaddr,
+               axi_wvalid, axi_wready, axi_wdata, axi_bvalid, axi_bready, axi_bresp, axi_arvalid, axi_arready,
+               axi_araddr, axi_rvalid, axi_rready, axi_rdata, axi_rresp);
     end
   end
 
@@ -981,7 +1071,7 @@ module spc_top_tb;
     end
     axi_bready <= 1'b1;
     waited = 0;
-    response = 2'bxx;
+    response = 2'b01;
     while (waited < 200) begin
       @(posedge aclk);
       waited++;
@@ -1012,8 +1102,8 @@ module spc_top_tb;
     end
     axi_arvalid <= 1'b0;
     axi_rready <= 1'b1;
-    data = 'x;
-    response = 2'bxx;
+    data = 32'hDEAD_BEEF;
+    response = 2'b01;
     while (waited < 400) begin
       @(posedge aclk);
       waited++;
@@ -1131,6 +1221,10 @@ module spc_top_tb;
 
   task automatic start_up();
     clear_core_model();
+    flush_core = 1'b1;
+    for (int b = 0; b < BANKS; b++) begin
+      spill_busy[b] = 1'b0;
+    end
     rst_n = 1'b0;
     aresetn = 1'b0;
     core_in_reset = 1'b1;
@@ -1233,7 +1327,12 @@ module spc_top_tb;
   // Core reset in mid-traffic, with an AXI write caught between address and data.
   task automatic test_reset_core();
     logic [1:0] response;
+    logic [1:0] read_response;
+    logic [31:0] read_data;
+    bit write_answered;
+    bit read_answered;
     int write_edge;
+    int read_edge;
     int waited;
 
     $display("traffic before the core reset");
@@ -1282,12 +1381,15 @@ module spc_top_tb;
     l1_latency_min = 2;
     l1_latency_max = 6;
 
-    // offer the write data while the core is in reset
+    // offer the write data and a read once the core is held in reset
+    wait_cycles(RESET_SETTLE_EDGES + 2);
     @(posedge aclk);
     axi_wvalid <= 1'b1;
     axi_wdata <= 32'h8004_0000;
     axi_wstrb <= 4'hF;
-    wait_cycles(24);
+    axi_arvalid <= 1'b1;
+    axi_araddr <= ADDR_CTRL;
+    wait_cycles(16);
 
     // offer the first transfers of each port before the release
     first_park_edge = -1;
@@ -1304,40 +1406,60 @@ module spc_top_tb;
     core_in_reset = 1'b0;
     $display("cycle %0d: rst_n rises", cycle);
 
-    // see the write data taken in the first allowed aclk edge
+    // see the write data and the read taken in the first allowed aclk edge, and both answered
     write_edge = -1;
+    read_edge = -1;
+    write_answered = 1'b0;
+    read_answered = 1'b0;
+    response = 2'b01;
+    read_response = 2'b01;
+    read_data = 32'hDEAD_BEEF;
     waited = 0;
-    while (write_edge < 0 && waited < 40) begin
+    while (!(write_answered && read_answered) && waited < 60) begin
       @(posedge aclk);
       waited++;
+      if (axi_bvalid && axi_bready) begin
+        write_answered = 1'b1;
+        response = axi_bresp;
+        axi_bready <= 1'b0;
+      end
+      if (axi_rvalid && axi_rready) begin
+        read_answered = 1'b1;
+        read_response = axi_rresp;
+        read_data = axi_rdata;
+        axi_rready <= 1'b0;
+      end
       if (axi_wvalid && axi_wready) begin
         write_edge = core_aclk_edges + 1;
         axi_wvalid <= 1'b0;
+        axi_bready <= 1'b1;
       end
-    end
-    axi_bready <= 1'b1;
-    waited = 0;
-    response = 2'bxx;
-    while (waited < 40) begin
-      @(posedge aclk);
-      waited++;
-      if (axi_bvalid) begin
-        response = axi_bresp;
-        break;
+      if (axi_arvalid && axi_arready) begin
+        read_edge = core_aclk_edges + 1;
+        axi_arvalid <= 1'b0;
+        axi_rready <= 1'b1;
       end
     end
     axi_bready <= 1'b0;
+    axi_rready <= 1'b0;
     l1_base_model = 32'h8004_0000;
     if (response !== RESP_OKAY) begin
       fail($sformatf("held write answered %b after the core reset", response));
+    end
+    if (read_response !== RESP_OKAY || read_data !== 32'h3) begin
+      fail($sformatf("read of CTRL after the core reset gave %h (%b)", read_data, read_response));
     end
     if (write_edge != FIRST_ACLK_EDGE_CORE) begin
       fail($sformatf("held write data taken at aclk edge %0d after rst_n, expected %0d", write_edge,
                      FIRST_ACLK_EDGE_CORE));
     end
+    if (read_edge != FIRST_ACLK_EDGE_CORE) begin
+      fail($sformatf("read address taken at aclk edge %0d after rst_n, expected %0d", read_edge,
+                     FIRST_ACLK_EDGE_CORE));
+    end
     wait_cycles(20);
-    $display("first transfers after rst_n: park edge %0d, resume edge %0d, spill edge %0d, l1_rsp_ready edge %0d, write data aclk edge %0d",
-             first_park_edge, first_resume_edge, first_spill_edge, first_l1_ready_edge, write_edge);
+    $display("first transfers after rst_n: park edge %0d, resume edge %0d, spill edge %0d, l1_rsp_ready edge %0d, write data aclk edge %0d, read aclk edge %0d",
+             first_park_edge, first_resume_edge, first_spill_edge, first_l1_ready_edge, write_edge, read_edge);
     if (first_park_edge != FIRST_EDGE_SCH) begin
       fail($sformatf("park taken at edge %0d after rst_n, expected %0d", first_park_edge, FIRST_EDGE_SCH));
     end
@@ -1365,9 +1487,14 @@ module spc_top_tb;
   // AXI reset in mid-traffic, with a write caught between address and data and a read left unanswered.
   task automatic test_reset_axi();
     int waited;
-    int first_edge;
+    int address_edge;
+    int data_edge;
+    int read_edge;
     logic [1:0] response;
+    logic [1:0] read_response;
     logic [31:0] data;
+    bit write_answered;
+    bit read_answered;
 
     write_register(ADDR_CTRL, 32'h3);
     for (int w = 0; w < 6; w++) begin
@@ -1408,19 +1535,24 @@ module spc_top_tb;
     axi_rready <= 1'b0;
     wait_cycles(30);
 
-    // offer a write in the first allowed aclk edge
+    // offer a write and a read in the first allowed aclk edge
+    report_axi = 1'b1;
     @(posedge aclk);
     axi_awvalid <= 1'b1;
     axi_awaddr <= ADDR_L1_BASE;
     axi_wvalid <= 1'b1;
     axi_wdata <= 32'h4444_0000;
     axi_wstrb <= 4'hF;
+    axi_arvalid <= 1'b1;
+    axi_araddr <= ADDR_CTRL;
     #(period_ns * 0.3);
     aresetn = 1'b1;
     axi_in_reset = 1'b0;
-    first_edge = -1;
+    address_edge = -1;
+    data_edge = -1;
+    read_edge = -1;
     waited = 0;
-    while ((axi_awvalid || axi_wvalid) && waited < 40) begin
+    while ((axi_awvalid || axi_wvalid || axi_arvalid) && waited < 40) begin
       @(posedge aclk);
       waited++;
       if (axi_bvalid) begin
@@ -1430,26 +1562,53 @@ module spc_top_tb;
         fail("read response kept through aresetn");
       end
       if (axi_awvalid && axi_awready) begin
-        if (first_edge < 0) begin
-          first_edge = axi_aclk_edges + 1;
-        end
+        address_edge = axi_aclk_edges + 1;
         axi_awvalid <= 1'b0;
       end
       if (axi_wvalid && axi_wready) begin
+        data_edge = axi_aclk_edges + 1;
         axi_wvalid <= 1'b0;
       end
+      if (axi_arvalid && axi_arready) begin
+        read_edge = axi_aclk_edges + 1;
+        axi_arvalid <= 1'b0;
+      end
     end
-    $display("first write after aresetn taken at aclk edge %0d", first_edge);
-    if (first_edge != FIRST_ACLK_EDGE_AXI) begin
-      fail($sformatf("write after aresetn taken at aclk edge %0d, expected %0d", first_edge, FIRST_ACLK_EDGE_AXI));
+    $display("first transfers after aresetn: write address aclk edge %0d, write data %0d, read address %0d",
+             address_edge, data_edge, read_edge);
+    if (address_edge != FIRST_ACLK_EDGE_AXI || data_edge != FIRST_ACLK_EDGE_AXI || read_edge != FIRST_ACLK_EDGE_AXI) begin
+      fail($sformatf("first AXI transfers after aresetn at aclk edges %0d, %0d and %0d, expected %0d", address_edge,
+                     data_edge, read_edge, FIRST_ACLK_EDGE_AXI));
     end
     axi_bready <= 1'b1;
+    axi_rready <= 1'b1;
+    write_answered = 1'b0;
+    read_answered = 1'b0;
+    response = 2'b01;
+    read_response = 2'b01;
+    data = 32'hDEAD_BEEF;
     waited = 0;
-    while (!axi_bvalid && waited < 40) begin
+    while (!(write_answered && read_answered) && waited < 40) begin
       @(posedge aclk);
       waited++;
+      if (axi_bvalid && axi_bready) begin
+        write_answered = 1'b1;
+        response = axi_bresp;
+        axi_bready <= 1'b0;
+      end
+      if (axi_rvalid && axi_rready) begin
+        read_answered = 1'b1;
+        read_response = axi_rresp;
+        data = axi_rdata;
+        axi_rready <= 1'b0;
+      end
     end
     axi_bready <= 1'b0;
+    axi_rready <= 1'b0;
+    report_axi = 1'b0;
+    if (response !== RESP_OKAY || read_response !== RESP_OKAY || data !== 32'h3) begin
+      fail($sformatf("after aresetn the write answered %b and the read of CTRL %h (%b)", response, data, read_response));
+    end
     l1_base_model = 32'h4444_0000;
 
     // the core ran on, and CTRL never saw the lost write
@@ -1499,6 +1658,31 @@ module spc_top_tb;
     l1_hold = 1'b1;
     wait_cycles(120);
     l1_hold = 1'b0;
+    wait_quiet(4000);
+    check_registers();
+
+    // hold the responses back until the top stops granting at its bound
+    write_register(ADDR_CTRL, 32'h2);
+    l1_ready_percent = 100;
+    l1_rsp_hold = 1'b1;
+    for (int w = 10; w < 14; w++) begin
+      request_park(w);
+    end
+    wait_cycles(200);
+    $display("cycle %0d: %0d L1 requests waiting for a response", cycle, l1_responses.size());
+    if (l1_responses.size() >= 8 * 64) begin
+      fail("the top granted every request with no response back");
+    end
+    l1_rsp_hold = 1'b0;
+    wait_quiet(4000);
+    write_register(ADDR_CTRL, 32'h3);
+    for (int w = 10; w < 14; w++) begin
+      request_resume(w);
+    end
+    wait_cycles(30);
+    l1_rsp_hold = 1'b1;
+    wait_cycles(100);
+    l1_rsp_hold = 1'b0;
     wait_quiet(4000);
     check_registers();
 
