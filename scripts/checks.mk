@@ -1,0 +1,83 @@
+# Project's own checks
+
+include tools/own_checks.mk
+
+OWN_BUILD := build/own_checks
+OWN_LIBRARIES := $(filter-out %fakeram_256x128.lib %fakeram_256x64.lib,\
+	$(shell echo 'source flow/common.tcl; puts [corner_libs SS {R L SL}]' | tclsh))
+OWN_SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
+design_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
+
+# Latest layout of each level, final before placed
+latest_def = $(firstword $(wildcard build/$(1)/final/$(2).def) build/$(1)/place/$(2).def)
+OWN_BANK_DEF = $(call latest_def,bank,spc_bank)
+OWN_TOP_DEF = $(call latest_def,top,spc_top)
+OWN_BANK_LEF = $(firstword $(wildcard build/bank/final/spc_bank.lef) build/bank/place/spc_bank.lef)
+
+.PHONY: scan-shift xcheck flat-timing targets own-check-cases
+
+# Netlists of the latest layouts
+# Others' build products are never prerequisites here, so that a check runs on what exists and never starts
+# a flow step. A missing layout stops the check with its path.
+$(OWN_BUILD)/netlist/spc_bank.v: FORCE
+	@test -f $(OWN_BANK_DEF) || { echo "own checks: no bank layout at $(OWN_BANK_DEF)"; exit 1; }
+	@mkdir -p $(@D)
+	@echo "netlist of $(OWN_BANK_DEF)"
+	@NETLIST_DEF=$(OWN_BANK_DEF) NETLIST_LEFS= NETLIST_OUT=$@ \
+		$(call layout_script,scripts/write_netlist.tcl,$(@D)/spc_bank.log) || { tail -5 $(@D)/spc_bank.log; exit 1; }
+
+$(OWN_BUILD)/netlist/spc_top.v: FORCE
+	@test -f $(OWN_TOP_DEF) || { echo "own checks: no top layout at $(OWN_TOP_DEF)"; exit 1; }
+	@test -f $(OWN_BANK_LEF) || { echo "own checks: no bank abstract at $(OWN_BANK_LEF)"; exit 1; }
+	@mkdir -p $(@D)
+	@echo "netlist of $(OWN_TOP_DEF)"
+	@NETLIST_DEF=$(OWN_TOP_DEF) NETLIST_LEFS=$(OWN_BANK_LEF) NETLIST_OUT=$@ \
+		$(call layout_script,scripts/write_netlist.tcl,$(@D)/spc_top.log) || { tail -5 $(@D)/spc_top.log; exit 1; }
+
+# Scan shift through every chain of both levels
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --liberty $(OWN_LIBRARIES) --models $(OWN_SRAM_MODELS) \
+	--bench tb/scan/scan_shift_tb.sv --simulate $(BENCH_TWO_STATE)
+
+scan-shift: $(OWN_BUILD)/netlist/spc_bank.v $(OWN_BUILD)/netlist/spc_top.v
+	@echo "scan shift of $(OWN_BANK_DEF) and $(OWN_TOP_DEF)"
+	@status=0; \
+	$(SCAN_SHIFT) --netlist $(OWN_BUILD)/netlist/spc_bank.v --top spc_bank --chains 16 \
+		--out $(OWN_BUILD)/scan/bank || status=1; \
+	$(SCAN_SHIFT) --netlist $(OWN_BUILD)/netlist/spc_top.v --netlist $(OWN_BUILD)/netlist/spc_bank.v \
+		--top spc_top --chains 133 --out $(OWN_BUILD)/scan/top || status=1; \
+	exit $$status
+
+# Four-state reset of the RTL and the synthesized netlists
+XCHECK = $(PYTHON) scripts/xcheck.py --liberty $(OWN_LIBRARIES) --simulate $(BENCH_FOUR_STATE)
+XCHECK_BANK = $(XCHECK) --bench tb/xcheck/spc_bank_xcheck_tb.sv --top spc_bank_xcheck_tb
+XCHECK_TOP = $(XCHECK) --bench tb/xcheck/spc_top_xcheck_tb.sv --top spc_top_xcheck_tb
+
+xcheck:
+	@echo "four-state reset of the RTL, build/bank/synth/spc_bank.v and build/top/synth/spc_top.v"
+	@status=0; \
+	$(XCHECK_BANK) --sources $(call design_files,designs/bank.json) $(OWN_SRAM_MODELS) \
+		--out $(OWN_BUILD)/xcheck/bank_rtl || status=1; \
+	$(XCHECK_BANK) --sources rtl/common/spc_pkg.sv build/bank/synth/spc_bank.v $(OWN_SRAM_MODELS) \
+		--out $(OWN_BUILD)/xcheck/bank_synth || status=1; \
+	$(XCHECK_TOP) --sources $(call design_files,design.json) $(OWN_SRAM_MODELS) \
+		--out $(OWN_BUILD)/xcheck/top_rtl || status=1; \
+	$(XCHECK_TOP) --sources rtl/common/spc_pkg.sv build/top/synth/spc_top.v build/bank/synth/spc_bank.v \
+		$(OWN_SRAM_MODELS) --out $(OWN_BUILD)/xcheck/top_synth || status=1; \
+	exit $$status
+
+# Known bad inputs, each of which its check must refuse
+own-check-cases: $(OWN_BUILD)/netlist/spc_bank.v
+	@status=0; \
+	for case in tests/cases/scan_shift/*.case; do \
+		echo "== case $$case"; \
+		if $(SCAN_SHIFT) --netlist $(OWN_BUILD)/netlist/spc_bank.v --top spc_bank --chains 16 --case $$case \
+			--out $(OWN_BUILD)/cases/scan_$$(basename $$case .case); \
+		then echo "case $$case: passed a bad input"; status=1; else echo "case $$case: refused"; fi; \
+	done; \
+	for case in tests/cases/xcheck/*.case; do \
+		echo "== case $$case"; \
+		if $(XCHECK_BANK) --sources $(call design_files,designs/bank.json) $(OWN_SRAM_MODELS) --case $$case \
+			--out $(OWN_BUILD)/cases/xcheck_$$(basename $$case .case); \
+		then echo "case $$case: passed a bad input"; status=1; else echo "case $$case: refused"; fi; \
+	done; \
+	exit $$status
