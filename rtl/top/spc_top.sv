@@ -92,12 +92,14 @@ module spc_top
   // The core takes its reset two edges after the synchronizer, so the aclk
   // logic can tell at each of its edges whether the core is out of reset for
   // the whole aclk cycle and gate its readies with a register of its own.
+  // The last stage in the AND makes the AXI ports open on the fourth aclk
+  // edge after the rst_n pin rises, whichever phase aclk has.
   always_ff @(posedge clk) begin
     core_reset_delay_q <= {core_reset_delay_q[0], core_sync_reset_n};
   end
 
   assign core_reset_n = core_reset_delay_q[1];
-  assign core_running = core_sync_reset_n && core_reset_delay_q[0];
+  assign core_running = core_sync_reset_n && core_reset_delay_q[0] && core_reset_delay_q[1];
 
   spc_reset_sync u_axi_reset_sync (
     .clk           (aclk),
