@@ -8,3 +8,6 @@ BENCH_FOUR_STATE := tools/bench_four_state.sh
 
 # Layout session of one script: $(call layout_script,script,log)
 layout_script = $(LAYOUT_TOOL) -threads $(TOOL_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null
+
+# Timing session of a script, followed by LOG SCRIPT
+TIMING_SESSION := $(LAYOUT_TOOL) -threads $(TOOL_THREADS) -no_splash -exit -log
