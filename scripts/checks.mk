@@ -14,7 +14,7 @@ OWN_BANK_DEF = $(call latest_def,bank,spc_bank)
 OWN_TOP_DEF = $(call latest_def,top,spc_top)
 OWN_BANK_LEF = $(firstword $(wildcard build/bank/final/spc_bank.lef) build/bank/place/spc_bank.lef)
 
-.PHONY: scan-shift xcheck flat-timing targets own-check-cases
+.PHONY: scan-shift xcheck flat-timing flat-timing-estimate targets own-check-cases
 
 # Netlists of the latest layouts
 # Others' build products are never prerequisites here, so that a check runs on what exists and never starts
@@ -81,3 +81,19 @@ own-check-cases: $(OWN_BUILD)/netlist/spc_bank.v
 		then echo "case $$case: passed a bad input"; status=1; else echo "case $$case: refused"; fi; \
 	done; \
 	exit $$status
+
+# Flat timing of the final layouts with the sign-off parasitics of both levels
+BANK_SIGNOFF_OUT ?= build/signoff/bank
+TOP_SIGNOFF_OUT ?= build/signoff/top
+FLAT_TIMING = $(PYTHON) scripts/flat_timing.py --top spc_top --block spc_bank --session "$(TIMING_SESSION)" \
+	--mode func=constraints/top_func.sdc --mode shift=constraints/top_shift.sdc
+
+flat-timing:
+	@$(FLAT_TIMING) --top-netlist $(TOP_SIGNOFF_OUT)/layout/final.v --block-netlist $(BANK_SIGNOFF_OUT)/layout/final.v \
+		--top-parasitics $(TOP_SIGNOFF_OUT)/parasitics --block-parasitics $(BANK_SIGNOFF_OUT)/parasitics \
+		--out $(OWN_BUILD)/flat
+
+# The same on the latest layouts with ideal clocks and no parasitics, an estimate until the sign-off runs exist
+flat-timing-estimate: $(OWN_BUILD)/netlist/spc_bank.v $(OWN_BUILD)/netlist/spc_top.v
+	@$(FLAT_TIMING) --top-netlist $(OWN_BUILD)/netlist/spc_top.v --block-netlist $(OWN_BUILD)/netlist/spc_bank.v \
+		--estimate --out $(OWN_BUILD)/flat_estimate
