@@ -14,7 +14,7 @@ OWN_BANK_DEF = $(call latest_def,bank,spc_bank)
 OWN_TOP_DEF = $(call latest_def,top,spc_top)
 OWN_BANK_LEF = $(firstword $(wildcard build/bank/final/spc_bank.lef) build/bank/place/spc_bank.lef)
 
-.PHONY: scan-shift xcheck flat-timing flat-timing-estimate targets own-check-cases
+.PHONY: scan-shift xcheck flat-timing flat-timing-estimate targets targets-estimate own-check-cases
 
 # Netlists of the latest layouts
 # Others' build products are never prerequisites here, so that a check runs on what exists and never starts
@@ -65,23 +65,6 @@ xcheck:
 		$(OWN_SRAM_MODELS) --out $(OWN_BUILD)/xcheck/top_synth || status=1; \
 	exit $$status
 
-# Known bad inputs, each of which its check must refuse
-own-check-cases: $(OWN_BUILD)/netlist/spc_bank.v
-	@status=0; \
-	for case in tests/cases/scan_shift/*.case; do \
-		echo "== case $$case"; \
-		if $(SCAN_SHIFT) --netlist $(OWN_BUILD)/netlist/spc_bank.v --top spc_bank --chains 16 --case $$case \
-			--out $(OWN_BUILD)/cases/scan_$$(basename $$case .case); \
-		then echo "case $$case: passed a bad input"; status=1; else echo "case $$case: refused"; fi; \
-	done; \
-	for case in tests/cases/xcheck/*.case; do \
-		echo "== case $$case"; \
-		if $(XCHECK_BANK) --sources $(call design_files,designs/bank.json) $(OWN_SRAM_MODELS) --case $$case \
-			--out $(OWN_BUILD)/cases/xcheck_$$(basename $$case .case); \
-		then echo "case $$case: passed a bad input"; status=1; else echo "case $$case: refused"; fi; \
-	done; \
-	exit $$status
-
 # Flat timing of the final layouts with the sign-off parasitics of both levels
 BANK_SIGNOFF_OUT ?= build/signoff/bank
 TOP_SIGNOFF_OUT ?= build/signoff/top
@@ -97,3 +80,49 @@ flat-timing:
 flat-timing-estimate: $(OWN_BUILD)/netlist/spc_bank.v $(OWN_BUILD)/netlist/spc_top.v
 	@$(FLAT_TIMING) --top-netlist $(OWN_BUILD)/netlist/spc_top.v --block-netlist $(OWN_BUILD)/netlist/spc_bank.v \
 		--estimate --out $(OWN_BUILD)/flat_estimate
+
+# Targets that sign-off does not measure, on the final layouts with the sign-off outputs of both levels
+OWN_LEFS := $(shell echo 'source flow/common.tcl; puts "$$tech_lef $$cell_lefs"' | tclsh)
+TARGETS = $(PYTHON) scripts/targets.py --lef $(OWN_LEFS) --bank-sdc constraints/bank_func.sdc \
+	--top-sdc constraints/top_func.sdc --session "$(TIMING_SESSION)"
+
+targets:
+	@$(TARGETS) --bank-def build/bank/final/spc_bank.def --top-def build/top/final/spc_top.def \
+		--bank-lef build/bank/final/spc_bank.lef \
+		--bank-lib SS=build/bank/final/spc_bank_slow.lib --bank-lib FF=build/bank/final/spc_bank_fast.lib \
+		--bank-report $(BANK_SIGNOFF_OUT)/report.json --top-report $(TOP_SIGNOFF_OUT)/report.json \
+		--bank-spef $(BANK_SIGNOFF_OUT)/parasitics --top-spef $(TOP_SIGNOFF_OUT)/parasitics --out $(OWN_BUILD)/targets
+
+# The same on the latest layouts with estimated parasitics, ideal clocks and the placed partition's view
+targets-estimate:
+	@$(TARGETS) --bank-def $(OWN_BANK_DEF) --top-def $(OWN_TOP_DEF) --bank-lef $(OWN_BANK_LEF) \
+		--bank-lib SS=build/bank/place/spc_bank_placed_slow.lib --bank-lib FF=build/bank/place/spc_bank_placed_slow.lib \
+		--estimate --out $(OWN_BUILD)/targets_estimate
+
+# Known bad inputs, each of which its check must refuse
+own-check-cases: $(OWN_BUILD)/netlist/spc_bank.v $(OWN_BUILD)/netlist/spc_top.v
+	@status=0; \
+	for case in tests/cases/scan_shift/*.case; do \
+		echo "== case $$case"; \
+		if $(SCAN_SHIFT) --netlist $(OWN_BUILD)/netlist/spc_bank.v --top spc_bank --chains 16 --case $$case \
+			--out $(OWN_BUILD)/cases/scan_$$(basename $$case .case); \
+		then echo "case $$case: passed a bad input"; status=1; else echo "case $$case: refused"; fi; \
+	done; \
+	for case in tests/cases/xcheck/*.case; do \
+		echo "== case $$case"; \
+		if $(XCHECK_BANK) --sources $(call design_files,designs/bank.json) $(OWN_SRAM_MODELS) --case $$case \
+			--out $(OWN_BUILD)/cases/xcheck_$$(basename $$case .case); \
+		then echo "case $$case: passed a bad input"; status=1; else echo "case $$case: refused"; fi; \
+	done; \
+	echo "== case tests/cases/flat_timing/late_clock.sdc"; \
+	if $(PYTHON) scripts/flat_timing.py --top spc_top --block spc_bank --session "$(TIMING_SESSION)" \
+		--mode func=tests/cases/flat_timing/late_clock.sdc --top-netlist $(OWN_BUILD)/netlist/spc_top.v \
+		--block-netlist $(OWN_BUILD)/netlist/spc_bank.v --estimate --out $(OWN_BUILD)/cases/flat_late_clock; \
+	then echo "case late_clock.sdc: passed a bad input"; status=1; else echo "case late_clock.sdc: refused"; fi; \
+	for case in tests/cases/targets/*.case; do \
+		echo "== case $$case"; \
+		if $(TARGETS) --bank-def $(OWN_BANK_DEF) --top-def $(OWN_TOP_DEF) --bank-lef $(OWN_BANK_LEF) --estimate \
+			--case $$case --out $(OWN_BUILD)/cases/targets_$$(basename $$case .case); \
+		then echo "case $$case: passed a bad input"; status=1; else echo "case $$case: refused"; fi; \
+	done; \
+	exit $$status
