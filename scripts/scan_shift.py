@@ -13,7 +13,7 @@ from cell_models import defined_modules, extra_models, liberty_models
 
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d")
-BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
+BUFFER = re.compile(r"^(BUF|HB|CKBUF|assign$)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_IN = "scan_in"
 SCAN_OUT = "scan_out"
@@ -95,8 +95,13 @@ def parse_netlist(text, source):
                     if kind != "wire":
                         module.ports[name] = (kind, (int(msb), int(lsb)) if msb is not None else None)
                 continue
+            assignment = re.match(r"^assign\s+(\\\S+\s|[^=\s]+)\s*=\s*(\\\S+\s*|[^;\s]+)$", statement)
+            if assignment:
+                module.instances.append(("assign", f"assign {net_name(assignment.group(1))}",
+                                         {"A": assignment.group(2), "Y": assignment.group(1)}))
+                continue
             if statement.startswith("assign"):
-                raise SystemExit(f"scan shift: {source}: assign statements are not traced: {statement[:80]}")
+                raise SystemExit(f"scan shift: {source}: unparsed assignment in {module.name}: {statement[:80]}")
             instance = re.match(r"^(\S+)\s+(\\\S+\s|\S+)\s*\((.*)\)$", statement, re.S)
             if not instance:
                 raise SystemExit(f"scan shift: {source}: unparsed statement in {module.name}: {statement[:80]}")
