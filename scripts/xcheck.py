@@ -86,6 +86,11 @@ def main():
     if len(unknown) > 20:
         print(f"xcheck: {len(unknown) - 20} more unknown outputs in {log}")
     if verdict is None:
+        if os.path.exists(log):
+            with open(log) as handle:
+                errors = [line.rstrip() for line in handle if "error" in line.lower()]
+            for line in errors[:5]:
+                print(line)
         print(f"xcheck: the bench gave no verdict (exit {result.returncode}), see {log}")
         sys.exit(1)
     print(f"xcheck: {arguments.top} {verdict} with {len(unknown)} unknown outputs, {time.time() - start:.0f} s")
