@@ -22,6 +22,20 @@ def partition_instances(netlist, block):
     return [name.strip().lstrip("\\") for name in found]
 
 
+def without_module(netlist, block, out):
+    """The top's netlist, less any stub of the partition that would stand in for its netlist"""
+    with open(netlist) as handle:
+        text = handle.read()
+    stripped, count = re.subn(rf"^\s*module\s+{block}\b.*?^\s*endmodule\b", "", text, flags=re.M | re.S)
+    if not count:
+        return netlist
+    copy = os.path.join(out, os.path.basename(netlist))
+    with open(copy, "w") as handle:
+        handle.write(stripped)
+    print(f"flat timing: a stub of {block} taken out of {netlist}")
+    return copy
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
@@ -56,7 +70,8 @@ def main():
         print(f"flat timing: missing {path}")
     if missing:
         fail(f"{len(missing)} inputs are missing, so nothing was timed")
-    instances = partition_instances(arguments.top_netlist, arguments.block)
+    top_netlist = without_module(arguments.top_netlist, arguments.block, arguments.out)
+    instances = partition_instances(top_netlist, arguments.block)
     if not instances:
         fail(f"no instance of {arguments.block} in {arguments.top_netlist}")
     kind = "estimate on placed netlists, ideal clocks, no parasitics" if arguments.estimate else "sign-off parasitics"
@@ -69,7 +84,7 @@ def main():
             log = os.path.join(arguments.out, f"{mode}_{corner}.log")
             environment = dict(os.environ,
                                FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_TOP=arguments.top,
-                               FLAT_NETLISTS=f"{arguments.block_netlist} {arguments.top_netlist}",
+                               FLAT_NETLISTS=f"{arguments.block_netlist} {top_netlist}",
                                FLAT_SDC=" ".join(sdc), FLAT_INSTANCES=" ".join(instances), FLAT_OUT=arguments.out,
                                FLAT_CLOCK_TREE="0" if arguments.estimate else "1",
                                FLAT_TOP_SPEF="" if arguments.estimate else

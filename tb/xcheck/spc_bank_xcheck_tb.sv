@@ -147,8 +147,17 @@ module spc_bank_xcheck_tb;
       if (edge_count >= 2) unknown += unknown_outputs($sformatf("after edge %0d", edge_count));
     end
     if (cfg_free_granules !== 11'd1024) $display("xcheck: note, cfg_free_granules reads %b", cfg_free_granules);
+
+    // reset again from a known state, checking every cycle
+    $display("xcheck: rst_n low again for %0d cycles", RESET_CYCLES);
+    rst_n = 1'b0;
+    for (int cycle = 1; cycle <= RESET_CYCLES + RUN_CYCLES; cycle++) begin
+      @(negedge clk);
+      if (cycle == RESET_CYCLES) rst_n = 1'b1;
+      unknown += unknown_outputs($sformatf("in cycle %0d of the second reset", cycle));
+    end
     if (unknown) $error("xcheck: %0d unknown control outputs", unknown);
-    $display("xcheck: %0d unknown control outputs over %0d checked cycles", unknown, RUN_CYCLES + 1);
+    $display("xcheck: %0d unknown control outputs over %0d checked cycles", unknown, 2 * RUN_CYCLES + RESET_CYCLES + 1);
     $display("xcheck: %s", unknown ? "FAIL" : "PASS");
     $finish;
   end

@@ -220,9 +220,26 @@ module spc_top_xcheck_tb;
       @(negedge clk);
       if (edge_count >= FIRST_CHECKED_EDGE) unknown += unknown_outputs($sformatf("after clk edge %0d", edge_count));
     end
+
+    // reset each domain alone from a known state, checking every cycle
+    $display("xcheck: rst_n alone low for %0d clk cycles", RESET_CYCLES);
+    rst_n = 1'b0;
+    for (int cycle = 1; cycle <= RESET_CYCLES + RUN_CYCLES; cycle++) begin
+      @(negedge clk);
+      if (cycle == RESET_CYCLES) rst_n = 1'b1;
+      unknown += unknown_outputs($sformatf("in cycle %0d of the core reset", cycle));
+    end
+    $display("xcheck: aresetn alone low for %0d clk cycles", RESET_CYCLES);
+    aresetn = 1'b0;
+    for (int cycle = 1; cycle <= RESET_CYCLES + RUN_CYCLES; cycle++) begin
+      @(negedge clk);
+      if (cycle == RESET_CYCLES) aresetn = 1'b1;
+      unknown += unknown_outputs($sformatf("in cycle %0d of the AXI reset", cycle));
+    end
+
     if (unknown) $error("xcheck: %0d unknown control outputs", unknown);
     $display("xcheck: %0d unknown control outputs over %0d checked cycles", unknown,
-             RUN_CYCLES - FIRST_CHECKED_EDGE + 3);
+             RUN_CYCLES - FIRST_CHECKED_EDGE + 3 + 2 * (RESET_CYCLES + RUN_CYCLES));
     $display("xcheck: %s", unknown ? "FAIL" : "PASS");
     $finish;
   end
