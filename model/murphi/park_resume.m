@@ -9,6 +9,7 @@ const
   BANK_OUTSTANDING: 2;
   TOP_OUTSTANDING: 2;
   RESETS: true;
+  AXI: true;
   PER_BANK_VALID: true;
   PARK_WAITS_FOR_RESUME: true;
 
@@ -25,6 +26,9 @@ type
   -- The link partners see rst_n at the pin, the top two edges later through
   -- its synchronizer and the banks one edge after the top, in both directions.
   phase_t: enum { RUN, PIN_LOW, TOP_LOW, ALL_LOW, PIN_HIGH, TOP_HIGH };
+
+  -- aresetn reaches the AXI master at the pin and the slave through its synchronizer
+  axi_phase_t: enum { AXI_RUN, AXI_PIN_LOW, AXI_ALL_LOW, AXI_PIN_HIGH };
 
   beat_request_t: record
     write: boolean;
@@ -101,6 +105,18 @@ var
   -- banks
   bank: array [bank_t] of bank_state_t;
 
+  -- AXI master, slave and the store enable bit of CTRL
+  axi_phase: axi_phase_t;
+  address_valid: boolean;
+  data_valid: boolean;
+  write_value: boolean;
+  address_taken: boolean;
+  data_taken: boolean;
+  taken_value: boolean;
+  response_valid: boolean;
+  written: boolean;
+  store_enable: boolean;
+
   -- register file side
   spill_link: array [bank_t] of register_message_t;
   rf_has: array [wave_t] of array [bank_t] of array [index_t] of boolean;
@@ -167,6 +183,23 @@ begin
   end;
   undefine inflight;
   inflight_count := 0;
+  store_enable := true;
+end;
+
+procedure clear_axi_master();
+begin
+  address_valid := false;
+  data_valid := false;
+  undefine write_value;
+  undefine written;
+end;
+
+procedure clear_axi_slave();
+begin
+  address_taken := false;
+  data_taken := false;
+  undefine taken_value;
+  response_valid := false;
 end;
 
 procedure clear_bank(b: bank_t);
@@ -217,6 +250,9 @@ end;
 startstate "reset"
 begin
   phase := RUN;
+  axi_phase := AXI_RUN;
+  clear_axi_master();
+  clear_axi_slave();
   clear_links();
   clear_top();
   for b: bank_t do
@@ -313,6 +349,7 @@ ruleset b: bank_t; on_chip: boolean do
   rule "bank takes a spill"
     banks_running() & spill_link[b].valid
     & bank[b].queued + BEATS <= QUEUE_BEATS
+    & (!on_chip | store_enable)
   ==>
   var w: wave_t;
       i: index_t;
@@ -685,6 +722,103 @@ rule "banks leave reset"
 ==>
 begin
   phase := RUN;
+end;
+
+-- AXI4-Lite write of CTRL.store_enable, alone or across either reset
+
+function axi_master_running(): boolean;
+begin
+  return axi_phase = AXI_RUN | axi_phase = AXI_PIN_HIGH;
+end;
+
+function axi_slave_running(): boolean;
+begin
+  return axi_phase = AXI_RUN | axi_phase = AXI_PIN_LOW;
+end;
+
+ruleset value: boolean do
+  rule "master starts a write"
+    AXI & axi_master_running() & !address_valid & !data_valid & isundefined(written)
+  ==>
+  begin
+    address_valid := true;
+    data_valid := true;
+    write_value := value;
+    written := false;
+  end;
+end;
+
+rule "slave takes the write address"
+  axi_slave_running() & top_running() & address_valid & !address_taken
+==>
+begin
+  address_valid := false;
+  address_taken := true;
+end;
+
+rule "slave takes the write data"
+  axi_slave_running() & top_running() & data_valid & !data_taken
+==>
+begin
+  data_valid := false;
+  data_taken := true;
+  taken_value := write_value;
+  undefine write_value;
+end;
+
+rule "slave writes the register"
+  axi_slave_running() & top_running() & address_taken & data_taken & !response_valid
+==>
+begin
+  assert isundefined(written) | !written "register written twice by one write";
+  if !isundefined(written) then
+    written := true;
+  end;
+  store_enable := taken_value;
+  address_taken := false;
+  data_taken := false;
+  undefine taken_value;
+  response_valid := true;
+end;
+
+-- A response already waiting is still given while the core is in reset.
+rule "master takes the response"
+  axi_slave_running() & axi_master_running() & response_valid
+==>
+begin
+  assert !isundefined(written) & written "write response without a register write";
+  response_valid := false;
+  undefine written;
+end;
+
+rule "aresetn falls"
+  AXI & axi_phase = AXI_RUN
+==>
+begin
+  axi_phase := AXI_PIN_LOW;
+  clear_axi_master();
+end;
+
+rule "AXI slave enters reset"
+  axi_phase = AXI_PIN_LOW
+==>
+begin
+  axi_phase := AXI_ALL_LOW;
+  clear_axi_slave();
+end;
+
+rule "aresetn rises"
+  axi_phase = AXI_ALL_LOW
+==>
+begin
+  axi_phase := AXI_PIN_HIGH;
+end;
+
+rule "AXI slave leaves reset"
+  axi_phase = AXI_PIN_HIGH
+==>
+begin
+  axi_phase := AXI_RUN;
 end;
 
 -- Properties

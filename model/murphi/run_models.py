@@ -15,11 +15,19 @@ TIME_LIMIT_S = 300
 # Each run sets some of the model's constants. A run with an expected message
 # must stop on exactly that message, which shows the model catches the fault
 # that the constant brings back.
+# The AXI write runs beside the smallest size only, to keep the others fast.
 SIZES = {
-    "2w2b1r": {"WAVES": "2", "BANKS": "2", "REGISTERS": "1"},
-    "2w1b2r": {"WAVES": "2", "BANKS": "1", "REGISTERS": "2"},
-    "1w2b2r": {"WAVES": "1", "BANKS": "2", "REGISTERS": "2"},
+    "2w2b1r": {"WAVES": "2", "BANKS": "2", "REGISTERS": "1", "AXI": "false"},
+    "2w1b2r": {"WAVES": "2", "BANKS": "1", "REGISTERS": "2", "AXI": "false"},
+    "1w2b2r": {"WAVES": "1", "BANKS": "2", "REGISTERS": "2", "AXI": "true"},
 }
+
+# Three entries of one header SRAM with uniform registers only, for the
+# header store, and two entries with slots, overflow and backpressure.
+HEADERS = {"ENTRIES": "3", "SRAM0_ENTRIES": "3", "GRANULES": "false", "SLOTS": "7",
+           "BACKPRESSURE": "false", "PAIRS": "3"}
+SLOTS = {"ENTRIES": "2", "SRAM0_ENTRIES": "1", "GRANULES": "true", "SLOTS": "2",
+         "BACKPRESSURE": "true", "PAIRS": "1", "OUTSTANDING": "2"}
 
 RUNS = []
 for size, constants in SIZES.items():
@@ -31,6 +39,13 @@ RUNS += [
     ("park_resume_park_during_resume", "park_resume",
      dict(SIZES["1w2b2r"], PARK_WAITS_FOR_RESUME="false"),
      "spill of a register that has not returned from its resume"),
+    ("header_buffer", "header_buffer", {"WAITING": "3"}, None),
+    ("header_buffer_two_places", "header_buffer", {"WAITING": "2"}, None),
+    ("header_buffer_one_place", "header_buffer", {"WAITING": "1"}, "header buffer overflow"),
+    ("bank_pipeline_headers", "bank_pipeline", HEADERS, None),
+    ("bank_pipeline_slots", "bank_pipeline", SLOTS, None),
+    ("bank_pipeline_newest_header_first", "bank_pipeline", dict(HEADERS, DRAIN_OLDEST="false", DRAIN_CHECK="false"),
+     "fill read a header other than the newest of its entry"),
 ]
 
 
@@ -41,6 +56,38 @@ def set_constants(text, constants):
         if count != 1:
             raise SystemExit("constant %s not found exactly once" % name)
     return text
+
+
+def render_trace(output):
+    """List the rules of a counterexample, one a line, with the operation
+    that each clock edge of the bank pipeline issued."""
+    values = {}
+    lines = []
+    cycle = 0
+    steps = output.split("----------")
+    for step in steps:
+        rule = re.search(r'^(Rule "([^"]+)"(.*) fired\.|Startstate .* fired\.)', step, re.MULTILINE)
+        for name, value in re.findall(r"^(\S+):(\S+)$", step, re.MULTILINE):
+            values[name] = value
+        if not rule:
+            continue
+        text = rule.group(0)
+        if rule.group(2) == "clock" and "bank.check.valid" in values:
+            cycle += 1
+            issued = "none"
+            if values.get("bank.check.valid") == "true":
+                kind = "spill" if values.get("bank.check.spill") == "true" else \
+                    "fill (%s)" % values.get("bank.check.kind", "?").lower()
+                issued = "%s of entry %s" % (kind, values.get("bank.check.entry", "?"))
+            text = "cycle %d: issued %s, %s headers waiting (%s)" % (
+                cycle, issued, values.get("bank.waiting_count", "?"), rule.group(3).strip(", "))
+        lines.append(text)
+    failure = re.search(r"error trace for the error:\s*\n\s*([^\n]+)", output)
+    if failure:
+        if lines:
+            lines[-1] += ", where it fails"
+        lines.append(failure.group(1).strip())
+    return "\n".join(lines) + "\n"
 
 
 def run_one(build, name, model, constants, expected):
@@ -69,6 +116,8 @@ def run_one(build, name, model, constants, expected):
         timed_out = True
     seconds = time.monotonic() - start
     log_path.write_text(output)
+    if "error trace" in output:
+        (build / (name + ".trace")).write_text(render_trace(output))
 
     states = re.search(r"^\s*(\d+) states, (\d+) rules fired", output, re.MULTILINE)
     failure = re.search(r"error trace for the error:\s*\n\s*([^\n]+)", output) or \
