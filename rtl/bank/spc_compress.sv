@@ -42,13 +42,28 @@ module spc_compress
   // check every delta against lane 0 while the spill waits at issue, a cycle ahead of the form choice
   for (genvar i = 1; i < LANES; i++) begin : g_lane
     logic [LANE_BITS-1:0] lane;
-    logic [LANE_BITS-8:0] high;
+    logic [LANE_BITS-1:7] negated;
+    logic [LANE_BITS-1:7] propagate;
+    logic [LANE_BITS-2:7] either;
+    logic [LANE_BITS-2:7] both;
+    logic carry8;
+    logic carry16;
 
     assign lane = issue_data[i*LANE_BITS +: LANE_BITS];
-    assign high = (LANE_BITS-7)'((lane - issue_data[LANE_BITS-1:0]) >> 7);
+    assign negated = ~issue_data[LANE_BITS-1:7];
+    assign propagate = lane[LANE_BITS-1:7] ^ negated[LANE_BITS-1:7];
+    assign either = lane[LANE_BITS-2:7] | negated[LANE_BITS-2:7];
+    assign both = lane[LANE_BITS-2:7] & negated[LANE_BITS-2:7];
     assign issue_equal[i-1] = lane == issue_data[LANE_BITS-1:0];
-    assign issue_fits8[i-1] = (&high) | ~|high;
-    assign issue_fits16[i-1] = (&high[LANE_BITS-8:8]) | ~|high[LANE_BITS-8:8];
+
+    // A delta fits when its upper bits are all zeros or all ones. Each case fixes every upper carry, so the
+    // test needs only the carry out of the low bits (no borrow there), not a subtraction over all 32.
+    assign carry8 = lane[6:0] >= issue_data[6:0];
+    assign carry16 = lane[14:0] >= issue_data[14:0];
+    assign issue_fits8[i-1] = (&(propagate[31:8] ~^ either[30:7]) & (propagate[7] == carry8))
+                            | (&(~propagate[31:8] ~^ both[30:7]) & (~propagate[7] == carry8));
+    assign issue_fits16[i-1] = (&(propagate[31:16] ~^ either[30:15]) & (propagate[15] == carry16))
+                             | (&(~propagate[31:16] ~^ both[30:15]) & (~propagate[15] == carry16));
   end
 
   // hold the register and its checks
