@@ -404,7 +404,7 @@ def main():
             top, {block: (float(outline.group(2)), float(outline.group(3)))}, block)),
         ("m6_band_tracks", lambda: band_tracks(bank, pitches, widths, lef_vias, "M6")),
         ("ir_drop_sum", lambda: ir_drop_sum({"bank": arguments.bank_report or "", "top": arguments.top_report or ""})),
-        ("r12_nets", lambda: r12_nets(r12_levels(arguments), arguments.session, arguments.out)),
+        ("r12_nets", lambda: r12_nets(r12_levels(arguments, bank, top), arguments.session, arguments.out)),
     ]
     results = []
     for key, judge in checks:
@@ -418,7 +418,7 @@ def main():
         print(f"   {results[-1][1]}")
 
     # Write the figures and the rows for the pending list
-    kind = "estimate on placed layouts" if arguments.estimate else "final layouts"
+    kind = "estimate on the latest layouts" if arguments.estimate else "final layouts"
     with open(os.path.join(arguments.out, "targets.txt"), "w") as handle:
         handle.write(f"# {kind}\n")
         for key, text, passed in results:
@@ -466,17 +466,23 @@ def apply_case(arguments, path):
     return fields["expect"]
 
 
-def r12_levels(arguments):
-    tree = "0" if arguments.estimate else "1"
+def clock_tree(layout):
+    return any(name.startswith(("clkbuf", "clkload")) for name in layout.components)
+
+
+def r12_levels(arguments, bank, top):
+    """Session settings of each level; an estimate propagates the clocks of a level that has its tree"""
+    trees = {level: "1" if not arguments.estimate or clock_tree(layout) else "0"
+             for level, layout in (("bank", bank), ("top", top))}
     views = dict(entry.split("=", 1) for entry in arguments.bank_lib)
     for corner in R12_CORNERS:
         if corner not in views or not os.path.exists(views[corner]):
             raise SystemExit(f"targets: no timing view of the partition at {corner} for the top")
     levels = {
         "bank": dict(R12_DEF=arguments.bank_def, R12_LEFS="", R12_SDC=arguments.bank_sdc,
-                     R12_CLOCKS="clk", R12_CLOCK_TREE=tree, libs={}, spef=""),
+                     R12_CLOCKS="clk", R12_CLOCK_TREE=trees["bank"], libs={}, spef=""),
         "top": dict(R12_DEF=arguments.top_def, R12_LEFS=arguments.bank_lef, R12_SDC=arguments.top_sdc,
-                    R12_CLOCKS="clk aclk", R12_CLOCK_TREE=tree, libs=views, spef=""),
+                    R12_CLOCKS="clk aclk", R12_CLOCK_TREE=trees["top"], libs=views, spef=""),
     }
     for level, folder in (("bank", arguments.bank_spef), ("top", arguments.top_spef)):
         if arguments.estimate:
