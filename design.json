@@ -16,6 +16,7 @@
     "rtl/bank/spc_l1_queue.sv",
     "rtl/bank/spc_report.sv",
     "rtl/top/spc_axi_slave.sv",
+    "rtl/top/spc_event_counter.sv",
     "rtl/top/spc_l1_arbiter.sv",
     "rtl/top/spc_l1_half.sv",
     "rtl/top/spc_lowest_select.sv",

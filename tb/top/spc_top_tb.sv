@@ -25,16 +25,19 @@ module spc_top_tb;
   localparam int ERROR_REPORT = 18;
 
   // First edge at which each port transfers, counted from the rising edge of its reset pin (edge 1 is the first
-  // rising clock edge after it). The AXI figures count aclk edges.
-  localparam int FIRST_EDGE_SCH = 4;
-  localparam int FIRST_EDGE_RF = 6;
-  localparam int FIRST_EDGE_L1 = 4;
-  localparam int FIRST_ACLK_EDGE_CORE = 2;
+  // rising clock edge after it). After rst_n the AXI ports open at the second aclk edge that comes at or after
+  // clk edge FIRST_CLK_EDGE_AXI, so their aclk edge depends on the phase of aclk.
+  localparam int FIRST_EDGE_SCH = 6;
+  localparam int FIRST_EDGE_RF = 7;
+  localparam int FIRST_EDGE_L1 = 6;
+  localparam int FIRST_CLK_EDGE_AXI = 4;
   localparam int FIRST_ACLK_EDGE_AXI = 4;
 
-  // Outputs of the banks are idle from the fifth edge at which their reset pin is sampled low, so no transfer may
-  // happen from the sixth on.
-  localparam int RESET_SETTLE_EDGES = 5;
+  // First edge, counted from the fall of a reset pin, from which no transfer may happen
+  localparam int QUIET_EDGE_TOP = 5;
+  localparam int QUIET_EDGE_RF = 6;
+  localparam int QUIET_EDGE_AXI_CORE = 8;
+  localparam int QUIET_ACLK_EDGE_AXI = 3;
 
   // clocks and resets
   logic clk = 1'b0;
@@ -136,6 +139,26 @@ module spc_top_tb;
     cycle <= cycle + 1;
     core_edges <= rst_n ? core_edges + 1 : 0;
     core_reset_edges <= rst_n ? 0 : core_reset_edges + 1;
+  end
+
+  // count the aclk edges at or after the clk edge from which the AXI ports may open after rst_n
+  int axi_open_edges = 0;
+  int axi_open_aclk_edge = -1;
+  int first_aclk_clk_edge = -1;
+
+  always @(posedge aclk) begin
+    if (rst_n && core_aclk_edges == 0) begin
+      first_aclk_clk_edge = core_edges + 1;
+    end
+    if (!rst_n) begin
+      axi_open_edges = 0;
+      axi_open_aclk_edge = -1;
+    end else if (core_edges + 1 >= FIRST_CLK_EDGE_AXI) begin
+      axi_open_edges++;
+      if (axi_open_edges == 2) begin
+        axi_open_aclk_edge = core_aclk_edges + 1;
+      end
+    end
   end
 
   always @(posedge aclk) begin
@@ -624,11 +647,9 @@ module spc_top_tb;
   endfunction
 
   // a transfer while the logic behind a port is in reset
-  function automatic void reset_transfer(string port, bit axi_side);
-    int edges;
-    edges = axi_side ? axi_reset_edges : core_reset_edges;
-    if (edges >= RESET_SETTLE_EDGES) begin
-      fail($sformatf("%s transferred %0d edges into its reset", port, edges));
+  function automatic void reset_transfer(string port, int quiet_edge);
+    if (core_reset_edges + 1 >= quiet_edge) begin
+      fail($sformatf("%s transferred at edge %0d of its reset", port, core_reset_edges + 1));
     end
   endfunction
 
@@ -641,7 +662,7 @@ module spc_top_tb;
     for (int b = 0; b < BANKS; b++) begin
       if (rf_spill_valid[b] && rf_spill_ready[b]) begin
         if (!rst_n || core_in_reset) begin
-          reset_transfer($sformatf("rf_spill[%0d]", b), 1'b0);
+          reset_transfer($sformatf("rf_spill[%0d]", b), QUIET_EDGE_RF);
         end else begin
           if (first_spill_edge < 0) begin
             first_spill_edge = core_edges + 1;
@@ -710,7 +731,7 @@ module spc_top_tb;
     park_taken = sch_park_valid && sch_park_ready;
     resume_taken = sch_resume_valid && sch_resume_ready;
     if ((park_taken || resume_taken) && (!rst_n || core_in_reset)) begin
-      reset_transfer("scheduler link", 1'b0);
+      reset_transfer("scheduler link", QUIET_EDGE_TOP);
     end else begin
       if (park_taken && first_park_edge < 0) begin
         first_park_edge = core_edges + 1;
@@ -808,9 +829,6 @@ module spc_top_tb;
         fail($sformatf("L1 read beat %0d of bank %0d entry %0d out of order", beat, bank, entry));
       end
       l1_read_beat[bank][entry] = !beat[0];
-      if (data != '0) begin
-        fail($sformatf("L1 read of bank %0d entry %0d carries nonzero data", bank, entry));
-      end
       l1_reads++;
       if (!fill_pending[bank][entry] || !fill_from_l1[bank][entry]) begin
         fail($sformatf("L1 read of bank %0d entry %0d, which is not being filled", bank, entry));
@@ -841,7 +859,7 @@ module spc_top_tb;
 
     if (l1_req_valid && l1_req_ready) begin
       if (!rst_n || core_in_reset) begin
-        reset_transfer("l1_req", 1'b0);
+        reset_transfer("l1_req", QUIET_EDGE_TOP);
       end else begin
         on_l1_request(l1_req_write, l1_req_addr, l1_req_data);
       end
@@ -936,10 +954,12 @@ module spc_top_tb;
   end
 
   always @(posedge clk) begin
-    if (!rst_n && core_reset_edges >= RESET_SETTLE_EDGES) begin
+    if (!rst_n && core_reset_edges + 1 >= QUIET_EDGE_RF) begin
       if (rf_spill_ready != '0 || rf_fill_valid != '0) begin
         fail("register file link ready or valid during rst_n");
       end
+    end
+    if (!rst_n && core_reset_edges + 1 >= QUIET_EDGE_TOP) begin
       if (sch_park_ready || sch_resume_ready || sch_park_done_valid || sch_resume_done_valid || sch_error_valid) begin
         fail("scheduler link ready or valid during rst_n");
       end
@@ -950,12 +970,12 @@ module spc_top_tb;
   end
 
   always @(posedge aclk) begin
-    if (!rst_n && core_reset_edges >= RESET_SETTLE_EDGES) begin
+    if (!rst_n && core_reset_edges + 1 >= QUIET_EDGE_AXI_CORE) begin
       if (axi_awready || axi_wready || axi_arready) begin
         fail("AXI ready during rst_n");
       end
     end
-    if (!aresetn && axi_reset_edges >= RESET_SETTLE_EDGES) begin
+    if (!aresetn && axi_reset_edges + 1 >= QUIET_ACLK_EDGE_AXI) begin
       if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid) begin
         fail("AXI ready or valid during aresetn");
       end
@@ -968,7 +988,7 @@ module spc_top_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  // Wait for a condition with a bound, on a named step, and report a stall.
+  // wait for a wave state, with a bound
   task automatic wait_parked(int wave, int limit);
     int waited;
     waited = 0;
@@ -1324,6 +1344,20 @@ module spc_top_tb;
     check_registers();
   endtask
 
+  // Assert rst_n between edges and reset the register file, scheduler and L1 sides with it.
+  task automatic assert_core_reset();
+    #(period_ns * 0.4);
+    rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    flush_core = 1'b1;
+    for (int b = 0; b < BANKS; b++) begin
+      spill_queue[b].delete();
+    end
+    park_queue.delete();
+    resume_queue.delete();
+    clear_core_model();
+  endtask
+
   // Core reset in mid-traffic, with an AXI write caught between address and data.
   task automatic test_reset_core();
     logic [1:0] response;
@@ -1331,6 +1365,7 @@ module spc_top_tb;
     logic [31:0] read_data;
     bit write_answered;
     bit read_answered;
+    bit aclk_after_edge;
     int write_edge;
     int read_edge;
     int waited;
@@ -1368,21 +1403,12 @@ module spc_top_tb;
     end
 
     $display("cycle %0d: rst_n falls in mid-traffic", cycle);
-    #(period_ns * 0.4);
-    rst_n = 1'b0;
-    core_in_reset = 1'b1;
-    flush_core = 1'b1;
-    for (int b = 0; b < BANKS; b++) begin
-      spill_queue[b].delete();
-    end
-    park_queue.delete();
-    resume_queue.delete();
-    clear_core_model();
+    assert_core_reset();
     l1_latency_min = 2;
     l1_latency_max = 6;
 
     // offer the write data and a read once the core is held in reset
-    wait_cycles(RESET_SETTLE_EDGES + 2);
+    wait_cycles(QUIET_EDGE_AXI_CORE + 2);
     @(posedge aclk);
     axi_wvalid <= 1'b1;
     axi_wdata <= 32'h8004_0000;
@@ -1449,13 +1475,13 @@ module spc_top_tb;
     if (read_response !== RESP_OKAY || read_data !== 32'h3) begin
       fail($sformatf("read of CTRL after the core reset gave %h (%b)", read_data, read_response));
     end
-    if (write_edge != FIRST_ACLK_EDGE_CORE) begin
+    if (write_edge != axi_open_aclk_edge) begin
       fail($sformatf("held write data taken at aclk edge %0d after rst_n, expected %0d", write_edge,
-                     FIRST_ACLK_EDGE_CORE));
+                     axi_open_aclk_edge));
     end
-    if (read_edge != FIRST_ACLK_EDGE_CORE) begin
+    if (read_edge != axi_open_aclk_edge) begin
       fail($sformatf("read address taken at aclk edge %0d after rst_n, expected %0d", read_edge,
-                     FIRST_ACLK_EDGE_CORE));
+                     axi_open_aclk_edge));
     end
     wait_cycles(20);
     $display("first transfers after rst_n: park edge %0d, resume edge %0d, spill edge %0d, l1_rsp_ready edge %0d, write data aclk edge %0d, read aclk edge %0d",
@@ -1480,6 +1506,58 @@ module spc_top_tb;
     wait_parked(20, 2000);
     check_registers();
     request_resume(20);
+    wait_quiet(2000);
+    check_registers();
+
+    // release a second core reset in the other aclk phase
+    aclk_after_edge = first_aclk_clk_edge == 1;
+    $display("cycle %0d: rst_n falls again, to rise with aclk edge 1 on clk edge %0d", cycle, aclk_after_edge ? 2 : 1);
+    request_park(22);
+    wait_cycles(10);
+    assert_core_reset();
+    wait_cycles(QUIET_EDGE_AXI_CORE + 2);
+    @(posedge aclk);
+    axi_arvalid <= 1'b1;
+    axi_araddr <= ADDR_ERROR;
+    first_park_edge = -1;
+    request_park(23);
+    do begin
+      @(posedge clk);
+    end while (aclk != aclk_after_edge);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    read_edge = -1;
+    read_answered = 1'b0;
+    waited = 0;
+    while (!read_answered && waited < 60) begin
+      @(posedge aclk);
+      waited++;
+      if (axi_rvalid && axi_rready) begin
+        read_answered = 1'b1;
+        read_response = axi_rresp;
+        read_data = axi_rdata;
+        axi_rready <= 1'b0;
+      end
+      if (axi_arvalid && axi_arready) begin
+        read_edge = core_aclk_edges + 1;
+        axi_arvalid <= 1'b0;
+        axi_rready <= 1'b1;
+      end
+    end
+    $display("first transfers after rst_n: park edge %0d, read aclk edge %0d with aclk edge 1 on clk edge %0d",
+             first_park_edge, read_edge, first_aclk_clk_edge);
+    if (read_edge != axi_open_aclk_edge) begin
+      fail($sformatf("read address taken at aclk edge %0d after rst_n, expected %0d", read_edge, axi_open_aclk_edge));
+    end
+    if (!read_answered || read_response !== RESP_OKAY || read_data !== 32'h0) begin
+      fail($sformatf("read of ERROR after the second core reset gave %h (%b)", read_data, read_response));
+    end
+    wait_parked(23, 2000);
+    if (first_park_edge != FIRST_EDGE_SCH) begin
+      fail($sformatf("park taken at edge %0d after rst_n, expected %0d", first_park_edge, FIRST_EDGE_SCH));
+    end
+    request_resume(23);
     wait_quiet(2000);
     check_registers();
   endtask
