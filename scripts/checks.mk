@@ -14,7 +14,7 @@ OWN_BANK_DEF = $(call latest_def,bank,spc_bank)
 OWN_TOP_DEF = $(call latest_def,top,spc_top)
 OWN_BANK_LEF = $(firstword $(wildcard build/bank/final/spc_bank.lef) build/bank/place/spc_bank.lef)
 
-.PHONY: scan-shift xcheck flat-timing flat-timing-estimate targets targets-estimate own-check-cases
+.PHONY: scan-shift xcheck xcheck-layout flat-timing flat-timing-estimate targets targets-estimate own-check-cases
 
 # Netlists of the latest layouts
 # Others' build products are never prerequisites here, so that a check runs on what exists and never starts
@@ -63,6 +63,15 @@ xcheck:
 		--out $(OWN_BUILD)/xcheck/top_rtl || status=1; \
 	$(XCHECK_TOP) --sources rtl/common/spc_pkg.sv build/top/synth/spc_top.v build/bank/synth/spc_bank.v \
 		$(OWN_SRAM_MODELS) --out $(OWN_BUILD)/xcheck/top_synth || status=1; \
+	exit $$status
+
+# The same on the netlists of the latest layouts, scan flops and clock trees included
+xcheck-layout: $(OWN_BUILD)/netlist/spc_bank.v $(OWN_BUILD)/netlist/spc_top.v
+	@status=0; \
+	$(XCHECK_BANK) --sources rtl/common/spc_pkg.sv $(OWN_BUILD)/netlist/spc_bank.v $(OWN_SRAM_MODELS) \
+		--out $(OWN_BUILD)/xcheck/bank_layout || status=1; \
+	$(XCHECK_TOP) --sources rtl/common/spc_pkg.sv $(OWN_BUILD)/netlist/spc_top.v $(OWN_BUILD)/netlist/spc_bank.v \
+		$(OWN_SRAM_MODELS) --out $(OWN_BUILD)/xcheck/top_layout || status=1; \
 	exit $$status
 
 # Flat timing of the final layouts with the sign-off parasitics of both levels
