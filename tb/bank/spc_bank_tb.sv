@@ -1333,6 +1333,7 @@ module spc_bank_tb;
     int free_before;
     int pulses;
     entry_t entry;
+    longint edge_at;
     predict_slots = 1'b1;
     rf_ready_always = 1'b1;
     l1_delay_min = 4;
@@ -1376,6 +1377,37 @@ module spc_bank_tb;
     queue_fill(entry);
     queue_fill(entry_of(44, 6));
     settle("R9 resume returns the first data");
+
+    // fill an entry while a spill to a neighbouring entry sets or clears its held bit
+    $display("held: fills of entries next to a spill in flight");
+    for (int bit_index = 0; bit_index < ENTRY_BITS; bit_index++) begin
+      for (int state = 0; state < 3; state++) begin
+        for (int store = 0; store < 2; store++) begin
+          for (int offset = -1; offset < 4; offset++) begin
+            entry_t near;
+            entry_t other;
+            near = entry_t'(below(ENTRIES));
+            other = near ^ entry_t'(1 << bit_index);
+            if (state > 0) begin
+              cfg_store_enable <= state == 1;
+              wait_edges(2);
+              queue_spill(other, make_register(pick_form()));
+              settle_quick();
+            end
+            cfg_store_enable <= store == 1;
+            wait_edges(2);
+            edge_at = cycle + 3;
+            queue_spill(near, make_register(pick_form()), edge_at);
+            queue_fill(other, edge_at + offset);
+            settle_quick();
+            cfg_store_enable <= 1'b1;
+            queue_fill(near);
+            settle_quick();
+          end
+        end
+      end
+    end
+    settle("held neighbours");
   endtask
 
   // store full and disabled under L1 backpressure
@@ -1569,9 +1601,33 @@ module spc_bank_tb;
       settle($sformatf("allocator free and allocation, spill offset %0d", (step % 3) - 1));
     end
 
+    // free each row in turn and fill it with singles and a pair
+    $display("forms: every row filled by singles and a pair");
+    for (int raw = 0; raw < ENTRIES; raw++)
+      if (entry_spill[raw] >= 0)
+        queue_fill(entry_t'(raw));
+    settle_quick();
+    for (int raw = 0; raw < 256; raw++)
+      queue_spill(entry_t'(raw), make_register(FORM_RAW));
+    settle("every row, store full");
+    for (int row = 0; row < 256; row++) begin
+      edge_at = cycle + 2;
+      queue_fill(entry_t'(row), edge_at);
+      queue_spill(entry_t'(300), make_register(row % 2 == 0 ? FORM_DELTA8 : FORM_DELTA16), edge_at + 1);
+      queue_spill(entry_t'(301), make_register(row % 2 == 0 ? FORM_DELTA16 : FORM_DELTA8), edge_at + 2);
+      queue_spill(entry_t'(302), make_register(FORM_DELTA8), edge_at + 3);
+      queue_fill(entry_t'(300), edge_at + 8);
+      queue_fill(entry_t'(301), edge_at + 9);
+      queue_fill(entry_t'(302), edge_at + 10);
+      queue_spill(entry_t'(row), make_register(FORM_RAW), edge_at + 11);
+      wait_spills_taken();
+      wait_fills_taken();
+    end
+    settle("every row");
+
     $display("forms: random fragmentation");
     set_form_weights(5, 40, 35, 20);
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 16; round++) begin
       int picked;
       for (int count = 0; count < 40; count++) begin
         picked = below(ENTRIES);
