@@ -91,12 +91,13 @@ flat-timing-estimate: $(OWN_BUILD)/netlist/spc_bank.v $(OWN_BUILD)/netlist/spc_t
 		--estimate --out $(OWN_BUILD)/flat_estimate
 
 # Targets that sign-off does not measure, on the final layouts with the sign-off outputs of both levels
+# The layouts are read as sign-off exported them, so that its parasitics match their nets.
 OWN_LEFS := $(shell echo 'source flow/common.tcl; puts "$$tech_lef $$cell_lefs"' | tclsh)
 TARGETS = $(PYTHON) scripts/targets.py --lef $(OWN_LEFS) --bank-sdc constraints/bank_func.sdc \
 	--top-sdc constraints/top_func.sdc --session "$(TIMING_SESSION)"
 
 targets:
-	@$(TARGETS) --bank-def build/bank/final/spc_bank.def --top-def build/top/final/spc_top.def \
+	@$(TARGETS) --bank-def $(BANK_SIGNOFF_OUT)/layout/final.def --top-def $(TOP_SIGNOFF_OUT)/layout/final.def \
 		--bank-lef build/bank/final/spc_bank.lef \
 		--bank-lib SS=build/bank/final/spc_bank_slow.lib --bank-lib FF=build/bank/final/spc_bank_fast.lib \
 		--bank-report $(BANK_SIGNOFF_OUT)/report.json --top-report $(TOP_SIGNOFF_OUT)/report.json \

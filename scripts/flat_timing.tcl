@@ -12,10 +12,15 @@ link_design $::env(FLAT_TOP)
 puts "flat timing: $mode at $corner, [llength [get_cells -hierarchical *]] cells"
 
 # Read each level's parasitics, a partition's once for each instance
+# Any warning while they are read stops the run, because a net left without them would be timed as ideal.
 if {$::env(FLAT_TOP_SPEF) ne ""} {
+    utl::teeStringBegin
     read_spef $::env(FLAT_TOP_SPEF)
     foreach instance $::env(FLAT_INSTANCES) {
         read_spef -path $instance $::env(FLAT_BLOCK_SPEF)
+    }
+    if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\]} [utl::teeStringEnd]]} {
+        error "flat timing: warnings while reading the parasitics, which may not match the netlists"
     }
     puts "flat timing: parasitics of the top and of [llength $::env(FLAT_INSTANCES)] partitions read"
 }

@@ -11,8 +11,13 @@ foreach library $::env(R12_LIBS) { read_liberty $library }
 read_def $::env(R12_DEF)
 
 # Take the sign-off parasitics, or estimate them from the placement
+# Any warning while the parasitics are read stops the run, because a net left without them would be timed as ideal.
 if {$::env(R12_SPEF) ne ""} {
+    utl::teeStringBegin
     read_spef $::env(R12_SPEF)
+    if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\]} [utl::teeStringEnd]]} {
+        error "r12 nets: warnings while reading $::env(R12_SPEF), which may not match $::env(R12_DEF)"
+    }
 } else {
     source $rc_script
     estimate_parasitics -placement

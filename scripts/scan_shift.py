@@ -203,7 +203,7 @@ class Tracer:
         length = 0
         inversion = 0
         members = []
-        for step in range(STEP_LIMIT):
+        for _ in range(STEP_LIMIT):
             stops = self.next_stops(module, net)
             if len(stops) != 1:
                 names = ", ".join(str(stop[0][1]) for stop in stops[:4]) or "nothing"
@@ -232,9 +232,9 @@ class Tracer:
 
     def partition_output(self, module, instance, master, bit):
         child = self.modules[master]
-        for inner_master, name, pins in module.instances:
+        for _, name, pins in module.instances:
             if name == instance:
-                kind, width = child.ports[SCAN_OUT]
+                width = child.ports[SCAN_OUT][1]
                 nets = pin_bits(module, pins[SCAN_OUT], len(bits(width)))
                 return nets[bits(width).index(bit)]
         raise ChainError(f"{module.name}: no instance {instance}")
@@ -250,7 +250,7 @@ def write_wrapper(folder, top, chains):
              f"  output logic [{chains - 1}:0] scan_out", ");", f"  {top.name} core ("]
     connections = []
     for port in top.order:
-        kind, width = top.ports[port]
+        kind = top.ports[port][0]
         if port in CLOCKS:
             value = "clk"
         elif port in RESETS:

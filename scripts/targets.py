@@ -27,8 +27,8 @@ BANKS = 8
 
 # Library views
 def read_lefs(paths):
-    """Cell sizes, layer pitches and widths, and the layers of each via"""
-    sizes, pitches, widths, vias = {}, {}, {}, {}
+    """Cell sizes, layer widths and the layers of each via"""
+    sizes, widths, vias = {}, {}, {}
     for path in paths:
         if not os.path.exists(path):
             raise SystemExit(f"targets: missing LEF {path}")
@@ -39,15 +39,12 @@ def read_lefs(paths):
             if size:
                 sizes[match.group(1)] = float(size.group(1)) * float(size.group(2))
         for match in re.finditer(r"^LAYER (\S+)(.*?)^END \1", text, re.M | re.S):
-            pitch = re.search(r"^\s*PITCH ([0-9.]+)(?: ([0-9.]+))?", match.group(2), re.M)
             width = re.search(r"^\s*WIDTH ([0-9.]+)", match.group(2), re.M)
-            if pitch:
-                pitches[match.group(1)] = [float(value) for value in pitch.groups() if value]
             if width:
                 widths[match.group(1)] = float(width.group(1))
         for match in re.finditer(r"^VIA (\S+).*?^END \1", text, re.M | re.S):
             vias[match.group(1)] = set(re.findall(r"LAYER (M\d+)", match.group(0)))
-    return sizes, pitches, widths, vias
+    return sizes, widths, vias
 
 
 # Layout
@@ -233,7 +230,7 @@ def partition_utilization(bank, sizes):
 
 def partition_channels(top, sizes_by_side, block):
     boxes = []
-    for name, (master, x, y, orient) in top.components.items():
+    for name, (master, x, _, orient) in top.components.items():
         if master != block:
             continue
         if x is None:
@@ -282,7 +279,7 @@ def ir_drop_sum(reports):
     return "ir_drop_sum", text, passed
 
 
-def band_tracks(bank, pitches, widths, lef_vias, layer):
+def band_tracks(bank, widths, lef_vias, layer):
     band = [box for name, except_pg, box in bank.blockages if name == layer and except_pg
             and box[1] <= bank.die[1] + 1e-3]
     if not band:
@@ -386,7 +383,7 @@ def main():
         only = {apply_case(arguments, arguments.case)}
 
     # Read the views and both layouts
-    sizes, pitches, widths, lef_vias = read_lefs(arguments.lef + [arguments.bank_lef])
+    sizes, widths, lef_vias = read_lefs(arguments.lef + [arguments.bank_lef])
     with open(arguments.bank_lef) as handle:
         outline = re.search(r"^MACRO (\S+).*?SIZE ([0-9.]+) BY ([0-9.]+)", handle.read(), re.M | re.S)
     block = outline.group(1)
@@ -402,7 +399,7 @@ def main():
         ("partition_utilization", lambda: partition_utilization(bank, sizes)),
         ("partition_channel", lambda: partition_channels(
             top, {block: (float(outline.group(2)), float(outline.group(3)))}, block)),
-        ("m6_band_tracks", lambda: band_tracks(bank, pitches, widths, lef_vias, "M6")),
+        ("m6_band_tracks", lambda: band_tracks(bank, widths, lef_vias, "M6")),
         ("ir_drop_sum", lambda: ir_drop_sum({"bank": arguments.bank_report or "", "top": arguments.top_report or ""})),
         ("r12_nets", lambda: r12_nets(r12_levels(arguments, bank, top), arguments.session, arguments.out)),
     ]
