@@ -25,6 +25,28 @@ if {$::env(FLAT_TOP_SPEF) ne ""} {
     puts "flat timing: parasitics of the top and of [llength $::env(FLAT_INSTANCES)] partitions read"
 }
 
+# Stop on a loaded net that has no parasitics at all
+# Nets that cross a partition's edge are split between the two files, so a partial annotation is only reported.
+# Outputs that drive no load (such as unused carry outputs) have no parasitics and are let through.
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+    utl::teeStringBegin
+    report_parasitic_annotation -report_unannotated
+    set annotation [utl::teeStringEnd]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+        error "flat timing: no annotation count in the report"
+    }
+    set loaded 0
+    foreach line [split $annotation \n] {
+        if {![regexp {^ (\S+)$} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} { set pin [get_ports -quiet $name] }
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { incr loaded }
+    }
+    puts "flat timing: $unannotated drivers without parasitics, $loaded of them with loads"
+    if {$loaded > 0} { error "flat timing: $loaded loaded drivers have no parasitics" }
+}
+
 # Read the mode's constraints as sign-off does
 # The clock trees are built only in the final layouts, so an estimate on placed netlists keeps ideal clocks.
 set ::clock_tree_built $::env(FLAT_CLOCK_TREE)
