@@ -19,6 +19,17 @@ quoted_list = $(subst $(space),$(comma)$(space),$(foreach item,$(1),"$(item)"))
 # Liberty of the slow corner, as the flow reads it
 SLOW_LIBRARIES := $(shell echo 'source flow/common.tcl; puts [corner_libs SS $$vt_flavours]' | tclsh)
 
+# Physical views and layouts of the kit, for the GDS merge
+KIT_LEFS := $(shell echo 'source flow/common.tcl; puts [concat $$tech_lef $$cell_lefs]' | tclsh)
+KIT_GDS := $(shell echo 'source flow/common.tcl; puts $$cell_gds' | tclsh)
+LAYER_MAP := $(shell echo 'source flow/common.tcl; puts $$layer_map' | tclsh)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# Whole sign-off runs
+# They take up to 8 threads and over 20 GB, so each waits for a lock that every heavy run on the machine takes.
+HEAVY_LOCK ?= /var/cache/clarkia-spc/heavy.lock
+SIGNOFF_THREADS ?= 8
+
 # Write a content stamp: $(call stamp,file,words,files)
 # The stamp is rewritten only when the words or the files' contents change, so that rules which depend on
 # it are redone for a change of content and never for a date alone.

@@ -8,10 +8,16 @@ BANK_FUNC_SDC := constraints/bank_func.sdc
 BANK_SHIFT_SDC := constraints/bank_shift.sdc
 BANK_FLOOR_STAGES := floorplan macros taps pins grid scan_swap
 BANK_PLACE_STAGES := global_place scan_stitch timing_place reports
+BANK_CTS_STAGES := clock_tree
+BANK_GROUTE_STAGES := global_route
+BANK_ROUTE_STAGES := detail_route
+BANK_FINAL_STAGES := final
+BANK_CORNERS := SS FF
 BANK_LAYOUT_COMMON := flow/common.tcl flow/layout.tcl flow/bank/settings.tcl tools/tools.mk
 
-.PHONY: synth-bank floorplan-bank place-bank eqcheck-bank early-bank check-floorplan-bank \
-	check-floorplan-bank-cases picture-bank flow-bank-ci
+.PHONY: synth-bank floorplan-bank place-bank cts-bank groute-bank route-bank gds-bank views-bank signoff-bank \
+	eqcheck-bank early-bank check-floorplan-bank \
+	check-floorplan-bank-cases picture-bank picture-bank-routed flow-bank-ci
 
 # Synthesis
 synth-bank: $(BANK_BUILD)/synth/spc_bank.v
@@ -54,6 +60,98 @@ $(BANK_BUILD)/place/spc_bank.def: $(BANK_BUILD)/place/inputs.sum $(BANK_BUILD)/f
 		|| { tail -30 $(@D)/place.log; exit 1; }
 	@cat $(@D)/figures.txt
 
+# Clock tree and repair at both corners
+cts-bank: $(BANK_BUILD)/cts/spc_bank.def
+
+$(BANK_BUILD)/cts/inputs.sum: FORCE $(BANK_BUILD)/place/spc_bank.def
+	$(call stamp,$@,$(BANK_CTS_STAGES) $(BANK_CORNERS),$(BANK_BUILD)/place/spc_bank.odb $(BANK_FUNC_SDC) \
+		$(BANK_LAYOUT_COMMON) $(addprefix flow/bank/,$(addsuffix .tcl,$(BANK_CTS_STAGES))))
+
+$(BANK_BUILD)/cts/spc_bank.def: $(BANK_BUILD)/cts/inputs.sum $(BANK_BUILD)/place/spc_bank.def
+	@echo "clock tree of spc_bank"
+	LAYOUT_DB=$(BANK_BUILD)/place/spc_bank.odb LAYOUT_SDC=$(BANK_FUNC_SDC) LAYOUT_CORNERS='$(BANK_CORNERS)' \
+		$(call layout,bank,$(BANK_CTS_STAGES),$(@D),cts) \
+		|| { tail -30 $(@D)/cts.log; exit 1; }
+	@grep -h "^clock tree:" $(@D)/cts.log
+
+# Global route and repair at both corners
+groute-bank: $(BANK_BUILD)/groute/spc_bank.def
+
+$(BANK_BUILD)/groute/inputs.sum: FORCE $(BANK_BUILD)/cts/spc_bank.def
+	$(call stamp,$@,$(BANK_GROUTE_STAGES) $(BANK_CORNERS),$(BANK_BUILD)/cts/spc_bank.odb $(BANK_FUNC_SDC) \
+		$(BANK_LAYOUT_COMMON) $(addprefix flow/bank/,$(addsuffix .tcl,$(BANK_GROUTE_STAGES))))
+
+$(BANK_BUILD)/groute/spc_bank.def: $(BANK_BUILD)/groute/inputs.sum $(BANK_BUILD)/cts/spc_bank.def
+	@echo "global route of spc_bank"
+	LAYOUT_DB=$(BANK_BUILD)/cts/spc_bank.odb LAYOUT_SDC=$(BANK_FUNC_SDC) LAYOUT_CORNERS='$(BANK_CORNERS)' \
+		LAYOUT_CLOCK_TREE=1 $(call layout,bank,$(BANK_GROUTE_STAGES),$(@D),groute) \
+		|| { tail -30 $(@D)/groute.log; exit 1; }
+	@grep -h "^global route:\|GRT-0096\|Total  " $(@D)/groute.log
+
+# Detailed route
+$(BANK_BUILD)/route/inputs.sum: FORCE $(BANK_BUILD)/groute/spc_bank.def
+	$(call stamp,$@,$(BANK_ROUTE_STAGES) $(BANK_CORNERS),$(BANK_BUILD)/groute/spc_bank.odb $(BANK_FUNC_SDC) \
+		$(BANK_LAYOUT_COMMON) $(addprefix flow/bank/,$(addsuffix .tcl,$(BANK_ROUTE_STAGES))))
+
+$(BANK_BUILD)/route/spc_bank.def: $(BANK_BUILD)/route/inputs.sum $(BANK_BUILD)/groute/spc_bank.def
+	@echo "detailed route of spc_bank"
+	LAYOUT_DB=$(BANK_BUILD)/groute/spc_bank.odb LAYOUT_SDC=$(BANK_FUNC_SDC) LAYOUT_CORNERS='$(BANK_CORNERS)' \
+		LAYOUT_CLOCK_TREE=1 $(call layout,bank,$(BANK_ROUTE_STAGES),$(@D),route) \
+		|| { tail -30 $(@D)/route.log; exit 1; }
+	@grep -h "^detailed route:" $(@D)/route.log
+
+# Fill, final database, netlist and extracted timing at both corners
+route-bank: $(BANK_BUILD)/final/spc_bank.def
+
+$(BANK_BUILD)/final/inputs.sum: FORCE $(BANK_BUILD)/route/spc_bank.def
+	$(call stamp,$@,$(BANK_FINAL_STAGES) $(BANK_CORNERS),$(BANK_BUILD)/route/spc_bank.odb $(BANK_FUNC_SDC) \
+		$(BANK_LAYOUT_COMMON) $(addprefix flow/bank/,$(addsuffix .tcl,$(BANK_FINAL_STAGES))))
+
+$(BANK_BUILD)/final/spc_bank.def: $(BANK_BUILD)/final/inputs.sum $(BANK_BUILD)/route/spc_bank.def
+	@echo "final stage of spc_bank"
+	LAYOUT_DB=$(BANK_BUILD)/route/spc_bank.odb LAYOUT_SDC=$(BANK_FUNC_SDC) LAYOUT_CORNERS='$(BANK_CORNERS)' \
+		LAYOUT_CLOCK_TREE=1 $(call layout,bank,$(BANK_FINAL_STAGES),$(@D),final) \
+		|| { tail -30 $(@D)/final.log; exit 1; }
+	@cat $(@D)/figures.txt
+
+# GDS of the routed partition
+gds-bank: $(BANK_BUILD)/final/spc_bank.gds
+
+$(BANK_BUILD)/final/spc_bank.gds: $(BANK_BUILD)/final/spc_bank.def flow/merge_gds.py flow/common.tcl
+	@echo "GDS of spc_bank"
+	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $< --top spc_bank --technology $(LAYER_MAP) --lef $(KIT_LEFS) \
+		--gds $(KIT_GDS) --empty 'fakeram_.*' --out $@ > $(@D)/merge.log 2>&1 || { tail -20 $(@D)/merge.log; exit 1; }
+	@tail -1 $(@D)/merge.log
+
+# Timing views, each corner in a session of its own, and the abstract
+BANK_VIEWS := $(addprefix $(BANK_BUILD)/final/spc_bank_,slow.lib typical.lib fast.lib) $(BANK_BUILD)/final/spc_bank.lef
+BANK_VIEW_CORNER_slow := SS
+BANK_VIEW_CORNER_typical := TT
+BANK_VIEW_CORNER_fast := FF
+views-bank: $(BANK_VIEWS)
+
+# Constraints of the views
+# A driving cell on the clock port would be counted into every arc of the views, so it is left out.
+$(BANK_BUILD)/final/views.sdc: $(BANK_FUNC_SDC) $(BANK_BUILD)/final/spc_bank.def
+	grep -v '^set_driving_cell' $< > $@
+
+$(BANK_BUILD)/final/spc_bank_%.lib: $(BANK_BUILD)/final/spc_bank.def $(BANK_BUILD)/final/views.sdc flow/bank/views.tcl
+	@echo "$* timing view of spc_bank"
+	LAYOUT_DB=$(BANK_BUILD)/final/spc_bank.odb LAYOUT_SDC=$(BANK_BUILD)/final/views.sdc \
+		LAYOUT_CORNERS=$(BANK_VIEW_CORNER_$*) LAYOUT_CLOCK_TREE=1 $(call layout,bank,views,$(@D),views_$*) \
+		|| { tail -30 $(@D)/views_$*.log; exit 1; }
+
+$(BANK_BUILD)/final/spc_bank.lef: $(BANK_BUILD)/final/spc_bank.def flow/bank/abstract.tcl
+	@echo "abstract of spc_bank"
+	LAYOUT_DB=$(BANK_BUILD)/final/spc_bank.odb LAYOUT_SDC=$(BANK_FUNC_SDC) LAYOUT_CLOCK_TREE=1 \
+		$(call layout,bank,abstract,$(@D),abstract) || { tail -30 $(@D)/abstract.log; exit 1; }
+
+# Whole sign-off run of the routed partition
+# Runs of this size share the machine's memory, so each waits for the heavy-run lock.
+signoff-bank: $(BANK_BUILD)/final/spc_bank.gds $(BANK_VIEWS)
+	flock $(HEAVY_LOCK) signoff run signoff/bank.toml --out $(BANK_BUILD)/signoff -j $(SIGNOFF_THREADS) \
+		> $(BANK_SCRATCH)/signoff.log 2>&1; status=$$?; tail -40 $(BANK_SCRATCH)/signoff.log; exit $$status
+
 # Equivalence of the placed netlist with the RTL
 eqcheck-bank: $(BANK_BUILD)/eqcheck/passed
 
@@ -92,6 +190,14 @@ doc/images/bank_placed.png: $(BANK_BUILD)/place/spc_bank.def flow/picture.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ openroad -no_splash -exit flow/picture.tcl \
 		> $(BANK_SCRATCH)/picture.log 2>&1
+
+# Picture of the routed partition
+picture-bank-routed: doc/images/bank_routed.png
+
+doc/images/bank_routed.png: $(BANK_BUILD)/final/spc_bank.def flow/picture.tcl
+	mkdir -p $(@D) $(BANK_SCRATCH)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_ROUTED=1 openroad -no_splash -exit flow/picture.tcl \
+		> $(BANK_SCRATCH)/picture_routed.log 2>&1
 
 # Flow steps of continuous integration, in order
 flow-bank-ci:

@@ -28,6 +28,8 @@ proc corner_libs {corner flavours} {
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs [list $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
     $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef $lef_dir/fakeram_256x128.lef $lef_dir/fakeram_256x64.lef]
+set cell_gds [lmap flavour {R L SL} { string cat $platform_dir/gds/asap7sc7p5t_28_ ${flavour} _220121a.gds }]
+set layer_map $platform_dir/KLayout/asap7.lyt
 set rc_script $platform_dir/setRC.tcl
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 

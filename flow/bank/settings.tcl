@@ -62,3 +62,24 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 # Placement
 set placement_density 0.60
 set placement_seed 1
+
+# Clock tree
+# Clock wires are estimated on M5, where the tree's trunks run, rather than at the platform's default, which
+# is about 2.7 times M5's resistance. Register clock pins must see at most 60 ps of slew at TT.
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 25
+set clock_max_slew 50
+set sram_clock_buffer BUFx4f_ASAP7_75t_L
+set sram_clock_delay 50
+
+# Repair after the clock tree
+# SRAM inputs and port nets are repaired to 80 ps and 10 ps of hold margin, the figures of the later
+# stepping, so that its ECO has cells to spare. The sign-off limits stay 110 ps and 5 ps.
+set repair_slew_margin 28
+set repair_hold_margin 10
+set repair_setup_margin 10
+
+# Fill
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

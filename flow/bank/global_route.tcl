@@ -1,0 +1,29 @@
+# Bank global route
+
+# Route on the grid
+global_route -congestion_report_file $out/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# Read the constraints on the routed estimates and free the scan enable for hold repair, as after the tree
+read_constraints
+unset_case_analysis [get_ports $scan_enable_port]
+puts [format "global route: before repair setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+# Repair on the global routes at both corners and route the changes again
+global_route -start_incremental
+repair_design -slew_margin $repair_slew_margin -case_ports
+repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -hold -hold_margin $repair_hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
+check_placement -verbose
+
+# Report timing and limits with the scan enable held as in the functional mode
+estimate_parasitics -global_routing
+read_constraints
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $out/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.rpt
+puts [format "global route: setup %.1f ps, hold %.1f ps, TNS %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
