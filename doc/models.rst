@@ -175,8 +175,8 @@ collisions meet. The AXI write runs beside the smallest size only.
      - two banks at the arbiter, the broadcast moving from index 0 to 1, an AXI write across both resets
 
 Every bank has an L1 queue of one pair of beats, at most two beats sent and not answered, and the top at most two
-beats in the L1. A register goes on chip or to the L1 by a free choice at the spill, so the model covers every state
-of the slot allocator and of ``CTRL.store_enable``. The L1 forgets a beat once it has been read, so a read of stale
+beats in the L1. A register goes on chip or to the L1 by a free choice at the spill, which covers every state of the
+slot allocator, and always to the L1 while ``CTRL.store_enable`` is low. The L1 forgets a beat once it has been read, so a read of stale
 data is caught as a read of a word never written.
 
 Properties
