@@ -41,6 +41,7 @@ endef
 
 include flow/bank.mk
 -include flow/top.mk
+include scripts/checks.mk
 
 # Protocol models
 ifneq ($(wildcard model/murphi/model.mk),)
