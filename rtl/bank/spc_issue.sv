@@ -44,9 +44,17 @@ module spc_issue
 
   logic spill_clk;
   logic spill_take;
+  logic spill_advance;
+  logic spill_load;
   logic spill_present;
   logic spill_present_next;
   logic [ENTRY_BITS-1:0] spill_at;
+  logic spare_clk;
+  logic spare_load;
+  logic spare_present;
+  logic spare_present_next;
+  logic [ENTRY_BITS-1:0] spare_at;
+  logic [REG_BITS-1:0] spare_data;
   logic spill_ready_q;
 
   logic fill_take;
@@ -59,7 +67,6 @@ module spc_issue
   logic return_busy_next;
   logic fill_conflict_next;
   logic fill_resources_next;
-  logic fill_blocked_next;
 
   logic [ENTRIES-1:0] held;
   logic [ENTRIES-1:0] overflow;
@@ -77,20 +84,36 @@ module spc_issue
   logic spill_leave;
   logic spill_consumed;
 
-  // take a spill into the port register
+  // take a spill into the port register, or into a spare place behind it while the port register waits
   assign spill_take = spill_valid & spill_ready;
-  assign spill_present_next = (spill_present & ~spill_leave) | spill_take;
+  assign spill_advance = ~spill_present | spill_leave;
+  assign spill_load = spill_advance & (spare_present | spill_take);
+  assign spare_load = spill_take & ~spill_advance;
+  assign spill_present_next = spill_advance ? (spare_present | spill_take) : 1'b1;
+  assign spare_present_next = ~spill_advance & (spare_present | spill_take);
+
+  spc_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_at <= spill_entry;
+    spare_data <= spill_data;
+  end
 
   spc_clock_gate u_spill_gate (
     .clk         (clk),
-    .enable      (spill_take),
+    .enable      (spill_load),
     .test_enable (scan_en),
     .gated_clk   (spill_clk)
   );
 
   always_ff @(posedge spill_clk) begin
-    spill_at <= spill_entry;
-    issue_data <= spill_data;
+    spill_at <= spare_present ? spare_at : spill_entry;
+    issue_data <= spare_present ? spare_data : spill_data;
   end
 
   // take a fill request into the port register
@@ -181,20 +204,20 @@ module spc_issue
   // the kind of the next fill may still change, so ask for the resources of every kind
   assign fill_resources_next = slot_free_next & pair_free_next & ~return_busy_next;
 
-  // a fill that stays and is sure to wait next cycle leaves that cycle to a spill
-  assign fill_blocked_next = ~fill_advance & (fill_conflict_next | (fill_is_overflow & return_busy_next));
-
-  // raise each ready only where the request in the port register is sure to move on
+  // raise the spill ready while the spare place is free, and the fill ready only where the request in the port
+  // register is sure to issue, so that a fill never waits behind another one
   always_ff @(posedge clk) begin
     if (reset) begin
       spill_present <= 1'b0;
+      spare_present <= 1'b0;
       fill_present <= 1'b0;
       spill_ready_q <= 1'b0;
       fill_ready_q <= 1'b0;
     end else begin
       spill_present <= spill_present_next;
+      spare_present <= spare_present_next;
       fill_present <= fill_present_next;
-      spill_ready_q <= ~spill_present_next | ((~fill_present_next | fill_blocked_next) & pair_free_next);
+      spill_ready_q <= ~spare_present_next;
       fill_ready_q <= ~fill_present_next | (~fill_conflict_next & fill_resources_next);
     end
   end
