@@ -1709,15 +1709,16 @@ module spc_bank_tb;
       spill_gap_percent = below(40);
       fill_gap_percent = below(40);
       spill_rate = 50 + below(51);
-      fill_rate = 30 + below(71);
+      fill_rate = phase % 2 == 0 ? 5 + below(25) : 60 + below(41);
       held_spill_rate = 4;
       empty_fill_rate = 4;
       set_form_weights(below(20), 10 + below(40), 10 + below(40), 5 + below(40));
-      cfg_store_enable <= below(5) != 0;
-      cfg_compress_enable <= below(5) != 0;
+      cfg_store_enable <= below(4) != 0;
+      cfg_compress_enable <= below(4) != 0;
       wait_edges(2);
-      $display("random: phase %0d, fill ready %0d%%, L1 delay %0d to %0d, store %0d, compress %0d", phase,
-               rf_ready_percent, l1_delay_min, l1_delay_max, cfg_store_enable, cfg_compress_enable);
+      $display("random: phase %0d, spill rate %0d%%, fill rate %0d%%, fill ready %0d%%, L1 delay %0d to %0d, store %0d, compress %0d",
+               phase, spill_rate, fill_rate, rf_ready_percent, l1_delay_min, l1_delay_max, cfg_store_enable,
+               cfg_compress_enable);
       run_traffic(500);
       settle($sformatf("random phase %0d", phase));
     end
