@@ -201,7 +201,7 @@ begin
   b.reports_queued := 0;
 end;
 
--- Slot search over the registered b.bitmap
+-- Slot search over the registered bitmap
 
 function find_column(b: bank_state_t; form: form_t): 0..COLUMNS;
 begin
@@ -228,8 +228,7 @@ begin
   return COLUMNS;
 end;
 
--- Stored reports: an on-chip report goes out in its own cycle and the
--- second write acknowledgement of an overflowed register waits behind it.
+-- Report each spill once
 
 procedure report(var b: bank_state_t; e: entry_t);
 begin
@@ -308,7 +307,7 @@ begin
     end;
   end;
 
-  -- Fill link: queued and expanded b.results first, an L1 return only when neither
+  -- Fill link: queued and expanded results first, an L1 return only when neither
 
   if fill_ready then
     if b.results > 0 then
@@ -382,7 +381,7 @@ begin
     end;
   end;
 
-  -- P2: header read of a b.held fill, forwarded from the newest b.waiting header of its entry
+  -- P2: header read of a held fill, forwarded from the newest waiting header of its entry
 
   read_sram[0] := false;
   read_sram[1] := false;
@@ -399,7 +398,7 @@ begin
     end;
   end;
 
-  -- P4: header write and data b.access
+  -- P4: header write and data access
 
   written[0] := false;
   written[1] := false;
@@ -461,7 +460,7 @@ begin
     b.read_valid := true;
   end;
 
-  -- P3: form, b.slot search or free, b.overflow decision
+  -- P3: form, slot search or free, overflow decision
 
   onchip_report := false;
   if b.pack.valid & b.pack.spill then
