@@ -237,8 +237,8 @@ fill reads that SRAM in the same cycle, and otherwise waits in a three-entry buf
 an SRAM waits in the buffer and no fill reads that SRAM, the oldest waiting header is written, and a header arriving
 in that cycle is queued behind it. An arriving header never overtakes a waiting header of the same SRAM, because the
 older one would otherwise overwrite the newer. A fill of an entry whose newest header waits in the buffer is
-forwarded that header. The buffer never needs more than three entries, which the pipeline model and a bank testbench
-case show. The header of an overflowed register has its overflow bit set. A fill of such an entry is steered by the
+forwarded that header. The header buffer model shows that at most two headers ever wait, so the third place is
+spare, and a bank testbench case runs the sequence that fills two. The header of an overflowed register has its overflow bit set. A fill of such an entry is steered by the
 overflow vector and never reads the header.
 
 Data store
