@@ -1,5 +1,20 @@
 # Bank clock tree
 
+# Buffer each port that meets logic directly, and keep port buffers through every later repair
+# Setup repair takes out buffers that synthesis put behind some inputs, and sign-off wants one at every port.
+set_opt_config -keep_port_buffers 1
+set buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] eq $clock_port || [$net getSigType] in {POWER GROUND}} continue
+    set cells [$net getITerms]
+    if {![llength $cells]} continue
+    if {[llength $cells] == 1 && [string match BUF* [[[[lindex $cells 0] getInst] getMaster] getName]]} continue
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
+    incr buffered
+}
+puts "clock tree: $buffered ports given a buffer"
+
 # Price clock wires on the trunk layer
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -77,7 +92,7 @@ foreach iterm $sram_clocks {
     foreach stage {tap pin} place_x [list $tap_x $x] place_y [list $tap_y $y] {
         set buffer [odb::dbInst_create $block $buffer_master "sram_clock_${stage}_$index"]
         [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create $block "sram_clock_${stage}_$index"]
+        set net [odb::dbNet_create $block "sram_clock_${stage}_net_$index"]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
         set side [expr {$place_x < [[$block getDieArea] xCenter] ? 1 : -1}]

@@ -63,6 +63,9 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 set placement_density 0.60
 set placement_seed 1
 
+# Port buffers
+set port_buffer BUFx4_ASAP7_75t_R
+
 # Clock tree
 # Clock wires are estimated on M5, where the tree's trunks run, rather than at the platform's default, which
 # is about 2.7 times M5's resistance. Register clock pins must see at most 60 ps of slew at TT.
