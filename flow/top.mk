@@ -1,21 +1,28 @@
 # Top level rules
 
 TOP_BUILD := build/top
-TOP_SCRATCH := build/flow_top
+TOP_SCRATCH := build/backend_top
 TOP_SOURCES = rtl/common/spc_pkg.sv rtl/common/spc_reset_sync.sv rtl/common/spc_clock_gate.sv \
 	$(sort $(wildcard rtl/top/*.sv))
 TOP_FUNC_SDC := constraints/top_func.sdc
 TOP_SHIFT_SDC := constraints/top_shift.sdc
 TOP_FLOOR_STAGES := floorplan pins grid taps scan_swap
 TOP_PLACE_STAGES := global_place scan_stitch timing_place reports
+TOP_CTS_STAGES := cts reports
+TOP_GROUTE_STAGES := groute reports
+TOP_ROUTE_STAGES := droute
+TOP_CORNERS := SS FF
 TOP_LAYOUT_COMMON := flow/common.tcl flow/layout.tcl flow/top/settings.tcl tools/tools.mk
 
 # Bank views from the bank flow; name others on the command line to try the top before they exist
 BANK_LEF ?= build/bank/final/spc_bank.lef
 BANK_LIB ?= build/bank/final/spc_bank_slow.lib
+BANK_FAST_LIB ?= build/bank/final/spc_bank_fast.lib
 TOP_BANK_VIEWS = $(BANK_LEF) $(wildcard $(BANK_LIB))
+TOP_BANK_CORNER_VIEWS = $(BANK_LEF) $(BANK_LIB) $(BANK_FAST_LIB)
 
-.PHONY: synth-top floorplan-top place-top early-top early-top-synth picture-top flow-top-ci
+.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top gds-top timing-top signoff-top early-top \
+	early-top-synth picture-top flow-top-ci
 
 # Synthesis, with each bank a black box made from its port header
 synth-top: $(TOP_BUILD)/synth/spc_top.v
@@ -59,6 +66,77 @@ $(TOP_BUILD)/place/spc_top.def: $(TOP_BUILD)/floorplan/spc_top.odb $(TOP_BUILD)/
 		$(call layout,top,$(TOP_PLACE_STAGES),$(@D),place) \
 		|| { tail -30 $(@D)/place.log; exit 1; }
 	@cat $(@D)/figures.txt
+
+# Clock trees and repair at both corners
+cts-top: $(TOP_BUILD)/cts/spc_top.def
+
+$(TOP_BUILD)/cts/inputs.sum: FORCE
+	$(call stamp,$@,$(TOP_CTS_STAGES) $(TOP_CORNERS) $(TOP_BANK_CORNER_VIEWS),$(TOP_BUILD)/place/spc_top.odb \
+		$(TOP_FUNC_SDC) $(TOP_BANK_CORNER_VIEWS) $(TOP_LAYOUT_COMMON) \
+		$(addprefix flow/top/,$(addsuffix .tcl,$(TOP_CTS_STAGES))))
+
+$(TOP_BUILD)/cts/spc_top.def: $(TOP_BUILD)/place/spc_top.def $(TOP_BUILD)/cts/inputs.sum
+	@echo "clock trees of spc_top"
+	BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) LAYOUT_DB=$(TOP_BUILD)/place/spc_top.odb \
+		LAYOUT_SDC=$(TOP_FUNC_SDC) LAYOUT_CORNERS='$(TOP_CORNERS)' \
+		$(call layout,top,$(TOP_CTS_STAGES),$(@D),cts) \
+		|| { tail -30 $(@D)/cts.log; exit 1; }
+	@grep -h "^cts:" $(@D)/cts.log
+	@cat $(@D)/figures.txt
+
+# Global route and repair on its parasitics
+groute-top: $(TOP_BUILD)/groute/spc_top.def
+
+$(TOP_BUILD)/groute/inputs.sum: FORCE
+	$(call stamp,$@,$(TOP_GROUTE_STAGES) $(TOP_CORNERS) $(TOP_BANK_CORNER_VIEWS),$(TOP_BUILD)/cts/spc_top.odb \
+		$(TOP_FUNC_SDC) $(TOP_BANK_CORNER_VIEWS) $(TOP_LAYOUT_COMMON) \
+		$(addprefix flow/top/,$(addsuffix .tcl,$(TOP_GROUTE_STAGES))))
+
+$(TOP_BUILD)/groute/spc_top.def: $(TOP_BUILD)/cts/spc_top.def $(TOP_BUILD)/groute/inputs.sum
+	@echo "global route of spc_top"
+	BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) LAYOUT_DB=$(TOP_BUILD)/cts/spc_top.odb \
+		LAYOUT_SDC=$(TOP_FUNC_SDC) LAYOUT_CORNERS='$(TOP_CORNERS)' \
+		$(call layout,top,$(TOP_GROUTE_STAGES),$(@D),groute) \
+		|| { tail -30 $(@D)/groute.log; exit 1; }
+	@cat $(@D)/figures.txt
+
+# Detailed route and fill
+route-top: $(TOP_BUILD)/route/spc_top.def
+
+$(TOP_BUILD)/route/inputs.sum: FORCE
+	$(call stamp,$@,$(TOP_ROUTE_STAGES) $(TOP_BANK_CORNER_VIEWS),$(TOP_BUILD)/groute/spc_top.odb $(TOP_FUNC_SDC) \
+		$(TOP_BANK_CORNER_VIEWS) $(TOP_LAYOUT_COMMON) $(addprefix flow/top/,$(addsuffix .tcl,$(TOP_ROUTE_STAGES))))
+
+$(TOP_BUILD)/route/spc_top.def: $(TOP_BUILD)/groute/spc_top.def $(TOP_BUILD)/route/inputs.sum
+	@echo "detailed route of spc_top"
+	BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB) LAYOUT_DB=$(TOP_BUILD)/groute/spc_top.odb LAYOUT_SDC=$(TOP_FUNC_SDC) \
+		$(call layout,top,$(TOP_ROUTE_STAGES),$(@D),route) \
+		|| { tail -30 $(@D)/route.log; exit 1; }
+	@grep -h "DRT-\|droute:" $(@D)/route.log | tail -3
+
+# Final DEF and the GDS merged with the banks' own
+gds-top: $(TOP_BUILD)/final/spc_top.gds
+
+BANK_GDS ?= build/bank/final/spc_bank.gds
+TOP_GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TOP_CELL_GDS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,$(addsuffix _220121a.gds,R L SL))
+TOP_LEFS = $(shell echo 'source flow/common.tcl; puts "$$tech_lef $$cell_lefs"' | tclsh) $(BANK_LEF)
+
+$(TOP_BUILD)/final/spc_top.def: $(TOP_BUILD)/route/spc_top.def
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_BUILD)/final/spc_top.gds: $(TOP_BUILD)/final/spc_top.def $(BANK_GDS) $(BANK_LEF) flow/top/gds.py
+	$(TOP_GDS_PYTHON) flow/top/gds.py --def $< --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --lef $(TOP_LEFS) \
+		--gds $(TOP_CELL_GDS) $(BANK_GDS) --allow-empty 'fakeram_.*' --top spc_top --out $@
+
+# Timing, electrical and clock checks of sign-off between layouts
+timing-top: $(TOP_BUILD)/final/spc_top.def
+	signoff run signoff/top.toml --only slack,electrical,clocks --out $(TOP_SCRATCH)/signoff-timing -j $(TOOL_THREADS)
+
+# Whole sign-off run, one heavy run on the machine at a time
+signoff-top: $(TOP_BUILD)/final/spc_top.gds
+	flock /var/cache/clarkia-spc/heavy.lock signoff run signoff/top.toml --out $(TOP_BUILD)/signoff -j 8
 
 # Constraints on the synthesized netlist, and constraints and taps on the placed design
 early-top-synth: $(TOP_BUILD)/synth/spc_top.v

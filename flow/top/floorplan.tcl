@@ -20,7 +20,7 @@ set die_height [snap_up [expr {$bank_y0 + $bank_height + $north_gap}] $y_step]
 puts [format "floorplan: bank %.3f x %.3f um, pitch %.3f um, die %.3f x %.3f um" $bank_width $bank_height $bank_pitch $die_width $die_height]
 
 initialize_floorplan -site $site -die_area "0 0 $die_width $die_height" \
-    -core_area "0.54 0.54 [expr {$die_width - 0.54}] [expr {$die_height - 0.54}]"
+    -core_area "0.54 0.54 [expr {$die_width - 0.54}] [expr {$die_height - $core_north_margin}]"
 source $tracks_script
 
 # Place the banks in one row, bank 0 at the west
@@ -33,9 +33,14 @@ for {set index 0} {$index < $bank_count} {incr index} {
     lappend banks $instance
 }
 
-# Keep rows in the south strip only, clear of the banks' halo, since the channels are left to the top's wires
+# Keep rows in the south strip and in the north band for the rf_ port buffers, clear of the banks' halo,
+# since the channels are left to the top's wires
+set bank_top [expr {$bank_y0 + $bank_height}]
 foreach row [$block getRows] {
-    if {[[$row getBBox] yMax] > ($bank_y0 - $row_gap) * $units} { odb::dbRow_destroy $row }
+    set box [$row getBBox]
+    if {[$box yMax] > ($bank_y0 - $row_gap) * $units && [$box yMin] < ($bank_top + $row_gap) * $units} {
+        odb::dbRow_destroy $row
+    }
 }
 
 # Keep the top's M6 wires over each bank inside its reserved band

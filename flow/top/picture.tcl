@@ -7,8 +7,15 @@ foreach lef $cell_lefs { read_lef $lef }
 read_lef $::env(BANK_LEF)
 read_def $::env(PICTURE_DEF)
 
-# Show cells, banks and pins without the grid's vias
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Shape Types/Vias" visible false
-save_image -resolution 0.8 $::env(PICTURE_FILE)
+# Show cells, banks, pins and signal wires, without the supply nets, blockages and fill
+set controls {Nets/Power false Nets/Ground false Blockages/* false}
+if {[info exists ::env(PICTURE_ROUTED)]} {
+    lappend controls {Instances/Physical/Fill cell} false
+}
+set options {}
+foreach {control visible} $controls {
+    lappend options -display_option [list $control $visible]
+}
+
+# Draw at 1.05 um a pixel, which keeps the picture under 900 pixels wide
+save_image -resolution 1.05 {*}$options $::env(PICTURE_FILE)

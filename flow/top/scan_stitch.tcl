@@ -41,10 +41,15 @@ dict for {clock chains} $scan_chains {
         set members [lrange $ordered 0 [expr {$length - 1}]]
         set ordered [lrange $ordered $length end]
 
-        # Join scan_in to the first flop and each flop's output to the next one's scan input
+        # Join scan_in through a port buffer to the first flop, and each flop's output to the next one's scan input
         set port [$block findBTerm "scan_in\[$chain\]"]
         if {[$port getNet] eq "NULL"} { $port connect [odb::dbNet_create $block "scan_in\[$chain\]"] }
-        set source [$port getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_port_buffer] "scan_in_buffer_$chain"]
+        [$buffer findITerm A] connect [$port getNet]
+        set source [odb::dbNet_create $block "scan_in_buffered_$chain"]
+        [$buffer findITerm Y] connect $source
+        $buffer setLocation {*}[[lindex $members 0] getLocation]
+        $buffer setPlacementStatus PLACED
         foreach instance $members {
             [$instance findITerm SI] connect $source
             set output [$instance findITerm QN]
@@ -66,7 +71,7 @@ dict for {clock chains} $scan_chains {
                 set driver [$constant getITerms]
             }
         }
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_out_buffer_$chain"]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_port_buffer] "scan_out_buffer_$chain"]
         [$buffer findITerm A] connect $source
         [$buffer findITerm Y] connect $output
         $buffer setLocation {*}[[lindex $members end] getLocation]

@@ -7,7 +7,43 @@ set bank_master spc_bank
 # BANK_LEF and BANK_LIB name other views, such as an abstract of the planned outline before the bank flow has run.
 set bank_lef [expr {[info exists ::env(BANK_LEF)] ? $::env(BANK_LEF) : "build/bank/final/spc_bank.lef"}]
 set bank_lib [expr {[info exists ::env(BANK_LIB)] ? $::env(BANK_LIB) : "build/bank/final/spc_bank_slow.lib"}]
+set bank_fast_lib [expr {[info exists ::env(BANK_FAST_LIB)] ? $::env(BANK_FAST_LIB) : "build/bank/final/spc_bank_fast.lib"}]
 lappend cell_lefs $bank_lef
+
+# Read the banks' view of each corner of the session
+# A session with both corners must have both views, since a bank without one would leave its paths untimed.
+proc read_bank_views {} {
+    global bank_lib bank_fast_lib corners
+    if {![info exists corners] || [llength $corners] == 1} {
+        if {[file exists $bank_lib]} { read_liberty $bank_lib }
+        return
+    }
+    foreach corner $corners {
+        set view [dict get [list SS $bank_lib FF $bank_fast_lib] $corner]
+        if {![file exists $view]} { error "no bank timing view at $view for corner $corner" }
+        read_liberty -corner $corner $view
+    }
+}
+
+# Read the constraints again once the tree stands, so that port budgets count from its mean arrival
+# aclk is generated on its own port, which no path from clk reaches, so a propagated clk draws a warning
+# (STA-1062) that is let through, as are the arcs that the fast Liberty lacks (STA-1122).
+# The functional SDC holds scan_en at 0, which would leave the shift paths out of hold repair. Freed, it has no
+# input delay, so its own paths stay untimed while the chains' hold is repaired with the rest.
+proc constrain_propagated {} {
+    global rc_script
+    set ::clock_tree_built 1
+    foreach sdc $::env(LAYOUT_SDC) {
+        utl::teeStringBegin
+        read_sdc $sdc
+        set warnings [lsearch -all -inline -regexp [split [utl::teeStringEnd] "\n"] {\[(WARNING|ERROR) [A-Z]+-[0-9]+\]}]
+        if {[llength [lsearch -all -inline -not -regexp $warnings {STA-1062|STA-1122}]]} {
+            error "constraints $sdc: warnings while reading, see above"
+        }
+    }
+    source $rc_script
+    unset_case_analysis [get_ports scan_en]
+}
 
 # floorplan
 # Snap steps keep the banks' own tracks and rows on the top's: x on 0.576 um (M3, M5, M7 pitches),
@@ -17,8 +53,13 @@ set y_step 4.32
 set bank_count 8
 set channel_width 10.0
 set edge_margin 10.0
-set strip_height 20.0
-set north_gap 1.08
+# The strip is 30 um tall rather than the planned 20, for horizontal tracks: the first global route, at 20 um,
+# overflowed by 126,000 tracks, nearly all on horizontal layers around the arbiter's centre stage.
+set strip_height 30.0
+# The north gap holds rows for a buffer on each rf_ port, 1,046 a bank, and the core stops 1.08 um short of
+# the die's north edge so that no M5 strap ends under an rf_ pin.
+set north_gap 4.32
+set core_north_margin 1.08
 # The partition keeps M6 to itself above its reserved band, which takes 0.39 of its height.
 set band_share 0.39
 set bank_halo {0.54 0.54 0.54 0.54}
@@ -44,16 +85,23 @@ set m6_m7_cut_pitch {0.078 0.078}
 set tap_distance 25
 
 # global placement
+set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.55
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-# The bank instance that carries register file link b
+# The bank instance that carries register file link b, found through the port buffer if there is one
 proc bank_instance {index} {
     global bank_master
-    set port [[ord::get_db_block] findBTerm "rf_spill_valid\[$index\]"]
-    foreach pin [[$port getNet] getITerms] {
-        if {[[[$pin getInst] getMaster] getName] eq $bank_master} { return [$pin getInst] }
+    set net [[[ord::get_db_block] findBTerm "rf_spill_valid\[$index\]"] getNet]
+    foreach hop {port buffer} {
+        set next "NULL"
+        foreach pin [$net getITerms] {
+            if {[[[$pin getInst] getMaster] getName] eq $bank_master} { return [$pin getInst] }
+            if {[$pin isInputSignal]} { set next [[[$pin getInst] findITerm Y] getNet] }
+        }
+        if {$next eq "NULL"} break
+        set net $next
     }
     error "rf_spill_valid\[$index\] reaches no $bank_master"
 }
@@ -64,15 +112,57 @@ set scan_skip {*sync_stage*}
 set scan_chains {clk {128 129 130 131} aclk {132}}
 set scan_bin 5.0
 set scan_chain_limit 1000
-set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_port_buffer BUFx2_ASAP7_75t_R
 
 # arbiter tree
-# Each half's 4:1 stage sits under the middle of its four banks, and the rest of the arbiter (2:1 stage, L1 port
-# and response registers) at the centre beside the L1 pins. A register takes the first stage that matches, and ?
-# stands for a bracket.
-set arbiter_width 60.0
+# Each half's 4:1 stage should land under the middle of its four banks, and the rest of the arbiter (2:1 stage,
+# L1 port and response registers) at the centre beside the L1 pins. A register counts in the first stage that
+# matches, and ? stands for a bracket.
 set arbiter_stages {
     west   u_l1_arbiter.g_half?0?.u_half.*
     east   u_l1_arbiter.g_half?1?.u_half.*
     centre u_l1_arbiter.*
 }
+
+# routing
+set top_routing_layer M7
+set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+
+# clock trees
+# Clock wires are estimated on M5, where the trunks run. Register clock pins must see at most 60 ps of slew at
+# TT, and the port registers must stand within 30 ps of the mean arrival.
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 25
+set clock_max_slew 50
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+# The tree builder balances the strip's flops against the latest flop inside a bank, and builds aclk's tree
+# apart from clk's. Each bank's clk pin and the aclk tree's root then get buffers of about 20 ps each until
+# the banks' flops and the AXI flops take their edge with the strip's clk flops.
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_delay_step 20
+set clock_delay_stages 24
+
+# Return the middle of a bank view's insertion delay, from its earliest and latest clock tree paths
+proc bank_insertion {view} {
+    set text [read [set channel [open $view]]]
+    close $channel
+    set ends {}
+    foreach side {min max} {
+        set pattern {timing_type : SIDE_clock_tree_path;\s*cell_rise\(\w+\) \{\s*(?:index_1\("[^"]*"\);\s*)?values\("([-0-9.e]+)}
+        if {![regexp [string map [list SIDE $side] $pattern] $text -> value]} {
+            error "no ${side}_clock_tree_path on the clk pin of $view"
+        }
+        lappend ends $value
+    }
+    expr {([lindex $ends 0] + [lindex $ends 1]) / 2}
+}
+
+# repair after the tree
+# Port nets are repaired to 80 ps and 10 ps of hold margin, the figures of the later stepping, so that its ECO
+# has cells to spare. The sign-off limits stay 110 ps and 5 ps.
+set repair_slew_margin 28
+set repair_setup_margin 10
+set repair_hold_margin 10
