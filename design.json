@@ -66,6 +66,7 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=overflow",
+      "+test=store_full",
       "+test=fill_stall",
       "+test=resume_sweep",
       "+test=repark",

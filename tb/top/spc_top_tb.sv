@@ -245,8 +245,18 @@ module spc_top_tb;
     return value;
   endfunction
 
+  // Pick a form at random, or the one that spill_form names. Form 4 is uniform or raw, to mix on-chip stores with
+  // overflows in a full store.
+  int spill_form = -1;
+
   function automatic logic [REG_BITS-1:0] random_register();
     int pick;
+    if (spill_form == 4) begin
+      return make_register(chance(50) ? 0 : 3);
+    end
+    if (spill_form >= 0) begin
+      return make_register(spill_form);
+    end
     pick = random_range(0, 99);
     if (pick < 15) begin
       return make_register(0);
@@ -299,6 +309,50 @@ module spc_top_tb;
     return 4;
   endfunction
 
+  // Slot allocator: the lowest row that fits, the lowest free column or aligned pair in it
+  function automatic bit allocate_slot(int bank, int granules, output int row, output int column);
+    logic [COLUMNS-1:0] used;
+    logic [COLUMNS-1:0] mask;
+    row = -1;
+    column = -1;
+    for (int r = 0; r < row_count; r++) begin
+      used = slot_used[bank][r];
+      if (granules == 1) begin
+        for (int c = 0; c < COLUMNS; c++) begin
+          if (column < 0 && !used[c]) begin
+            column = c;
+          end
+        end
+      end else if (granules == 2) begin
+        if (used[1:0] == 2'b00) begin
+          column = 0;
+        end else if (used[3:2] == 2'b00) begin
+          column = 2;
+        end
+      end else if (used == '0) begin
+        column = 0;
+      end
+      if (column >= 0) begin
+        row = r;
+        mask = granules == 4 ? 4'b1111 : granules == 2 ? 4'b0011 << column : 4'b0001 << column;
+        slot_used[bank][r] = used | mask;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void free_slot(int bank, int entry);
+    int granules;
+    logic [COLUMNS-1:0] mask;
+    granules = entry_granules[bank][entry];
+    if (granules > 0) begin
+      mask = granules == 4 ? 4'b1111 : granules == 2 ? 4'b0011 << entry_column[bank][entry] :
+             4'b0001 << entry_column[bank][entry];
+      slot_used[bank][entry_row[bank][entry]] &= ~mask;
+    end
+  endfunction
+
   // Scoreboard state
 
   typedef enum int {
@@ -312,7 +366,11 @@ module spc_top_tb;
   bit entry_stored [BANKS][ENTRIES];
   bit entry_overflowed [BANKS][ENTRIES];
   int entry_granules [BANKS][ENTRIES];
+  int entry_row [BANKS][ENTRIES];
+  int entry_column [BANKS][ENTRIES];
   int expected_free [BANKS];
+  logic [COLUMNS-1:0] slot_used [BANKS][GRANULE_ROWS];
+  int row_count = GRANULE_ROWS;
 
   bit fill_pending [BANKS][ENTRIES];
   logic [REG_BITS-1:0] fill_data [BANKS][ENTRIES];
@@ -387,6 +445,9 @@ module spc_top_tb;
   function automatic void clear_core_model();
     for (int b = 0; b < bank_count; b++) begin
       expected_free[b] = FREE_RESET;
+      for (int r = 0; r < row_count; r++) begin
+        slot_used[b][r] = '0;
+      end
       for (int e = 0; e < entry_count; e++) begin
         entry_stored[b][e] = 1'b0;
         entry_overflowed[b][e] = 1'b0;
@@ -441,6 +502,7 @@ module spc_top_tb;
         if (entry_stored[b][entry]) begin
           fill_data[b][entry] = entry_data[b][entry];
           expected_free[b] += entry_granules[b][entry];
+          free_slot(b, entry);
         end else begin
           fill_data[b][entry] = '0;
           error_model[8 + b] = 1'b1;
@@ -563,6 +625,10 @@ module spc_top_tb;
   function automatic void on_spill_taken(int bank, spill_t spill);
     int wave;
     int entry;
+    int granules;
+    int row;
+    int column;
+    bit found;
     wave = int'(spill.wave);
     entry = int'({spill.wave, spill.index});
     spills_taken++;
@@ -581,16 +647,21 @@ module spc_top_tb;
       return;
     end
 
+    // store on chip where a slot is found, else overflow
     entry_stored[bank][entry] = 1'b1;
     entry_data[bank][entry] = spill.data;
+    granules = granules_of(spill.data, ctrl_model[1]);
+    found = 1'b0;
     if (ctrl_model[0]) begin
+      found = granules == 0 || allocate_slot(bank, granules, row, column);
+    end
+    if (found) begin
       entry_overflowed[bank][entry] = 1'b0;
-      entry_granules[bank][entry] = granules_of(spill.data, ctrl_model[1]);
-      expected_free[bank] -= entry_granules[bank][entry];
+      entry_granules[bank][entry] = granules;
+      entry_row[bank][entry] = row;
+      entry_column[bank][entry] = column;
+      expected_free[bank] -= granules;
       stored_model++;
-      if (expected_free[bank] < 0) begin
-        fail($sformatf("bench drove bank %0d past a full store", bank));
-      end
     end else begin
       entry_overflowed[bank][entry] = 1'b1;
       entry_granules[bank][entry] = 0;
@@ -1560,6 +1631,17 @@ module spc_top_tb;
     request_resume(23);
     wait_quiet(2000);
     check_registers();
+
+    // park again the waves that were parking when the first reset came
+    for (int w = 8; w < 12; w++) begin
+      request_park(w);
+    end
+    wait_quiet(2000);
+    for (int w = 8; w < 12; w++) begin
+      request_resume(w);
+    end
+    wait_quiet(2000);
+    check_registers();
   endtask
 
   // AXI reset in mid-traffic, with a write caught between address and data and a read left unanswered.
@@ -1747,7 +1829,8 @@ module spc_top_tb;
       request_park(w);
     end
     wait_cycles(200);
-    $display("cycle %0d: %0d L1 requests waiting for a response", cycle, l1_responses.size());
+    $display("cycle %0d: %0d L1 requests waiting for a response, at most %0d", cycle, l1_responses.size(),
+             l1_outstanding_peak);
     if (l1_responses.size() >= 8 * 64) begin
       fail("the top granted every request with no response back");
     end
@@ -1775,6 +1858,66 @@ module spc_top_tb;
       request_resume(w);
     end
     wait_quiet(2000);
+    check_registers();
+  endtask
+
+  // Fill the granule store exactly, after a core reset that leaves granules in use, then mix uniform registers that
+  // still fit with registers that overflow.
+  task automatic test_store_full();
+    $display("granules in use when rst_n falls");
+    for (int w = 0; w < 4; w++) begin
+      request_park(w);
+    end
+    wait_quiet(2000);
+    request_park(4);
+    wait_cycles(6);
+    assert_core_reset();
+    wait_cycles(12);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    wait_cycles(12);
+
+    $display("fill every row with raw registers");
+    write_register(ADDR_CTRL, 32'h1);
+    for (int w = 32; w < 64; w++) begin
+      request_park(w);
+    end
+    wait_quiet(4000);
+    check_registers();
+
+    $display("uniform registers fit a full store, the others overflow");
+    write_register(ADDR_CTRL, 32'h3);
+    l1_ready_percent = 60;
+    spill_form = 4;
+    for (int w = 0; w < 8; w++) begin
+      request_park(w);
+    end
+    wait_quiet(4000);
+    check_registers();
+
+    $display("free some rows and fill them with one-granule registers");
+    spill_form = -1;
+    for (int w = 32; w < 36; w++) begin
+      request_resume(w);
+    end
+    wait_quiet(3000);
+    spill_form = 1;
+    for (int w = 8; w < 14; w++) begin
+      request_park(w);
+    end
+    wait_quiet(3000);
+    check_registers();
+
+    $display("resume every wave");
+    spill_form = -1;
+    for (int w = 0; w < 14; w++) begin
+      request_resume(w);
+    end
+    for (int w = 36; w < 64; w++) begin
+      request_resume(w);
+    end
+    wait_quiet(6000);
     check_registers();
   endtask
 
@@ -1816,6 +1959,23 @@ module spc_top_tb;
     wait_quiet(3000);
     request_resume(12);
     request_resume(13);
+    wait_quiet(3000);
+    check_registers();
+
+    // queue more resumes than the broadcast can hold while every fill link is held
+    fill_ready_percent = 100;
+    spill_gap_percent = 0;
+    for (int w = 16; w < 26; w++) begin
+      request_park(w);
+    end
+    wait_quiet(3000);
+    fill_hold = '1;
+    for (int w = 16; w < 26; w++) begin
+      request_resume(w);
+    end
+    wait_cycles(80);
+    $display("cycle %0d: %0d of 10 resumes taken with every fill link held", cycle, resumes_accepted - 8);
+    fill_hold = '0;
     wait_quiet(3000);
     check_registers();
   endtask
@@ -2075,6 +2235,7 @@ module spc_top_tb;
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
       "overflow": test_overflow();
+      "store_full": test_store_full();
       "fill_stall": test_fill_stall();
       "resume_sweep": test_resume_sweep();
       "repark": test_repark();
