@@ -150,7 +150,7 @@ $(BANK_BUILD)/final/spc_bank.lef: $(BANK_BUILD)/final/spc_bank.def flow/bank/abs
 # Runs of this size share the machine's memory, so each waits for the heavy-run lock.
 signoff-bank: $(BANK_BUILD)/final/spc_bank.gds $(BANK_VIEWS)
 	flock $(HEAVY_LOCK) signoff run signoff/bank.toml --out $(BANK_BUILD)/signoff -j $(SIGNOFF_THREADS) \
-		> $(BANK_SCRATCH)/signoff.log 2>&1; status=$$?; tail -40 $(BANK_SCRATCH)/signoff.log; exit $$status
+		> $(BANK_BUILD)/signoff.log 2>&1; status=$$?; tail -40 $(BANK_BUILD)/signoff.log; exit $$status
 
 # Equivalence of the placed netlist with the RTL
 eqcheck-bank: $(BANK_BUILD)/eqcheck/passed
