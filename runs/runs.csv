@@ -15,3 +15,5 @@ bank_eqcheck_1,2026-12-21,3e8044c,equivalence (no answer),,,,,,
 bank_place_4,2026-12-21,f96dd4d,global placement and repair,0.062,0.000,-0.004,,,8640.0
 bank_place_5,2026-12-21,0b49767,global placement and repair,0.052,0.000,-0.004,,,8691.2
 bank_groute_7,2026-12-21,8b2ac3b,global route (routability check),0.048,0.000,,0,,8691.2
+bank_route_1,2026-12-21,ab67b29,detailed route and fill (sign-off slack electrical),-0.075,-0.075,0.014,0,0,9343.4
+bank_route_2,2026-12-21,0d6b0c7,detailed route and fill (sign-off slack electrical clocks),0.047,0.000,0.013,0,0,9713.2
