@@ -22,7 +22,7 @@ TOP_BANK_VIEWS = $(BANK_LEF) $(wildcard $(BANK_LIB))
 TOP_BANK_CORNER_VIEWS = $(BANK_LEF) $(BANK_LIB) $(BANK_FAST_LIB)
 
 .PHONY: synth-top floorplan-top place-top cts-top groute-top route-top gds-top timing-top signoff-top early-top \
-	early-top-synth picture-top flow-top-ci
+	early-top-synth picture-top picture-top-routed flow-top-ci
 
 # Synthesis, with each bank a black box made from its port header
 synth-top: $(TOP_BUILD)/synth/spc_top.v
@@ -152,6 +152,13 @@ doc/images/top_placed.png: $(TOP_BUILD)/place/spc_top.def flow/top/picture.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen BANK_LEF=$(BANK_LEF) PICTURE_DEF=$< PICTURE_FILE=$@ openroad -no_splash -exit flow/top/picture.tcl \
 		> $(TOP_SCRATCH)/picture.log 2>&1
+
+picture-top-routed: doc/images/top_routed.png
+
+doc/images/top_routed.png: $(TOP_BUILD)/final/spc_top.def flow/top/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen BANK_LEF=$(BANK_LEF) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_ROUTED=1 \
+		openroad -no_splash -exit flow/top/picture.tcl > $(TOP_SCRATCH)/picture_routed.log 2>&1
 
 # Flow steps of continuous integration, in order
 flow-top-ci:

@@ -43,10 +43,18 @@ foreach row [$block getRows] {
     }
 }
 
-# Keep the top's M6 wires over each bank inside its reserved band
+# Keep the top's wires off the banks' own layers
+# The banks' abstracts draw each of their shapes, and the router would thread M2 to M5 wires between them. Those
+# layers are closed over every bank but for a strip along its north and south edges, where the pins are
+# reached, and M6 is open only in the reserved band.
 set m6 [$tech findLayer M6]
+set edge [expr {round($bank_pin_reach * $units)}]
 foreach instance $banks {
     set box [$instance getBBox]
+    foreach layer $bank_layers {
+        odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [expr {[$box yMin] + $edge}] \
+            [$box xMax] [expr {[$box yMax] - $edge}]
+    }
     set band_top [expr {[$box yMin] + round($band_share * [$box getDY])}]
     odb::dbObstruction_create $block $m6 [$box xMin] $band_top [$box xMax] [$box yMax]
 }

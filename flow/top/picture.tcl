@@ -7,8 +7,8 @@ foreach lef $cell_lefs { read_lef $lef }
 read_lef $::env(BANK_LEF)
 read_def $::env(PICTURE_DEF)
 
-# Show cells, banks, pins and signal wires, without the supply nets, blockages and fill
-set controls {Nets/Power false Nets/Ground false Blockages/* false}
+# Show the banks' outlines, cells, pins and signal wires, without the supply nets, blockages and fill
+set controls {Nets/Power false Nets/Ground false Blockages/* false Misc/Instances/Blockages false}
 if {[info exists ::env(PICTURE_ROUTED)]} {
     lappend controls {Instances/Physical/Fill cell} false
 }

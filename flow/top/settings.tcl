@@ -62,6 +62,8 @@ set north_gap 4.32
 set core_north_margin 1.08
 # The partition keeps M6 to itself above its reserved band, which takes 0.39 of its height.
 set band_share 0.39
+set bank_layers {M2 M3 M4 M5}
+set bank_pin_reach 0.5
 set bank_halo {0.54 0.54 0.54 0.54}
 set row_gap 1.08
 
