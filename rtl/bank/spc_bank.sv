@@ -111,7 +111,6 @@ module spc_bank
   logic slot_free;
   logic slot_free_next;
   logic pair_free;
-  logic pair_free_next;
   logic return_valid;
   logic [ENTRY_BITS-1:0] return_entry;
   logic [REG_BITS-1:0] return_data;
@@ -148,7 +147,6 @@ module spc_bank
     .slot_free       (slot_free),
     .slot_free_next  (slot_free_next),
     .pair_free       (pair_free),
-    .pair_free_next  (pair_free_next),
     .return_taken    (return_taken),
     .check_spill     (check_valid & check_spill),
     .check_entry     (check_entry),
@@ -350,7 +348,6 @@ module spc_bank
     .reserve        (reserve_pair),
     .release_pair   (pack_valid & pack_spill & pack_stored),
     .pair_free      (pair_free),
-    .pair_free_next (pair_free_next),
     .push           (pack_valid & (pack_l1 | (pack_spill & pack_overflow))),
     .push_write     (pack_spill),
     .push_entry     (pack_entry),

@@ -19,7 +19,6 @@ module spc_issue
   input  logic                      slot_free,
   input  logic                      slot_free_next,
   input  logic                      pair_free,
-  input  logic                      pair_free_next,
   input  logic                      return_taken,
 
   input  logic                      check_spill,
@@ -41,6 +40,9 @@ module spc_issue
   output logic                      held_error,
   output logic                      empty_error
 );
+
+  localparam int L1_WAITING = 8;
+  localparam int L1_WAIT_BITS = $clog2(L1_WAITING);
 
   logic spill_clk;
   logic spill_take;
@@ -64,9 +66,7 @@ module spc_issue
   logic [ENTRY_BITS-1:0] fill_at_next;
   logic fill_ready_q;
   logic fill_advance;
-  logic return_busy_next;
   logic fill_conflict_next;
-  logic fill_resources_next;
 
   logic [ENTRIES-1:0] held;
   logic [ENTRIES-1:0] overflow;
@@ -79,10 +79,22 @@ module spc_issue
   logic fill_is_held;
   logic fill_is_overflow;
   logic fill_conflict;
-  logic fill_resources;
+  logic fill_issue;
+  logic fill_park;
   logic spill_is_stored;
+  logic spill_waits;
   logic spill_leave;
   logic spill_consumed;
+
+  logic [L1_WAITING-1:0] park_valid;
+  logic [ENTRY_BITS-1:0] park_entry [L1_WAITING];
+  logic [L1_WAIT_BITS-1:0] park_head;
+  logic [L1_WAIT_BITS-1:0] park_tail;
+  logic [L1_WAIT_BITS:0] parked;
+  logic park_issue;
+  logic [ENTRY_BITS-1:0] park_head_entry;
+  logic [L1_WAITING-1:0] park_match;
+  logic park_room;
 
   // take a spill into the port register, or into a spare place behind it while the port register waits
   assign spill_take = spill_valid & spill_ready;
@@ -118,7 +130,7 @@ module spc_issue
 
   // take a fill request into the port register
   assign fill_take = fill_valid & fill_ready;
-  assign fill_advance = ~fill_present | issue_fill;
+  assign fill_advance = ~fill_present | fill_issue | fill_park;
   assign fill_present_next = fill_advance ? fill_take : fill_present;
   assign fill_at_next = fill_advance ? fill_entry : fill_at;
 
@@ -136,30 +148,76 @@ module spc_issue
   assign spill_is_stored = (held[spill_at] | overflow[spill_at] | (update_spill && update_spill_entry == spill_at))
                          & ~(update_fill && update_fill_entry == spill_at);
 
-  // let a fill wait for a spill of its entry still in P2 or P3, or for its resources
+  // issue a fill held on chip or an empty fill at once; let it wait for a spill of its entry still in P2 or P3
   assign fill_conflict = (check_spill && check_entry == fill_at) || (pack_spill && pack_entry == fill_at);
-  assign fill_resources = fill_is_overflow ? (pair_free & ~return_busy) : slot_free;
-  assign issue_fill = fill_present & ~fill_conflict & fill_resources;
+  assign fill_issue = fill_present & ~fill_conflict & ~fill_is_overflow & slot_free;
 
-  // give a spill the cycles that no fill takes
-  assign spill_leave = spill_present & ~issue_fill & (spill_is_stored | pair_free);
+  // move a fill of an overflowed entry aside to wait for the L1 return buffer, so that later fills pass it
+  assign fill_park = fill_present & ~fill_conflict & fill_is_overflow & ~park_valid[park_tail];
+
+  for (genvar w = 0; w < L1_WAITING; w++) begin : g_park
+    assign park_match[w] = park_valid[w] && park_entry[w] == spill_at;
+  end
+
+  always_comb begin
+    park_head_entry = park_entry[0];
+    for (int w = 1; w < L1_WAITING; w++) begin
+      if (park_head == L1_WAIT_BITS'(w))
+        park_head_entry = park_entry[w];
+    end
+  end
+
+  // issue the oldest waiting L1 fill in a cycle that no other fill takes
+  assign park_issue = park_valid[park_head] & ~fill_issue & pair_free & ~return_busy;
+
+  // give a spill the cycles that no fill takes; a spill to an entry whose L1 fill still waits must wait too,
+  // so that its L1 writes cannot pass the reads of that fill
+  assign spill_waits = (|park_match) | (fill_park && fill_at == spill_at);
+  assign spill_leave = spill_present & ~fill_issue & ~park_issue & ~spill_waits & (spill_is_stored | pair_free);
   assign spill_consumed = spill_leave & spill_is_stored;
   assign issue_spill = spill_leave & ~spill_is_stored;
 
-  assign issue_held = fill_is_held;
-  assign issue_l1 = fill_is_overflow;
-  assign issue_entry = issue_fill ? fill_at : spill_at;
-  assign reserve_slot = issue_fill & ~fill_is_overflow;
-  assign reserve_pair = issue_spill | (issue_fill & fill_is_overflow);
+  assign issue_fill = fill_issue | park_issue;
+  assign issue_held = fill_is_held & ~park_issue;
+  assign issue_l1 = park_issue;
+  assign issue_entry = fill_issue ? fill_at : park_issue ? park_head_entry : spill_at;
+  assign reserve_slot = fill_issue;
+  assign reserve_pair = issue_spill | park_issue;
 
-  // mark entries taken, overflowed and filled one cycle after the decision, to keep issue off the vector fan-out
+  // keep the waiting L1 fills in order
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      park_valid <= '0;
+      park_head <= '0;
+      park_tail <= '0;
+      parked <= '0;
+    end else begin
+      if (fill_park)
+        park_valid[park_tail] <= 1'b1;
+      if (park_issue)
+        park_valid[park_head] <= 1'b0;
+      if (fill_park)
+        park_tail <= park_tail + 1'b1;
+      if (park_issue)
+        park_head <= park_head + 1'b1;
+      parked <= parked + (L1_WAIT_BITS+1)'(fill_park) - (L1_WAIT_BITS+1)'(park_issue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_park)
+      park_entry[park_tail] <= fill_at;
+  end
+
+  // mark entries taken, overflowed and filled one cycle after the decision, to keep issue off the vector fan-out;
+  // a fill of an overflowed entry takes it when it moves aside
   always_ff @(posedge clk) begin
     if (reset) begin
       update_spill <= 1'b0;
       update_fill <= 1'b0;
     end else begin
       update_spill <= issue_spill;
-      update_fill <= issue_fill;
+      update_fill <= fill_issue | fill_park;
     end
   end
 
@@ -190,22 +248,20 @@ module spc_issue
   always_ff @(posedge clk) begin
     if (reset)
       return_busy <= 1'b0;
-    else if (issue_fill & fill_is_overflow)
+    else if (park_issue)
       return_busy <= 1'b1;
     else if (return_taken)
       return_busy <= 1'b0;
   end
 
-  // predict whether the fill in the port register next cycle will issue then
-  assign return_busy_next = (return_busy & ~return_taken) | (issue_fill & fill_is_overflow);
+  // predict whether the fill in the port register next cycle will issue or move aside then; a place to wait is
+  // counted free only if one stays free after a fill moves aside this cycle
+  assign park_room = parked < (L1_WAIT_BITS+1)'(L1_WAITING - 1);
   assign fill_conflict_next = (issue_spill && spill_at == fill_at_next)
                             || (check_spill && check_entry == fill_at_next);
 
-  // the kind of the next fill may still change, so ask for the resources of every kind
-  assign fill_resources_next = slot_free_next & pair_free_next & ~return_busy_next;
-
   // raise the spill ready while the spare place is free, and the fill ready only where the request in the port
-  // register is sure to issue, so that a fill never waits behind another one
+  // register is sure to move on, so that a fill never waits behind another one
   always_ff @(posedge clk) begin
     if (reset) begin
       spill_present <= 1'b0;
@@ -218,7 +274,7 @@ module spc_issue
       spare_present <= spare_present_next;
       fill_present <= fill_present_next;
       spill_ready_q <= ~spare_present_next;
-      fill_ready_q <= ~fill_present_next | (~fill_conflict_next & fill_resources_next);
+      fill_ready_q <= ~fill_present_next | (~fill_conflict_next & slot_free_next & park_room);
     end
   end
 
@@ -232,7 +288,7 @@ module spc_issue
       empty_error <= 1'b0;
     end else begin
       held_error <= spill_consumed;
-      empty_error <= issue_fill & ~fill_is_held & ~fill_is_overflow;
+      empty_error <= fill_issue & ~fill_is_held;
     end
   end
 

@@ -9,7 +9,6 @@ module spc_l1_queue
   input  logic                          reserve,
   input  logic                          release_pair,
   output logic                          pair_free,
-  output logic                          pair_free_next,
 
   input  logic                          push,
   input  logic                          push_write,
@@ -90,8 +89,6 @@ module spc_l1_queue
 
   assign pair_free = reserved < PAIR_BITS'(PAIRS);
 
-  // leave out this cycle's send, which depends on the L1 ready input
-  assign pair_free_next = (reserved + PAIR_BITS'(reserve) - PAIR_BITS'(release_pair)) < PAIR_BITS'(PAIRS);
 
   // hold each queued pair with its register
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
