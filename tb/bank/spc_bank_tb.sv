@@ -546,6 +546,8 @@ module spc_bank_tb;
     last_spill_accept_edge = cycle;
     if (entry_spill[entry] >= 0) begin
       expected_held_errors++;
+      if (trace)
+        $display("[edge %0d] spill taken %s, held by spill %0d", cycle, entry_name(entry), entry_spill[entry]);
       return;
     end
     record.entry = entry;
@@ -979,8 +981,10 @@ module spc_bank_tb;
     locked_entries.delete();
   endfunction
 
+  // keep the generator's own states while its operations are still in flight
   task automatic run_traffic(int edges);
-    rebuild_traffic_state();
+    if (idle_now())
+      rebuild_traffic_state();
     traffic_on = 1'b1;
     wait_edges(edges);
     traffic_on = 1'b0;
