@@ -16,7 +16,8 @@ reference = $(SYNTHESIS_TOOL) ref --top $(1) $(addprefix --lib ,$(3)) $(addprefi
 	--threads $(TOOL_THREADS) --findings $(4).findings -o $(4) $(2)
 
 # Layout session: $(call layout,level,stages,folder,log name), with LAYOUT_NETLIST or LAYOUT_DB and LAYOUT_SDC set
-layout = LAYOUT_LEVEL='$(1)' LAYOUT_STAGES='$(2)' LAYOUT_OUT='$(3)' \
+# The session sources the hooks, which wrap the steps that OpenROAD's own commands do not cover.
+layout = LAYOUT_LEVEL='$(1)' LAYOUT_STAGES='$(2)' LAYOUT_OUT='$(3)' LAYOUT_HOOKS=tools/layout_hooks.tcl \
 	$(LAYOUT_TOOL) -threads $(TOOL_THREADS) -no_splash -exit -log $(3)/$(4).log flow/layout.tcl > /dev/null
 
 # Equivalence job: $(call equivalence_job,top,libraries,clock,constants,job file)

@@ -1,0 +1,33 @@
+# Layout tool hooks
+
+# Build the clock tree with bounds on skew and on slew at the registers
+proc build_clock_tree {root_buffer buffers max_skew max_slew} {
+    clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers -max_skew $max_skew -max_slew $max_slew
+}
+
+# Even out a clock tree after cells were added to it by hand
+proc even_clock_tree {max_skew max_slew} {
+    repair_clock_tree -max_skew $max_skew -max_slew $max_slew
+}
+
+# Keep every port's buffer through later repairs
+proc keep_port_buffers {} {
+    set_opt_config -keep_port_buffers 1
+}
+
+# Repair slew and load, with the nets of ports under case analysis buffered as well
+# Without the option the scan enable, held at 0 in the functional mode, would keep all its loads.
+proc repair_slew_and_load {slew_margin} {
+    repair_design -slew_margin $slew_margin -case_ports
+}
+
+# Extract the routed wires and time with them
+proc extract_for_timing {rules} {
+    extract_parasitics -for_timing -ext_model_file $rules
+}
+
+# Repair setup and hold on extracted wires, routing each round again
+proc repair_routed {setup_margin hold_margin rules drc_report} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args "-ext_model_file $rules" -route_args "-output_drc $drc_report"
+}
