@@ -13,7 +13,7 @@ BANK_GROUTE_STAGES := global_route
 BANK_ROUTE_STAGES := detail_route
 BANK_FINAL_STAGES := final
 BANK_CORNERS := SS FF
-BANK_LAYOUT_COMMON := flow/common.tcl flow/layout.tcl flow/bank/settings.tcl tools/tools.mk
+BANK_LAYOUT_COMMON := flow/common.tcl flow/layout.tcl flow/bank/settings.tcl tools/tools.mk tools/layout_hooks.tcl
 
 .PHONY: synth-bank floorplan-bank place-bank cts-bank groute-bank route-bank gds-bank views-bank signoff-bank \
 	eqcheck-bank early-bank check-floorplan-bank \

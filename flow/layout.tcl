@@ -2,6 +2,7 @@
 
 # Take the level, its stages and the output folder from the make rule
 source flow/common.tcl
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 set level $::env(LAYOUT_LEVEL)
 source flow/$level/settings.tcl
 set out $::env(LAYOUT_OUT)

@@ -2,7 +2,7 @@
 
 # Buffer each port that meets logic directly, and keep port buffers through every later repair
 # Setup repair takes out buffers that synthesis put behind some inputs, and sign-off wants one at every port.
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 set buffered 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -32,8 +32,7 @@ foreach iterm $sram_clocks { $iterm disconnect }
 puts "clock tree: [llength $sram_clocks] SRAM clock pins taken off $clock_port"
 
 # Build the tree from the middle of the south edge
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew
+build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew
 
 # Time the bare tree against the port budgets' reference
 set ::clock_tree_built 1
@@ -108,7 +107,7 @@ detailed_placement
 
 # Even out the tree with the SRAMs on it
 estimate_parasitics -placement
-repair_clock_tree -max_skew $clock_max_skew -max_slew $clock_max_slew
+even_clock_tree $clock_max_skew $clock_max_slew
 
 # Read the constraints again, so that port budgets count from the finished tree's mean arrival
 estimate_parasitics -placement
@@ -120,7 +119,7 @@ read_constraints
 unset_case_analysis [get_ports $scan_enable_port]
 
 # Buffer the scan enable and repair slew at the tighter figure
-repair_design -slew_margin $repair_slew_margin -case_ports
+repair_slew_and_load $repair_slew_margin
 
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $repair_setup_margin

@@ -13,7 +13,7 @@ set saved 1
 puts "== saved $out/$design.odb"
 
 # Extract the wires, read the constraints on them and report each corner
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 read_constraints
 foreach corner $corners {
     report_checks -scenes $corner -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 \

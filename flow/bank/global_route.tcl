@@ -12,7 +12,7 @@ puts [format "global route: before repair setup %.1f ps, hold %.1f ps" [expr {[s
 
 # Repair on the global routes at both corners and route the changes again
 global_route -start_incremental
-repair_design -slew_margin $repair_slew_margin -case_ports
+repair_slew_and_load $repair_slew_margin
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 detailed_placement

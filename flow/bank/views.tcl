@@ -1,7 +1,7 @@
 # Bank timing view of one corner
 
 # Extract the routed wires and read the constraints on them
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 read_constraints
 
 # Write the Liberty view of the loaded corner
