@@ -1386,6 +1386,31 @@ module spc_top_tb;
       fail("workload moved fewer than 16 waves each way");
     end
 
+    // Fills win over spills at issue, so resumes keep eight registers a cycle while parks stream in.
+    $display("resume 8 waves while 8 others park");
+    for (int w = 0; w < 8; w++) begin
+      request_park(w);
+    end
+    wait_quiet(2000);
+    resume_measured = 0;
+    resume_first = -1;
+    resume_last = -1;
+    measure_resume = 1'b1;
+    for (int w = 0; w < 8; w++) begin
+      request_resume(w);
+      request_park(32 + w);
+    end
+    wait_quiet(3000);
+    measure_resume = 1'b0;
+    $display("resumes beside parks: %0d registers in cycles %0d to %0d", resume_measured, resume_first, resume_last);
+    if (resume_measured != 8 * WAVE_REGS || resume_last - resume_first + 1 != 8 * INDEXES) begin
+      fail("resumes slowed down by parks streaming beside them");
+    end
+    for (int w = 32; w < 40; w++) begin
+      request_resume(w);
+    end
+    wait_quiet(2000);
+
     // mix parks, resumes and overflow under light backpressure
     $display("mixed traffic with backpressure");
     spill_gap_percent = 10;
@@ -1909,9 +1934,22 @@ module spc_top_tb;
     wait_quiet(3000);
     check_registers();
 
+    $display("fill the freed rows exactly with one-granule registers, then overflow two-granule ones");
+    for (int w = 14; w < 24; w++) begin
+      request_park(w);
+    end
+    wait_quiet(3000);
+    check_registers();
+    $display("bank 0 has %0d free granules", expected_free[0]);
+    spill_form = 2;
+    request_park(24);
+    wait_quiet(3000);
+    check_registers();
+    $display("bank 0 has %0d free granules, %0d registers overflowed", expected_free[0], overflowed_model);
+
     $display("resume every wave");
     spill_form = -1;
-    for (int w = 0; w < 14; w++) begin
+    for (int w = 0; w < 25; w++) begin
       request_resume(w);
     end
     for (int w = 36; w < 64; w++) begin
@@ -2028,6 +2066,8 @@ module spc_top_tb;
 
   // Park a parked wave twice, park a parking wave, and park during a resume.
   task automatic test_repark();
+    int start;
+
     request_park(5);
     wait_parked(5, 2000);
     check_registers();
@@ -2065,6 +2105,32 @@ module spc_top_tb;
     end
     fill_ready_percent = 100;
     request_resume(6);
+    wait_quiet(2000);
+    check_registers();
+
+    $display("park and resume of one wave in one cycle, parked, parking and resuming");
+    for (int w = 10; w < 13; w++) begin
+      request_park(w);
+    end
+    wait_quiet(2000);
+    start = cycle + 4;
+    request_park(10, start);
+    request_resume(10, start);
+    wait_quiet(2000);
+    start = cycle + 4;
+    request_park(13, start);
+    request_park(13, start + 1);
+    request_resume(13, start + 1);
+    request_park(14, start + 2);
+    request_resume(11, start + 2);
+    wait_quiet(2000);
+    start = cycle + 4;
+    request_resume(12, start);
+    request_park(12, start + 1);
+    request_resume(12, start + 1);
+    wait_quiet(2000);
+    request_resume(12);
+    request_resume(14);
     wait_quiet(2000);
     check_registers();
 
