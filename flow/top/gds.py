@@ -1,6 +1,8 @@
 """Top level GDS merge"""
 
 import argparse
+import os
+import re
 import sys
 
 import klayout.db as db
@@ -18,14 +20,15 @@ def main():
     args = parser.parse_args()
 
     # Take the kit's layer map and reader options, with LEF paths of our own
+    # The reader takes relative LEF paths from the DEF's folder, so every path is made absolute.
     technology = db.Technology.create_technology("gds_merge")
     technology.load(args.tech)
     options = technology.load_layout_options
     config = options.lefdef_config
-    config.lef_files = args.lef
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.read_lef_with_def = False
     config.macro_resolution_mode = 2
-    config.macro_layout_files = args.gds
+    config.macro_layout_files = [os.path.abspath(path) for path in args.gds]
     options.lefdef_config = config
 
     # Read the DEF, with every macro taken from its GDS
@@ -37,12 +40,12 @@ def main():
         sys.exit(f"gds: no cell {args.top} in {args.def_file}")
 
     # Stop on a placed cell without a layout, since its shapes would be missing from the GDS
-    allowed = db.Regex(args.allow_empty) if args.allow_empty else None
+    allowed = re.compile(args.allow_empty) if args.allow_empty else None
     empty = []
     for index in top.called_cells():
         cell = layout.cell(index)
         if cell.is_ghost_cell() or (cell.is_empty() and cell.child_cells() == 0):
-            if allowed is None or not allowed.match(cell.name):
+            if allowed is None or not allowed.fullmatch(cell.name):
                 empty.append(cell.name)
     if empty:
         sys.exit(f"gds: {len(empty)} cells have no layout, such as {', '.join(sorted(empty)[:5])}")

@@ -128,7 +128,7 @@ set arbiter_stages {
 
 # routing
 set top_routing_layer M7
-set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 
 # clock trees
 # Clock wires are estimated on M5, where the trunks run. Register clock pins must see at most 60 ps of slew at
