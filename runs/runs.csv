@@ -17,3 +17,9 @@ bank_place_5,2026-12-21,0b49767,global placement and repair,0.052,0.000,-0.004,,
 bank_groute_7,2026-12-21,8b2ac3b,global route (routability check),0.048,0.000,,0,,8691.2
 bank_route_1,2026-12-21,ab67b29,detailed route and fill (sign-off slack electrical),-0.075,-0.075,0.014,0,0,9343.4
 bank_route_2,2026-12-21,0d6b0c7,detailed route and fill (sign-off slack electrical clocks),0.047,0.000,0.013,0,0,9713.2
+top_cts_1,2026-12-21,04695d2,clock tree (placed bank views: clk tree 800 to 940 ps deep),,,,,,
+top_groute_1,2026-12-21,04695d2,global route (20 um strip with fenced arbiter),,,,125857,,
+top_place_6,2026-12-21,c2b4713,global placement (30 um strip without fences),0.121,0.000,0.023,,,5031.9
+top_cts_2,2026-12-21,c2b4713,clock trees and repair at SS and FF,0.002,0.000,0.010,,,5226.8
+top_groute_2,2026-12-21,c2b4713,global route and repair,-0.168,-24.149,0.009,1,,6644.9
+top_route_1,2026-12-21,c2b4713,detailed route and fill,,,,,433,6644.9
