@@ -1030,9 +1030,9 @@ module spc_bank_tb;
     l1_delay_max = 24;
     l1_ready_percent = 90;
     set_form_weights(15, 30, 30, 25);
-    $display("workload: preloading 420 registers, the last 60 with the store disabled");
-    for (int entry = 0; entry < 420; entry++) begin
-      if (entry == 360) begin
+    $display("workload: preloading 340 registers, the last 60 with the store disabled");
+    for (int entry = 0; entry < 340; entry++) begin
+      if (entry == 280) begin
         wait_spills_taken();
         wait_edges(6);
         cfg_store_enable <= 1'b0;
@@ -1058,7 +1058,7 @@ module spc_bank_tb;
     window_spills = 0;
     window_fills = 0;
     measuring = 1'b1;
-    wait_edges(320);
+    wait_edges(400);
     measuring = 1'b0;
     traffic_on = 1'b0;
     settle("workload");
