@@ -72,7 +72,7 @@ cts-top: $(TOP_BUILD)/cts/spc_top.def
 
 $(TOP_BUILD)/cts/inputs.sum: FORCE
 	$(call stamp,$@,$(TOP_CTS_STAGES) $(TOP_CORNERS) $(TOP_BANK_CORNER_VIEWS),$(TOP_BUILD)/place/spc_top.odb \
-		$(TOP_FUNC_SDC) $(TOP_BANK_CORNER_VIEWS) $(TOP_LAYOUT_COMMON) \
+		$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_BANK_CORNER_VIEWS) $(TOP_LAYOUT_COMMON) flow/top/shift_hold.tcl \
 		$(addprefix flow/top/,$(addsuffix .tcl,$(TOP_CTS_STAGES))))
 
 $(TOP_BUILD)/cts/spc_top.def: $(TOP_BUILD)/place/spc_top.def $(TOP_BUILD)/cts/inputs.sum
@@ -83,6 +83,12 @@ $(TOP_BUILD)/cts/spc_top.def: $(TOP_BUILD)/place/spc_top.def $(TOP_BUILD)/cts/in
 		|| { tail -30 $(@D)/cts.log; exit 1; }
 	@grep -h "^cts:" $(@D)/cts.log
 	@cat $(@D)/figures.txt
+	@echo "hold repair of spc_top in the shift mode"
+	BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) LAYOUT_DB=$(@D)/spc_top.odb \
+		LAYOUT_SDC=$(TOP_SHIFT_SDC) LAYOUT_CORNERS='$(TOP_CORNERS)' \
+		$(call layout,top,shift_hold,$(@D),shift) \
+		|| { tail -30 $(@D)/shift.log; exit 1; }
+	@grep -h "^shift_hold:" $(@D)/shift.log
 
 # Global route and repair on its parasitics
 groute-top: $(TOP_BUILD)/groute/spc_top.def

@@ -14,6 +14,9 @@ repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 
+# Repair slew again where the setup repair made cells smaller
+repair_design -slew_margin $repair_slew_margin
+
 # Legalize the repairs and route again
 detailed_placement
 check_placement -verbose

@@ -42,6 +42,7 @@ dict for {clock chains} $scan_chains {
         set ordered [lrange $ordered $length end]
 
         # Join scan_in through a port buffer to the first flop, and each flop's output to the next one's scan input
+        # The port buffers are kept from the repairs, which would otherwise take some of them out again.
         set port [$block findBTerm "scan_in\[$chain\]"]
         if {[$port getNet] eq "NULL"} { $port connect [odb::dbNet_create $block "scan_in\[$chain\]"] }
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_port_buffer] "scan_in_buffer_$chain"]
@@ -50,6 +51,7 @@ dict for {clock chains} $scan_chains {
         [$buffer findITerm Y] connect $source
         $buffer setLocation {*}[[lindex $members 0] getLocation]
         $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
         foreach instance $members {
             [$instance findITerm SI] connect $source
             set output [$instance findITerm QN]
@@ -76,6 +78,7 @@ dict for {clock chains} $scan_chains {
         [$buffer findITerm Y] connect $output
         $buffer setLocation {*}[[lindex $members end] getLocation]
         $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
         puts "stitch: chain $chain on $clock, [llength $members] flops"
     }
 }

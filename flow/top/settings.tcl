@@ -30,7 +30,7 @@ proc read_bank_views {} {
 # (STA-1062) that is let through, as are the arcs that the fast Liberty lacks (STA-1122).
 # The functional SDC holds scan_en at 0, which would leave the shift paths out of hold repair. Freed, it has no
 # input delay, so its own paths stay untimed while the chains' hold is repaired with the rest.
-proc constrain_propagated {} {
+proc constrain_propagated {{free_scan_enable 1}} {
     global rc_script
     set ::clock_tree_built 1
     foreach sdc $::env(LAYOUT_SDC) {
@@ -42,7 +42,7 @@ proc constrain_propagated {} {
         }
     }
     source $rc_script
-    unset_case_analysis [get_ports scan_en]
+    if {$free_scan_enable} { unset_case_analysis [get_ports scan_en] }
 }
 
 # floorplan
