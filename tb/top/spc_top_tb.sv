@@ -422,7 +422,6 @@ module spc_top_tb;
 
   // agent controls
   bit core_in_reset = 1'b1;
-  bit axi_in_reset = 1'b1;
   bit auto_spill = 1'b1;
   bit flush_core = 1'b0;
   int spill_gap_percent = 0;
@@ -559,7 +558,8 @@ module spc_top_tb;
   endfunction
 
   function automatic bit park_complete(int wave);
-    return wave_spilled[wave] == WAVE_REGS && wave_write_acks[wave] == 2 * wave_overflows[wave];
+    return wave_spilled[wave] == WAVE_REGS && wave_writes_sent[wave] == 2 * wave_overflows[wave] &&
+           wave_write_acks[wave] == 2 * wave_overflows[wave];
   endfunction
 
   function automatic void on_resume_accepted(int wave);
@@ -1319,13 +1319,11 @@ module spc_top_tb;
     rst_n = 1'b0;
     aresetn = 1'b0;
     core_in_reset = 1'b1;
-    axi_in_reset = 1'b1;
     wait_cycles(16);
     #(period_ns * 0.3);
     rst_n = 1'b1;
     aresetn = 1'b1;
     core_in_reset = 1'b0;
-    axi_in_reset = 1'b0;
     wait_cycles(12);
   endtask
 
@@ -1714,7 +1712,6 @@ module spc_top_tb;
     $display("cycle %0d: aresetn falls in mid-traffic", cycle);
     #(period_ns * 0.4);
     aresetn = 1'b0;
-    axi_in_reset = 1'b1;
     axi_wvalid <= 1'b0;
     axi_bready <= 1'b0;
     axi_rready <= 1'b0;
@@ -1732,7 +1729,6 @@ module spc_top_tb;
     axi_araddr <= ADDR_CTRL;
     #(period_ns * 0.3);
     aresetn = 1'b1;
-    axi_in_reset = 1'b0;
     address_edge = -1;
     data_edge = -1;
     read_edge = -1;
