@@ -255,7 +255,7 @@ can transfer one edge later.
    ``rst_n``, "``sch_park``, ``sch_resume`` and ``l1_rsp`` of the top", clk edge 6
    ``rst_n``, "``rf_spill`` of the top (every bank)", clk edge 7
    ``rst_n`` of a bank, "``rf_spill`` and ``seq_fill`` of a bank tested on its own", "clk edge 3, counted from the bank's pin"
-   ``rst_n`` alone, "``axi_aw``, ``axi_w`` and ``axi_ar``", "the second aclk edge at or after clk edge 4"
+   ``rst_n`` alone, "``axi_aw``, ``axi_w`` and ``axi_ar``", "aclk edge 4, in either aclk phase"
    ``aresetn`` alone, "``axi_aw``, ``axi_w`` and ``axi_ar``", aclk edge 4
    both, every port, the later of its two edges
 

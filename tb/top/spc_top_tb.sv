@@ -25,12 +25,12 @@ module spc_top_tb;
   localparam int ERROR_REPORT = 18;
 
   // First edge at which each port transfers, counted from the rising edge of its reset pin (edge 1 is the first
-  // rising clock edge after it). After rst_n the AXI ports open at the second aclk edge that comes at or after
-  // clk edge FIRST_CLK_EDGE_AXI, so their aclk edge depends on the phase of aclk.
+  // rising clock edge after it). After rst_n the AXI ports open at aclk edge FIRST_ACLK_EDGE_AXI_CORE in either
+  // phase of aclk.
   localparam int FIRST_EDGE_SCH = 6;
   localparam int FIRST_EDGE_RF = 7;
   localparam int FIRST_EDGE_L1 = 6;
-  localparam int FIRST_CLK_EDGE_AXI = 4;
+  localparam int FIRST_ACLK_EDGE_AXI_CORE = 4;
   localparam int FIRST_ACLK_EDGE_AXI = 4;
 
   // First edge, counted from the fall of a reset pin, from which no transfer may happen
@@ -141,23 +141,13 @@ module spc_top_tb;
     core_reset_edges <= rst_n ? 0 : core_reset_edges + 1;
   end
 
-  // count the aclk edges at or after the clk edge from which the AXI ports may open after rst_n
-  int axi_open_edges = 0;
-  int axi_open_aclk_edge = -1;
+  // note the clk edge of the first aclk edge after rst_n, which tells the aclk phase
+  int axi_open_aclk_edge = FIRST_ACLK_EDGE_AXI_CORE;
   int first_aclk_clk_edge = -1;
 
   always @(posedge aclk) begin
     if (rst_n && core_aclk_edges == 0) begin
       first_aclk_clk_edge = core_edges + 1;
-    end
-    if (!rst_n) begin
-      axi_open_edges = 0;
-      axi_open_aclk_edge = -1;
-    end else if (core_edges + 1 >= FIRST_CLK_EDGE_AXI) begin
-      axi_open_edges++;
-      if (axi_open_edges == 2) begin
-        axi_open_aclk_edge = core_aclk_edges + 1;
-      end
     end
   end
 
