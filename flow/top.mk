@@ -110,15 +110,16 @@ $(TOP_BUILD)/groute/spc_top.def: $(TOP_BUILD)/cts/spc_top.def $(TOP_BUILD)/grout
 route-top: $(TOP_BUILD)/route/spc_top.def
 
 $(TOP_BUILD)/route/inputs.sum: FORCE
-	$(call stamp,$@,$(TOP_ROUTE_STAGES) $(TOP_BANK_CORNER_VIEWS),$(TOP_BUILD)/groute/spc_top.odb $(TOP_FUNC_SDC) \
+	$(call stamp,$@,$(TOP_ROUTE_STAGES) $(TOP_CORNERS) $(TOP_BANK_CORNER_VIEWS),$(TOP_BUILD)/groute/spc_top.odb $(TOP_FUNC_SDC) \
 		$(TOP_BANK_CORNER_VIEWS) $(TOP_LAYOUT_COMMON) $(addprefix flow/top/,$(addsuffix .tcl,$(TOP_ROUTE_STAGES))))
 
 $(TOP_BUILD)/route/spc_top.def: $(TOP_BUILD)/groute/spc_top.def $(TOP_BUILD)/route/inputs.sum
 	@echo "detailed route of spc_top"
-	BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB) LAYOUT_DB=$(TOP_BUILD)/groute/spc_top.odb LAYOUT_SDC=$(TOP_FUNC_SDC) \
+	BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) LAYOUT_DB=$(TOP_BUILD)/groute/spc_top.odb \
+		LAYOUT_SDC=$(TOP_FUNC_SDC) LAYOUT_CORNERS='$(TOP_CORNERS)' \
 		$(call layout,top,$(TOP_ROUTE_STAGES),$(@D),route) \
 		|| { tail -30 $(@D)/route.log; exit 1; }
-	@grep -h "DRT-\|droute:" $(@D)/route.log | tail -3
+	@grep -h "DRT-9910\|droute:" $(@D)/route.log | tail -3
 
 # Final DEF and the GDS merged with the banks' own
 gds-top: $(TOP_BUILD)/final/spc_top.gds

@@ -2,10 +2,21 @@
 
 read_bank_views
 set_routing_layers -signal $signal_layers -clock $clock_layers
+constrain_propagated
+set route_options [list -bottom_routing_layer M1 -top_routing_layer $top_routing_layer]
 
 # Route in detail up to M7
-detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_routing_layer \
-    -verbose 1
+detailed_route -output_drc $out/route_drc.rpt {*}$route_options -verbose 1
+
+# Repair timing and limits on extracted wires, routing each round again
+# Its rounds also route the nets at the banks' north pins anew, which the first route left shorted.
+repair_routed_timing -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules" \
+    -setup_margin 0 -hold_margin $repair_hold_margin -route_args $route_options
+puts [format "droute: after the repair setup %.1f ps, hold %.1f ps, %d slew violations" [sta::worst_slack -max] \
+    [sta::worst_slack -min] [sta::max_slew_violation_count]]
+
+# Route once more, since extraction drops the router's patches
+detailed_route -output_drc $out/route_drc.rpt {*}$route_options -verbose 1
 
 # Fill every gap in the rows and join the fillers' supplies
 # Decap cells are left out, since placed after routing they can break spacing to the wires.
