@@ -72,7 +72,8 @@
       "+test=repark",
       "+test=axi",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=bounds"
     ]
   },
   "spec": "doc/plan.rst",

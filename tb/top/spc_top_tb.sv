@@ -7,6 +7,7 @@ module spc_top_tb;
   localparam int WAVE_REGS = BANKS * INDEXES;
   localparam int FREE_RESET = GRANULE_ROWS * COLUMNS;
   localparam int HALF_BITS = REG_BITS / 2;
+  localparam int L1_OUTSTANDING = 32;
 
   // register map
   localparam logic [7:0] ADDR_CTRL = 8'h00;
@@ -940,6 +941,10 @@ module spc_top_tb;
     end
     if (l1_responses.size() > l1_outstanding_peak) begin
       l1_outstanding_peak = l1_responses.size();
+    end
+    if (l1_responses.size() + int'(l1_rsp_busy) > L1_OUTSTANDING) begin
+      fail($sformatf("%0d L1 requests outstanding, more than %0d", l1_responses.size() + int'(l1_rsp_busy),
+                     L1_OUTSTANDING));
     end
     if (!l1_rsp_busy && !l1_rsp_hold && l1_responses.size() > 0 && cycle + 1 >= l1_responses[0].due) begin
       l1_rsp_current = l1_responses.pop_front();
@@ -2273,6 +2278,118 @@ module spc_top_tb;
     end
   endtask
 
+  // Hold the L1 responses until the top stops granting, from every bank at once, then answer in bursts.
+  task automatic hold_l1_responses(int first_wave, int waves);
+    int taken_before;
+    int quiet;
+
+    l1_rsp_hold = 1'b1;
+    l1_outstanding_peak = 0;
+    for (int w = first_wave; w < first_wave + waves; w++) begin
+      request_park(w);
+    end
+
+    // wait until no request has been taken for 40 cycles
+    quiet = 0;
+    taken_before = l1_writes;
+    while (quiet < 40) begin
+      @(posedge clk);
+      quiet = l1_writes == taken_before ? quiet + 1 : 0;
+      taken_before = l1_writes;
+    end
+    $display("cycle %0d: %0d L1 requests outstanding with every response held, %0d L1 writes so far", cycle,
+             l1_responses.size(), l1_writes);
+    if (l1_responses.size() == 0) begin
+      fail("no L1 request taken with the responses held");
+    end
+
+    // answer in bursts of one to eight responses
+    while (l1_responses.size() != 0 || l1_rsp_busy) begin
+      l1_rsp_hold = 1'b0;
+      wait_cycles(random_range(1, 8));
+      l1_rsp_hold = 1'b1;
+      wait_cycles(random_range(1, 6));
+    end
+    l1_rsp_hold = 1'b0;
+    for (int w = first_wave; w < first_wave + waves; w++) begin
+      wait_parked(w, 4000);
+    end
+  endtask
+
+  // L1 bound with the response queue at several pointer phases, and slot search over every row and column.
+  task automatic test_bounds();
+    $display("every spill overflows, L1 responses held");
+    write_register(ADDR_L1_BASE, 32'h6B48_0000);
+    write_register(ADDR_CTRL, 32'h2);
+    l1_latency_min = 1;
+    l1_latency_max = 3;
+    hold_l1_responses(0, 8);
+    hold_l1_responses(8, 3);
+    hold_l1_responses(11, 5);
+    check_registers();
+
+    $display("resume through L1 reads with the responses held");
+    l1_rsp_hold = 1'b1;
+    for (int w = 0; w < 16; w++) begin
+      request_resume(w);
+    end
+    wait_cycles(120);
+    $display("cycle %0d: %0d L1 reads outstanding", cycle, l1_responses.size());
+    while (l1_responses.size() != 0 || l1_rsp_busy || resume_queue.size() != 0) begin
+      l1_rsp_hold = 1'b0;
+      wait_cycles(random_range(1, 8));
+      l1_rsp_hold = 1'b1;
+      wait_cycles(random_range(1, 6));
+    end
+    l1_rsp_hold = 1'b0;
+    wait_quiet(4000);
+    check_registers();
+
+    // Two-granule registers of every wave fill each row with pair 0-1 and then pair 2-3, so every row of every
+    // bank is found once with only its upper pair free.
+    $display("fill every row of every bank with two pairs");
+    write_register(ADDR_CTRL, 32'h3);
+    spill_form = 2;
+    for (int w = 0; w < WAVES; w++) begin
+      request_park(w);
+    end
+    wait_quiet(8000);
+    check_registers();
+
+    // resume every fourth wave and refill the rows with single granules
+    $display("refill freed rows with single granules");
+    for (int w = 1; w < WAVES; w += 4) begin
+      request_resume(w);
+    end
+    wait_quiet(4000);
+    spill_form = 1;
+    for (int w = 1; w < WAVES; w += 4) begin
+      request_park(w);
+    end
+    wait_quiet(4000);
+    check_registers();
+
+    // free scattered slots, then refill them with mixed forms
+    $display("refill scattered holes with mixed forms");
+    for (int w = 0; w < WAVES; w += 3) begin
+      request_resume(w);
+    end
+    wait_quiet(6000);
+    spill_form = -1;
+    for (int w = 0; w < WAVES; w += 3) begin
+      request_park(w);
+    end
+    wait_quiet(6000);
+    check_registers();
+
+    $display("resume every wave");
+    for (int w = 0; w < WAVES; w++) begin
+      request_resume(w);
+    end
+    wait_quiet(8000);
+    check_registers();
+  endtask
+
   initial begin
     int seed;
 
@@ -2293,6 +2410,7 @@ module spc_top_tb;
       "repark": test_repark();
       "axi": test_axi();
       "random": test_random();
+      "bounds": test_bounds();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish();
