@@ -1382,31 +1382,56 @@ module spc_bank_tb;
     queue_fill(entry_of(44, 6));
     settle("R9 resume returns the first data");
 
-    // fill an entry while a spill to a neighbouring entry sets or clears its held bit
+    // fill an entry while a spill to it or to a neighbouring entry sets or clears its held bit
     $display("held: fills of entries next to a spill in flight");
-    for (int bit_index = 0; bit_index < ENTRY_BITS; bit_index++) begin
+    for (int bit_index = 0; bit_index <= ENTRY_BITS; bit_index++) begin
       for (int state = 0; state < 3; state++) begin
         for (int store = 0; store < 2; store++) begin
-          for (int offset = -1; offset < 4; offset++) begin
-            entry_t near;
-            entry_t other;
-            near = entry_t'(below(ENTRIES));
-            other = near ^ entry_t'(1 << bit_index);
-            if (state > 0) begin
-              cfg_store_enable <= state == 1;
+          for (int ahead = 0; ahead < 2; ahead++) begin
+            for (int offset = -1; offset < 4; offset++) begin
+              entry_t near;
+              entry_t other;
+              entry_t blocker;
+              entry_t waiting;
+              bit     same;
+              same = bit_index == ENTRY_BITS;
+              if (same && (state > 0 || ahead > 0))
+                continue;
+              near = entry_t'(below(ENTRIES));
+              other = same ? near : near ^ entry_t'(1 << bit_index);
+              blocker = near ^ 9'h1c0;
+              waiting = near ^ 9'h0c3;
+              if (state > 0) begin
+                cfg_store_enable <= state == 1;
+                wait_edges(2);
+                queue_spill(other, make_register(pick_form()));
+                settle_quick();
+              end
+
+              // park the spill behind another one with a fill ahead of both
+              cfg_store_enable <= 1'b1;
               wait_edges(2);
-              queue_spill(other, make_register(pick_form()));
+              if (ahead > 0) begin
+                queue_spill(blocker, make_register(pick_form()));
+                settle_quick();
+              end
+              cfg_store_enable <= store == 1;
+              wait_edges(2);
+              edge_at = cycle + 3;
+              if (ahead > 0) begin
+                queue_fill(blocker, edge_at - 1);
+                queue_spill(waiting, make_register(pick_form()), edge_at - 1);
+              end
+              queue_spill(near, make_register(pick_form()), edge_at);
+              queue_fill(other, edge_at + offset + (same ? 2 : 0));
+              settle_quick();
+              cfg_store_enable <= 1'b1;
+              if (!same)
+                queue_fill(near);
+              if (ahead > 0)
+                queue_fill(waiting);
               settle_quick();
             end
-            cfg_store_enable <= store == 1;
-            wait_edges(2);
-            edge_at = cycle + 3;
-            queue_spill(near, make_register(pick_form()), edge_at);
-            queue_fill(other, edge_at + offset);
-            settle_quick();
-            cfg_store_enable <= 1'b1;
-            queue_fill(near);
-            settle_quick();
           end
         end
       end
