@@ -28,6 +28,13 @@ first flop of three top chains missed hold in the shift mode::
 A second session after the clock trees now reads the shift SDC with the trees built and repairs hold at SS
 and FF, which left 11.0 ps at its end.
 
+Clocks
+------
+
+The clocks check passed all 16 items (clock-pin slew at TT, and the registers on port paths near the mean
+arrival at every corner), after 36 minutes. The banks' pins were set so that the middle of each bank's
+insertion delay meets the strip's mean arrival, and the aclk tree was delayed to clk's mean.
+
 Setup and slew
 --------------
 
@@ -39,6 +46,7 @@ hold func, every corner     met                  -
 hold shift SS, TT, FF       -77.9, -59.2, -49.2  scan inputs, no repair
 slew SS (110 ps)            20 pins, worst 143   no repair after routing
 port buffers                3 ports              buffers taken out
+clocks                      16 of 16 passed      -
 ==========================  ===================  =====================
 
 The worst setup path runs from ``u_bank4/l1_req_data[141]`` into the east half of the arbiter: 751 ps of it
