@@ -26,3 +26,4 @@ top_route_1,2026-12-21,c2b4713,detailed route and fill,,,,,433,6644.9
 bank_signoff_1,2026-12-21,ba7a73a,whole sign-off of route 2 (FAIL: bench coverage mutants gatesim power ir goals record),0.047,0.000,0.013,0,0,9713.2
 top_signoff_1,2026-12-21,58da288,sign-off slack electrical clocks (route 1),-0.116,-4.780,-0.078,,433,6644.9
 top_route_2,2026-12-21,6cf1c7d,detailed route with repair on extracted wires and fill,,,0.011,,377,
+bank_signoff_2,2026-12-21,58da288,whole sign-off of route 3 (FAIL: gatesim power ir record),0.065,0.000,0.008,0,0,9841.4
