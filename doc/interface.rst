@@ -74,7 +74,7 @@ at the west end.
    ``axi_rresp``, out, 2, aclk, "OKAY (0) or SLVERR (2)"
    ``scan_en``, in, 1, , "shift enable, 0 in func"
    ``scan_in``, in, 133, , "chain inputs, bank b chain k on bit 16b+k, the top's ``clk`` chains on bits 131:128 and its ``aclk`` chain on bit 132"
-   ``scan_out``, out, 133, , "chain outputs, numbered as ``scan_in``"
+   ``scan_out``, out, 133, , "chain outputs, numbered as ``scan_in``, not specified while ``scan_en`` is low"
 
 Bank ports
 ----------
@@ -121,7 +121,7 @@ Bank ports
    ``cfg_free_granules``, out, 11, clk, "registered count of free granules, 1024 after reset"
    ``scan_en``, in, 1, , shift enable
    ``scan_in``, in, 16, , chain inputs
-   ``scan_out``, out, 16, , "chain outputs, tied low in the RTL and driven by the chains after stitching"
+   ``scan_out``, out, 16, , "chain outputs, tied low in the RTL and driven by the last flop of each chain after stitching, so their value while ``scan_en`` is low is not specified"
 
 Links
 -----

@@ -667,8 +667,6 @@ module spc_bank_tb;
 
   // check the link rules that hold in every cycle
   function automatic void observe_links();
-    if (scan_out !== '0)
-      fail($sformatf("scan_out %h", scan_out));
     if (previous_fill_stalled && (!rf_fill_valid || {rf_fill_wave, rf_fill_index, rf_fill_data} !== previous_fill_payload))
       fail("fill link register dropped or changed while rf_fill_ready was low");
     if (previous_request_stalled
@@ -1437,6 +1435,35 @@ module spc_bank_tb;
       end
     end
     settle("held neighbours");
+
+    // spill twice while the first spill waits behind another one
+    $display("held: second spills behind a waiting spill");
+    for (int bit_index = 0; bit_index <= ENTRY_BITS; bit_index++) begin
+      for (int gap = 0; gap < 3; gap++) begin
+        entry_t near;
+        entry_t other;
+        entry_t blocker;
+        entry_t waiting;
+        near = entry_t'(below(ENTRIES));
+        other = bit_index == ENTRY_BITS ? near : near ^ entry_t'(1 << bit_index);
+        blocker = near ^ 9'h1c0;
+        waiting = near ^ 9'h0c3;
+        queue_spill(blocker, make_register(pick_form()));
+        settle_quick();
+        edge_at = cycle + 3;
+        queue_fill(blocker, edge_at - 1);
+        queue_spill(waiting, make_register(pick_form()), edge_at - 1);
+        queue_spill(near, make_register(pick_form()), edge_at);
+        queue_spill(other, make_register(pick_form()), edge_at + gap);
+        settle_quick();
+        queue_fill(near);
+        queue_fill(waiting);
+        if (other != near)
+          queue_fill(other);
+        settle_quick();
+      end
+    end
+    settle("held second spills");
   endtask
 
   // store full and disabled under L1 backpressure
