@@ -1,6 +1,7 @@
 # Top level clock trees
 
 read_bank_views
+keep_port_buffers
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -10,9 +11,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Build the clk and aclk trees
 # Each bank's view carries its own insertion delay as a clock tree path on its clk pin. The builder counts
 # it, so the strip's flops are balanced against the banks' internal flops rather than against their pins.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew \
-    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+set_cts_config -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew
 set_propagated_clock [all_clocks]
 
 # Time the tree against port budgets at its mean arrival
@@ -61,7 +61,7 @@ puts [format "cts: aclk mean at %.1f ps after %d delay buffers, clk mean %.1f ps
     $added $clk_mean]
 
 # Buffer the scan enable and repair slew with margin
-repair_design -slew_margin $repair_slew_margin -case_ports
+repair_slew_and_load $repair_slew_margin
 
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $repair_setup_margin
@@ -71,7 +71,7 @@ repair_timing -hold -hold_margin $repair_hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-repair_clock_tree -max_slew $clock_max_slew -max_skew $clock_max_skew
+even_clock_tree $clock_max_skew $clock_max_slew
 detailed_placement
 foreach clock {clk aclk} {
     foreach corner $corners {

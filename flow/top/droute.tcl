@@ -1,6 +1,7 @@
 # Top level detailed route and fill
 
 read_bank_views
+keep_port_buffers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 constrain_propagated
 set route_options [list -bottom_routing_layer M1 -top_routing_layer $top_routing_layer]
@@ -9,9 +10,8 @@ set route_options [list -bottom_routing_layer M1 -top_routing_layer $top_routing
 detailed_route -output_drc $out/route_drc.rpt {*}$route_options -verbose 1
 
 # Repair timing and limits on extracted wires, routing each round again
-# Its rounds also route the nets at the banks' north pins anew, which the first route left shorted.
-repair_routed_timing -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules" \
-    -setup_margin 0 -hold_margin $repair_hold_margin -route_args $route_options
+# The top routing layer set by the first route stays in force for these rounds.
+repair_routed 0 $repair_hold_margin $platform_dir/rcx_patterns.rules $out/route_drc.rpt
 puts [format "droute: after the repair setup %.1f ps, hold %.1f ps, %d slew violations" [sta::worst_slack -max] \
     [sta::worst_slack -min] [sta::max_slew_violation_count]]
 

@@ -52,5 +52,45 @@ foreach instance [$block getInsts] {
     }
 }
 puts "grid: $cleared strap and via shapes cleared over the rf_ pins"
+
+# Clear the M6 straps from the channels between the banks, with their vias
+# No row stands there, and where such a strap ended on a bank's supply pin its via array overlapped the
+# bank grid's own vias to M7, which broke cut spacing on V6.
+set banks [lmap instance [$block getInsts] { expr {[[$instance getMaster] getName] eq $bank_master ? [$instance getBBox] : [continue]} }]
+set row_bottom [tcl::mathfunc::min {*}[lmap box $banks { $box yMin }]]
+set row_top [tcl::mathfunc::max {*}[lmap box $banks { $box yMax }]]
+proc over_bank {x banks} {
+    foreach box $banks { if {$x >= [$box xMin] && $x <= [$box xMax]} { return 1 } }
+    return 0
+}
+set cleared 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    set straps {}
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M6"} continue
+            if {[$sbox yCenter] < $row_bottom || [$sbox yCenter] > $row_top || [over_bank [$sbox xCenter] $banks]} continue
+            lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            odb::dbSBox_destroy $sbox
+            incr cleared
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} continue
+            set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+            if {"M6" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
+            foreach strap $straps {
+                lassign $strap x0 y0 x1 y1
+                if {[$sbox xMin] < $x1 && [$sbox xMax] > $x0 && [$sbox yMin] < $y1 && [$sbox yMax] > $y0} {
+                    odb::dbSBox_destroy $sbox
+                    incr cleared
+                    break
+                }
+            }
+        }
+    }
+}
+puts "grid: $cleared strap and via shapes cleared from the channels"
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -1,6 +1,7 @@
 # Top level global route
 
 read_bank_views
+keep_port_buffers
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 constrain_propagated

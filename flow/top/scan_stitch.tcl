@@ -18,6 +18,16 @@ proc clock_port {pin} {
     return ""
 }
 
+# Return a place for a port's buffer in the row next to the port
+proc port_location {port} {
+    global units
+    lassign [$port getFirstPinLocation] found x y
+    list $x [expr {max($y, round(0.54 * $units))}]
+}
+
+# Keep the port buffers through the repairs that follow, which would otherwise take some of them out again
+keep_port_buffers
+
 # Sort scan flops by clock
 set flops {}
 foreach instance [$block getInsts] {
@@ -42,16 +52,14 @@ dict for {clock chains} $scan_chains {
         set ordered [lrange $ordered $length end]
 
         # Join scan_in through a port buffer to the first flop, and each flop's output to the next one's scan input
-        # The port buffers are kept from the repairs, which would otherwise take some of them out again.
         set port [$block findBTerm "scan_in\[$chain\]"]
         if {[$port getNet] eq "NULL"} { $port connect [odb::dbNet_create $block "scan_in\[$chain\]"] }
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_port_buffer] "scan_in_buffer_$chain"]
         [$buffer findITerm A] connect [$port getNet]
         set source [odb::dbNet_create $block "scan_in_buffered_$chain"]
         [$buffer findITerm Y] connect $source
-        $buffer setLocation {*}[[lindex $members 0] getLocation]
+        $buffer setLocation {*}[port_location $port]
         $buffer setPlacementStatus PLACED
-        $buffer setDoNotTouch 1
         foreach instance $members {
             [$instance findITerm SI] connect $source
             set output [$instance findITerm QN]
@@ -76,9 +84,8 @@ dict for {clock chains} $scan_chains {
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_port_buffer] "scan_out_buffer_$chain"]
         [$buffer findITerm A] connect $source
         [$buffer findITerm Y] connect $output
-        $buffer setLocation {*}[[lindex $members end] getLocation]
+        $buffer setLocation {*}[port_location [$block findBTerm "scan_out\[$chain\]"]]
         $buffer setPlacementStatus PLACED
-        $buffer setDoNotTouch 1
         puts "stitch: chain $chain on $clock, [llength $members] flops"
     }
 }
