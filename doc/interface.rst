@@ -215,8 +215,8 @@ RW registers and the bytes whose ones clear bits in ERROR.
 
 The counters are 32 bits wide and wrap. STORED counts ``cfg_stored_pulse``, OVERFLOWED counts
 ``cfg_overflow_pulse`` and FILLED counts ``cfg_filled_pulse`` of all eight banks, up to eight a cycle. A write to a
-counter clears it whatever its strobes. The enables reach the banks as levels and are sampled at P3, so a spill takes
-the enables that are in force when it reaches P3.
+counter clears it whatever its strobes. The enables reach the banks as levels and are sampled at P2, so a spill takes
+the enables that are in force when it reaches P2.
 
 Resets
 ------
@@ -295,6 +295,12 @@ Where two requests meet on one entry, register or resource, the outcome is the f
    * - Two spills of one entry
      - The second is taken and dropped with ``cfg_held_error``, and the stored register and the free granule count
        are unchanged.
+   * - Fill of an entry whose spill was taken but waits behind another spill
+     - The order is free. The fill returns either the entry's content from before that spill (or an empty register)
+       or the spilled register, and the entry ends stored or empty accordingly.
+   * - Two fills of one entry
+     - The first takes the entry at issue. The second finds the entry empty and returns an all-zero register with
+       ``cfg_empty_error``.
    * - Park and resume of one wave in one cycle
      - Both are judged by the state at the start of the cycle. An IDLE wave takes the park and refuses the resume. A
        PARKING wave refuses the park and makes the resume wait. A PARKED wave refuses the park and takes the resume.
@@ -328,4 +334,4 @@ Where two requests meet on one entry, register or resource, the outcome is the f
    * - Error set and W1C clear in one cycle
      - The set wins, and the bit stays 1.
    * - Writes to CTRL while spills are in flight
-     - Each spill uses the enables in force when it reaches P3.
+     - Each spill uses the enables in force when it reaches P2.
