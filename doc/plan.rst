@@ -76,19 +76,19 @@ reserved, and a fill wins over a spill at issue.
      - Spill
      - Fill
    * - P0
-     - port register at the north edge
+     - port register at the north edge, with one spare place behind it
      - port register at the south edge
    * - P1
-     - issue, held bit set
-     - issue, held or overflow bit cleared
+     - issue, held bit set, fit checks for uniform, 8-bit and 16-bit deltas
+     - issue, held bit cleared
    * - P2
-     - fit checks for uniform, 8-bit and 16-bit deltas
+     - form chosen, enables sampled
      - header SRAM read, or forward from the header buffer
    * - P3
-     - form chosen, granules packed, slot allocated or overflow decided
+     - granules packed, slot allocated or overflow decided
      - header registered, slot freed
    * - P4
-     - data SRAM write, header write or buffered, stored report
+     - data SRAM write, header write or buffered, stored or overflow pulse, stored report of an on-chip register
      - data SRAM read
    * - P5
      -
@@ -98,7 +98,8 @@ reserved, and a fill wins over a spill at issue.
      - lanes expanded into the fill link output register or queue
 
 Stage Pk is cycle k, counted from the cycle in which the operation is on the bank's pins (P0) and is taken into the
-port register at the edge that ends it.
+port register at the edge that ends it. A fill of an overflowed entry leaves this order at P1. It moves out of the
+port register into the L1 wait queue and issues from there later, as described under Issue rules.
 
 .. list-table:: Reservations at issue
    :header-rows: 1
@@ -107,17 +108,22 @@ port register at the edge that ends it.
      - Reserved at issue
      - Returned
    * - Spill
-     - two write beats in the L1 queue
-     - at P3 when a slot is found or the register is uniform
+     - a pair of write beats in the L1 queue
+     - at P3 when a slot is found or the register is uniform, otherwise when its second beat enters the L1 request
+       register
    * - Fill of a register held on chip
-     - one entry of the fill output queue
+     - one of the seven places of the fill output
      - when the register leaves on the fill link
    * - Fill of an overflowed register
-     - two read beats in the L1 queue and the bank's 512-bit L1 return buffer
-     - when the register leaves on the fill link
+     - a pair of read beats in the L1 queue and the bank's 512-bit L1 return buffer
+     - the pair when its second beat enters the L1 request register, the buffer when the register moves into the
+       fill link output register
    * - Fill of an entry that is not stored
-     - one entry of the fill output queue
+     - one of the seven places of the fill output
      - when the all-zero register leaves on the fill link
+
+A register from the L1 return buffer takes a place of the fill output when it moves into the output register, and
+gives it back when it leaves on the fill link.
 
 Entries
 ~~~~~~~
@@ -133,14 +139,22 @@ Issue rules
 A spill to an entry that is stored, or that has a spill in flight, is consumed. It stores nothing, sends no report and
 pulses ``cfg_held_error``. Otherwise the held bit is set at issue, so the entry is taken from then on. At P3, with
 ``cfg_store_enable`` high and a slot found (or a uniform register), the slot is allocated and the two reserved write
-beats are returned. Otherwise the register overflows at P3. Its held bit is cleared, its overflow bit is set and the
-two reserved beats are queued.
+beats are returned. The store enable is the one sampled at P2. Otherwise the register overflows at P3. Its held bit is
+cleared, its overflow bit is set and the two reserved beats are queued.
 
-A fill of a held entry goes through the pipeline and clears the held bit at issue. A fill of an overflowed entry sends
-two read beats to the L1 and clears the overflow bit at issue. A fill of an entry that is not stored returns an
-all-zero register with the timing of the pipeline and pulses ``cfg_empty_error`` at issue. A fill waits at issue while
-a spill to the same entry is in P2 or P3, or while its reservations are not free. A spill can issue in a cycle in
-which a fill waits.
+A fill of a held entry goes through the pipeline and clears the held bit at issue. A fill of an entry that is not
+stored returns an all-zero register with the timing of the pipeline and pulses ``cfg_empty_error``. Both wait at
+issue while a spill to the same entry is in P2 or P3, or while no place of the fill output is free.
+
+A fill of an overflowed entry moves out of the port register into the L1 wait queue (eight places) and clears the
+overflow bit as it moves, so the entry is taken from then on. It moves as soon as no spill to its entry is in P2 or
+P3 and a place is free. The oldest waiting fill issues in a cycle in which no other fill issues, once the return
+buffer and a pair of L1 beats are free, and queues its two reads at P3. Fills behind it in the port register pass it
+in the meantime. A spill to an entry whose L1 fill still waits is held at issue until that fill has issued, so that
+its L1 writes can't pass the fill's reads.
+
+A spill issues in a cycle in which no fill issues and a pair of L1 beats is free, so a spill can issue while a fill
+waits.
 
 Units
 -----
@@ -149,8 +163,7 @@ Compressor
 ~~~~~~~~~~
 
 The base is lane 0, and each delta is ``lane[i] - base`` modulo 2\ :sup:`32` for lanes 1 to 15. The smallest form
-that fits wins, in the order of the table. With ``cfg_compress_enable`` low every register is stored raw. The fit
-checks run at P2 and the form and packing at P3.
+that fits wins, in the order of the table. With ``cfg_compress_enable`` low every register is stored raw.
 
 .. list-table:: Forms and granule layouts
    :header-rows: 1
@@ -184,6 +197,10 @@ checks run at P2 and the form and packing at P3.
 
 Deltas are signed after the modulo, so a base of ``FFFFFFFF`` and a lane of ``0000007E`` give a delta of +127 and fit
 DELTA8. A delta of +128 or -129 needs DELTA16, and a delta of +32768 or -32769 needs RAW.
+
+The fit checks run at P1 beside issue, the form is chosen at P2 and the granules are packed at P3.
+``cfg_compress_enable`` and ``cfg_store_enable`` are sampled at P2, so a spill uses the enables that are in force
+when it reaches P2.
 
 Slot allocator
 ~~~~~~~~~~~~~~
@@ -233,13 +250,14 @@ Two 256x64 SRAMs hold the headers. The SRAM is selected by ``wave[5]`` and the a
      - zero
 
 A spill writes its header at P4, two stages after a fill reads one at P2. The write goes straight to the SRAM when no
-fill reads that SRAM in the same cycle, and otherwise waits in a three-entry buffer. In a cycle in which a header for
-an SRAM waits in the buffer and no fill reads that SRAM, the oldest waiting header is written, and a header arriving
-in that cycle is queued behind it. An arriving header never overtakes a waiting header of the same SRAM, because the
-older one would otherwise overwrite the newer. A fill of an entry whose newest header waits in the buffer is
-forwarded that header. The header buffer model shows that at most two headers ever wait, so the third place is
-spare, and a bank testbench case runs the sequence that fills two. The header of an overflowed register has its overflow bit set. A fill of such an entry is steered by the
-overflow vector and never reads the header.
+fill reads that SRAM in the same cycle and no older header of that SRAM waits. Otherwise it waits in a buffer of three
+places, which both SRAMs share. In a cycle in which headers of an SRAM wait and no fill reads that SRAM, the oldest of
+them is written, and a header arriving for that SRAM is queued behind it. Each SRAM drains its own headers in this
+way, in the same cycle as the other. An arriving header never overtakes a waiting header of the same SRAM, because the
+older one would otherwise overwrite the newer. A fill of an entry whose newest header waits in the buffer is forwarded
+that header. The header buffer model shows that at most two headers ever wait, so the third place is spare, and a bank
+testbench case runs the sequence that fills two. The header of an overflowed register has its overflow bit set. A fill
+of such an entry is steered by the overflow vector and never reads the header.
 
 Data store
 ~~~~~~~~~~
@@ -255,24 +273,28 @@ Fill path
 ~~~~~~~~~
 
 The header gives the form, base and slot, the data read gives the granules, and 15 adders rebuild the lanes from the
-base. Backpressure on the fill link goes into the output queue, whose entries are reserved at issue. A fill of an
-overflowed entry places the two returned beats in the L1 return buffer (beat 0 in bits 255:0).
+base. The result goes into the fill link output register, or into the output queue of six places when that register
+is taken. The output register and the queue give seven places, and a fill reserves one at issue. Seven are needed for
+one fill a cycle, because a place is held for the seven cycles from issue until the register leaves, as the bank
+pipeline model also finds. A fill of an overflowed entry places the two returned beats in the L1 return buffer (beat
+0 in bits 255:0).
 
 L1 queue
 ~~~~~~~~
 
-The L1 queue is a FIFO of request beats toward ``l1_req_*``. A bank address is ``{entry, beat}``. An overflowing
-spill queues a write of beat 0 (register bits 255:0) and then beat 1 (bits 511:256). A fill of an overflowed entry
-queues two reads in the same order. The bank bounds its outstanding requests (sent and not answered) to a depth of
-its own choice and presents no request while that bound is reached, because a response can't be refused. Responses
-return in request order.
+The L1 queue holds three pairs of request beats toward ``l1_req_*``, and a request register in front of the port
+carries one beat at a time. A bank address is ``{entry, beat}``. An overflowing spill queues a write of beat 0
+(register bits 255:0) and then beat 1 (bits 511:256). A fill of an overflowed entry queues two reads in the same
+order. The bank allows eight outstanding beats (sent and not answered) and presents no request while eight are
+outstanding, because a response can't be refused. Responses return in request order.
 
 Fill link order
 ~~~~~~~~~~~~~~~
 
-Pipeline results leave the fill link in the order in which they are produced. A register in the L1 return buffer
-leaves only in a cycle with no pipeline result and an empty output queue. Registers can therefore return out of
-order, and the fill link carries the wave and index of each one.
+Pipeline results leave the fill link in the order in which they are produced. A register in the L1 return buffer moves
+into the output register only in a cycle with no pipeline result, an empty output queue and a free output register
+(empty, or emptying in that cycle), and while at most five of the seven places are reserved. Registers can therefore
+return out of order, and the fill link carries the wave and index of each one.
 
 Top
 ---
@@ -327,8 +349,10 @@ L1 arbiter
 
 The arbiter takes one request beat per cycle from the eight banks in round robin, as a 4:1 tree under each half of the
 row and 2:1 at the centre, with registers between the levels. It keeps the bank of each outstanding request in order,
-broadcasts each response to every bank and raises ``l1_rsp_valid`` of the owning bank only. It bounds its outstanding
-requests to 32 and stops granting at that bound.
+broadcasts each response to every bank and raises ``l1_rsp_valid`` of the owning bank only. A beat counts as
+outstanding from the cycle in which its half's 4:1 stage grants it, so beats still in the tree count, and the stages
+stop granting early enough that at most 32 beats are granted and not answered. The L1 therefore sees at most 32
+outstanding requests.
 
 AXI4-Lite slave
 ~~~~~~~~~~~~~~~
@@ -371,7 +395,9 @@ Floorplan
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-A partition is sized so that its cells, taps and macros fill 50 % of it.
+A partition is sized from its synthesized netlist. The cells are counted at the area of their scan flops and grown
+by 20 % for placement, because timing-driven placement of the first full bank added 19.4 % to its cell area. The
+grown cells, the taps and the macros then fill 50 % of the core, with the taps counted as 1 % of it.
 
 .. list-table:: Area of a partition
    :header-rows: 1
@@ -382,49 +408,72 @@ A partition is sized so that its cells, taps and macros fill 50 % of it.
      - 5,618 um\ :sup:`2`
    * - two ``fakeram_256x64`` (16.72 x 42 um)
      - 1,404 um\ :sup:`2`
-   * - 25,000 planned cells at 0.18 um\ :sup:`2`
-     - 4,500 um\ :sup:`2`
+   * - cells of the bank as built, at the area of their scan flops
+     - 7,485 um\ :sup:`2`
+   * - placement growth, 20 % of the cells
+     - 1,497 um\ :sup:`2`
    * - sum
-     - 11,522 um\ :sup:`2`
-   * - outline at 50 % utilization
-     - 23,045 um\ :sup:`2`
+     - 16,005 um\ :sup:`2`
+   * - core, with the sum at 49 % and taps at 1 %
+     - 32,662 um\ :sup:`2`
 
-At the aspect ratio of 1:3.5 the width is the square root of 23,045 / 3.5, so the outline is 81 um wide and 284 um
-tall. The average cell area is an estimate until the first synthesis. When that count is off, the planned cell count
-is corrected and the outline is derived again.
+At the aspect ratio of 1:3.5 the core is the square root of 32,662 / 3.5 = 96.6 um wide and 338.6 um tall, rounded
+up to the site and to pairs of rows. With a margin of 1.08 um on each side the outline is 98.8 um wide and 340.7 um
+tall. The routed bank has a placed utilization of 51.9 %. The first plan, at 25,000 cells of 0.18 um\ :sup:`2`, gave
+81 by 284 um, and the outline was derived again once synthesis had measured the cells (section Size).
 
-Inside a partition the four data SRAMs stand in two columns against the west and east edges at the north end, with
-their pins facing the centre (the west column is mirrored). The header SRAMs sit below them, one in each column, so
-a column is 168 + 42 = 210 um tall. The centre channel between the columns is 81 - 2 x 16.72 = 47.5 um wide and
-holds the compressor and the lane expanders. The band at the north edge holds the 1,046 link registers. The
+Inside a partition the four data SRAMs stand in two columns against the west and east edges of the core, below a
+north band 12.96 um tall that holds the 1,046 link registers. Their pins face the centre, so the west column is
+mirrored. The header SRAMs sit below them, one in each column, so a column is 168 + 42 = 210 um tall. The centre
+channel between the columns is 96.6 - 2 x 16.72 = 63 um wide and holds the compressor and the lane expanders. The
 allocator, the header logic and the L1 queue sit in the south part, near the sequencer and the arbiter.
 
 Channels and top outline
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partitions stand in one row with 10 um channels between them (the limit is 12 um). The shared logic is a strip
-about 20 um tall along the south edge. The top outline is therefore 8 x 81 + 7 x 10 = 718 um wide and 284 + 20 = 304 um
-tall, rounded up to the placement grid.
+The partitions stand in one row. Their pitch is the partition width plus a 10 um channel, rounded up to 0.576 um so
+that the partitions' tracks stay on the top's, which gives 108.864 um and channels of 10.1 um (the limit is 12 um).
+The shared logic is a strip 30 um tall along the south edge. It was planned at 20 um, and the first global route of
+the top overflowed the horizontal layers around the arbiter's centre stage at that height. The west and east ends
+keep 10 um margins, and a gap of 4.32 um at the north edge holds the buffers of the ``rf_`` ports. Rounded up to
+0.576 um in x and to 4.32 um in y (the row and M6 pitches), the top outline is the following.
+
+.. list-table:: Top outline
+   :header-rows: 1
+
+   * - Direction
+     - Sum
+     - Outline
+   * - width
+     - 2 x 10.368 + 7 x 108.864 + 98.766 = 881.55 um
+     - 881.856 um
+   * - height
+     - 30.24 + 340.74 + 4.32 = 375.30 um
+     - 375.84 um
+
+The top runs recorded so far (the first detailed route and the route with repair on extracted wires) placed the
+views of the bank's second route, 98.4 by 339.7 um, and their die is 881.28 by 375.84 um.
 
 Reserved M6 band
 ~~~~~~~~~~~~~~~~
 
 The top reserves a third of the M6 tracks over each partition for its east-west buses (L1 request gather, L1 response
-broadcast, fill broadcast). M6 runs horizontally at a 64 nm pitch, so a partition has 284 / 0.064 = 4,437 M6 tracks,
-and a third of them is 1,480. The band lies along the south of the partition and carries no partition signal on M6.
-The partition's M6 supply straps cross the band to keep the IR drop in its share. A VDD and VSS pair of 0.288 um
-straps every 5.4 um blocks about 14 % of the tracks, and up to 18 % is allowed so that the straps can be widened if
-the drop needs it. The band height is then 1,480 / (15.6 tracks per um x 0.82) = 116 um. At any cut between
-partitions the buses carry about 900 wires against these tracks, the strip's own M4 and M6, and the top's M7. The header
-SRAMs reach into the band, which they may, because their obstructions stop at M4.
+broadcast, fill broadcast). The band lies along the south of the partition and carries no partition signal on M6.
+The partition's M6 supply straps cross the band to keep the IR drop in its share. M6 runs horizontally at a 64 nm
+pitch, so each 5.4 um pitch of the straps spans 84 tracks, of which a VDD and VSS pair of 0.288 um straps blocks about
+12. For a third of all tracks to stay free, the band takes (1/3) / (1 - 12/84) = 0.39 of the partition's height,
+133.4 um of the 340.7 um outline. The bank flow's place 3 run measured it with the band at 130.68 um of a 334.26 um
+outline, where 1,777 of the 5,222 M6 tracks were free (34.0 %). At any cut between partitions the buses carry about
+900 wires against these tracks, the strip's own M4 and M6, and the top's M7. The header SRAMs reach into the band,
+which they may, because their obstructions stop at M4.
 
 North-edge pins
 ~~~~~~~~~~~~~~~
 
-The register-file links take the north edge with 523 pins for the spill link and 523 for the fill link, 1,046 in all. Over
-the 81 um edge they are 77 nm apart on average. They are spread over M5 and M3, so each layer carries a pin every
-155 nm, about three M5 tracks (48 nm pitch) or four M3 tracks (36 nm pitch). The ``seq_``, ``l1_``, ``cfg_``, clock,
-reset and scan pins take the south edge, and the ``clk`` pin sits in the middle of it.
+The register-file links take the north edge with 523 pins for the spill link and 523 for the fill link, 1,046 in all.
+Over the 98.8 um edge they are 94 nm apart on average. They are spread over M5 and M3, so each layer carries a pin
+every 189 nm, about four M5 tracks (48 nm pitch) or five M3 tracks (36 nm pitch). The ``seq_``, ``l1_``, ``cfg_``,
+clock, reset and scan pins take the south edge, and the ``clk`` pin sits in the middle of it.
 
 Port budgets
 ------------
@@ -432,7 +481,7 @@ Port budgets
 The top's budgets are set at its ports and counted from the mean clock arrival. The bank's budgets follow from them.
 The ``rf_`` ports of the top stand right above the bank's ``rf_`` pins, so the bank gets the top's 445 ps plus 25 ps
 for the top's port buffer and the stub down to the pin. The ``seq_``, ``l1_`` and ``cfg_`` pins face registers in
-the top's strip, whose wires run up to half the row (about 360 um). Of the 1,076 ps left after the setup
+the top's strip, whose wires run up to half the row (about 440 um). Of the 1,076 ps left after the setup
 uncertainty, the top takes 600 ps and the bank keeps 476 ps, which it spends on a register near its south edge. The
 L1 request pins are the exception, because the first 4:1 level of the arbiter is registered under each half of the
 row, at most two bank widths away. The top takes 450 ps of them and the bank keeps 626 ps to choose its beat.
@@ -493,10 +542,11 @@ the top (12.6 mV), because the drops of the two levels add. The SRAMs of one par
 Latency and throughput
 ----------------------
 
-A fill request on the bank's ``seq_`` pins in cycle 0 is registered at P0, issues in cycle 1 and leaves the
-expander's output register on ``rf_fill`` in cycle 7. The fill latency is seven cycles against the limit of eight,
-whenever the fill is not made to wait at issue and ``rf_fill_ready`` is high. Fills win at issue and pipeline
-results win the fill link, so neither a spill nor an L1 return can lengthen it.
+A fill request on the bank's ``seq_`` pins in cycle 0 is taken into the port register at the edge that ends it,
+issues in cycle 1 and is on ``rf_fill`` in cycle 7, from the expander's output register. The fill latency is measured
+from the edge at which the request is taken to the edge at which the register leaves on ``rf_fill``. It is seven
+cycles against the limit of eight, whenever the fill is not made to wait at issue and ``rf_fill_ready`` is high.
+Fills win at issue and pipeline results win the fill link, so neither a spill nor an L1 return can lengthen it.
 
 Each bank takes one spill or one fill per cycle, so the eight banks move eight registers per cycle (4,096 bits, about
 3.7 Tbit/s at 900 MHz). A 64-register wave is parked in eight cycles and restored in eight cycles plus the latency.
@@ -529,28 +579,47 @@ Size
 ----
 
 ``GRANULE_ROWS`` is 256, the only value that keeps 48 SRAM macros (six per partition). At 128 rows each bank would need
-pairs of 128x64 SRAMs for its data store, 80 macros in all, and the floorplan would no longer hold. The planned size
-is 25,000 cells per partition and 15,000 in the top, 215,000 in all. The first synthesis counts the cells at both row
-counts, and the planned size is then corrected to the measured count at 256 rows.
+pairs of 128x64 SRAMs for its data store, 80 macros in all, and the floorplan would no longer hold. The first plan
+counted 25,000 cells per partition and 15,000 in the top, 215,000 in all. Synthesis measured about 43,000 cells per
+bank, 12,300 of them registers, and about 15,000 in the top's own logic, so the planned size is corrected to 8 x
+42,968 + 15,034 = 358,778 cells with the same 48 macros. The outline of section Floorplan is derived from the
+measured bank.
 
-.. list-table:: Cell counts from the first synthesis
+.. list-table:: Cell counts from synthesis
    :header-rows: 1
 
    * - Level
+     - RTL
      - ``GRANULE_ROWS``
      - Cells
-     - Run
+     - Registers
    * - bank
+     - first full bank
      - 256
-     - pending
-     - pending
+     - 40,046
+     - 11,685
    * - bank
-     - 128 (logic only, data store wrappers unchanged)
-     - pending
-     - pending
+     - first full bank
+     - 128
+     - 35,561
+     - 11,167
+   * - bank
+     - as built
+     - 256
+     - 42,968
+     - 12,348
+   * - bank
+     - as built
+     - 128
+     - 38,469
+     - 11,830
    * - top without the banks
+     - first synthesis
      - 256
-     - pending
-     - pending
+     - 15,034
+     -
 
-The counts are pending until the first synthesis has a record under ``runs/``.
+The counts at 128 rows keep the 256x128 SRAM wrappers of the data store, because no 128x64 macro exists in the kit,
+so they show only the logic that the smaller bitmap and addresses save, about 4,500 cells per bank. The bank as built
+has 663 more registers than the first full bank, about what the spill port's spare place (521 bits), the L1 wait queue
+and eight more places of the report queue add.
