@@ -114,10 +114,10 @@ Bank ports
    ``cfg_store_enable``, in, 1, clk, "level, 0 makes every spill overflow"
    ``cfg_compress_enable``, in, 1, clk, "level, 0 makes every register RAW"
    ``cfg_stored_pulse``, out, 1, clk, "pulse, a register was stored on chip (P4)"
-   ``cfg_overflow_pulse``, out, 1, clk, "pulse, a register overflows to the L1 (P3)"
+   ``cfg_overflow_pulse``, out, 1, clk, "pulse, a register overflows to the L1 (P4)"
    ``cfg_filled_pulse``, out, 1, clk, "pulse, a register left on the fill link"
-   ``cfg_held_error``, out, 1, clk, "pulse, a spill to a stored entry was dropped (issue)"
-   ``cfg_empty_error``, out, 1, clk, "pulse, a fill of an entry that is not stored (issue)"
+   ``cfg_held_error``, out, 1, clk, "pulse, a spill to a stored entry was dropped (P2, the cycle after issue)"
+   ``cfg_empty_error``, out, 1, clk, "pulse, a fill of an entry that is not stored (P2, the cycle after issue)"
    ``cfg_free_granules``, out, 11, clk, "registered count of free granules, 1024 after reset"
    ``scan_en``, in, 1, , shift enable
    ``scan_in``, in, 16, , chain inputs
@@ -129,19 +129,27 @@ Links
 Spill link
 ~~~~~~~~~~
 
-A spill carries a register, its wave and its index. The bank takes at most one operation per cycle, and a spill waits
-while a fill issues. The register file sends the registers of a wave only after the sequencer has taken the wave's park
-request. A spill to an entry that is already stored, or that has a spill in flight, is taken and dropped. It raises
-``cfg_held_error`` and sends no stored report.
+A spill carries a register, its wave and its index. The bank's spill port has one spare place behind its port
+register, and ``rf_spill_ready`` is high while that place is free, so the link can take a spill in every cycle while
+spills issue. The bank issues at most one operation per cycle, and a spill waits while a fill issues, while no pair of
+L1 beats is free, and while a fill of its entry waits for the L1. The register file sends the registers of a wave
+only after the sequencer has taken the wave's park request. A spill to an entry that is already stored, or that has
+a spill in flight, is taken and dropped. It raises ``cfg_held_error`` and sends no stored report.
 
 Fill link
 ~~~~~~~~~
 
 The bank returns every filled register with its wave and index, because a register read back from the L1 can leave
 later than registers filled after it. Count as cycle 0 the cycle in which a fill request is on the ``seq_fill`` pins
-and is taken at the edge that ends it. A register held on chip is then on ``rf_fill`` in cycle 7, when
-``rf_fill_ready`` is high. Registers from the pipeline leave in the order of their requests. A register
-from the L1 leaves only in a cycle with no pipeline result waiting.
+and is taken at the edge that ends it. A register held on chip is then on ``rf_fill`` in cycle 7 and leaves at the
+edge that ends cycle 7, seven cycles after its request was taken, when ``rf_fill_ready`` is high and the fill did
+not wait at issue. Registers from the pipeline leave in the order of their requests. A register from the L1 leaves
+only in a cycle with no pipeline result waiting.
+
+A fill of an overflowed entry moves out of the port register into a wait queue of eight places, taking its entry as
+it moves, and issues its L1 reads later, once the bank's L1 return buffer and a pair of L1 beats are free. Fill
+requests behind it pass it. The bank raises ``seq_fill_ready`` only when its fill port register will be empty in the
+next cycle or the request in it is sure to issue or move to the wait queue then.
 
 Fill requests
 ~~~~~~~~~~~~~
@@ -154,11 +162,17 @@ sent in order, and accepted resumes follow each other without a gap.
 Stored and filled reports
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``seq_stored_valid`` pulses once for every register stored, with its wave. A register stored on chip is reported at P4.
-An overflowed register is reported once its second write acknowledgement has arrived. ``seq_filled_valid`` pulses
-once for each register that leaves on ``rf_fill`` (valid and ready), an all-zero register of an empty fill included.
-A report can wait a few cycles behind another one, because each report output gives one report per cycle.
-Spills dropped with ``cfg_held_error`` are never reported.
+``seq_stored_valid`` pulses once for every register stored, with its wave. A register stored on chip is reported at P4
+of its spill, together with ``cfg_stored_pulse``, and never waits. An overflowed register is reported once its second
+write acknowledgement has arrived. Count as cycle 0 the
+cycle in which that acknowledgement is on the bank's ``l1_rsp`` pins. The report then comes in cycle 3 or later,
+because it passes through a report queue of 16 places, and it gives way to every on-chip report. Reports in the queue
+leave oldest first, one per cycle. Spills dropped with ``cfg_held_error`` are never reported.
+
+``seq_filled_valid`` and ``cfg_filled_pulse`` pulse once for each register that leaves on ``rf_fill`` (valid and
+ready), an all-zero register of an empty fill included, in the cycle after the edge at which it leaves.
+``cfg_free_granules`` changes one cycle after the bitmap, that is at the edge after the one that ends P3 of the
+allocating spill or the freeing fill.
 
 L1 port
 ~~~~~~~
@@ -168,8 +182,9 @@ spill writes beat 0 and then beat 1, and a fill of an overflowed entry reads bea
 for a read the data of the latest write to its address that was requested before the read. The top routes each
 response to the bank that sent the request, raising that bank's ``l1_rsp_valid`` and broadcasting ``l1_rsp_write``
 and ``l1_rsp_data`` to all banks. A bank presents a request only when it can take its response, so the bank side has
-no ready. The top bounds its outstanding requests and stops granting at that bound, and it keeps ``l1_rsp_ready``
-high except while the core is in reset.
+no ready. A bank has at most eight requests outstanding (sent and not answered). The top has at most 32, counted
+from the cycle in which a request is granted inside the arbiter, and it keeps ``l1_rsp_ready`` high except while the
+core is in reset.
 
 Scheduler link
 ~~~~~~~~~~~~~~
@@ -178,8 +193,20 @@ A park or resume request is taken by its valid and ready. A request of a wave wh
 RESUMING wave or a resume of a PARKING wave) is not taken until the state has moved on. A taken request is either
 accepted or refused. A refused request changes no state and is answered with one ``sch_error_valid`` pulse that
 carries the wave and whether it was a resume. An accepted park or resume is answered later with one done pulse. The
-state rules are in "Clarkia-SPC specification", section Wave states. ``sch_park_done_valid``, ``sch_resume_done_valid`` and
-``sch_error_valid`` are pulses, each at most one per cycle.
+state rules are in "Clarkia-SPC specification", section Wave states. ``sch_park_done_valid``,
+``sch_resume_done_valid`` and ``sch_error_valid`` are pulses, each at most one per cycle.
+
+Count as cycle 0 the cycle in which a request transfers. The sequencer decides it in cycle 1 by the wave state of
+cycle 1, and an accepted request changes the state at the edge that ends cycle 1. A refused request raises
+``sch_error_valid`` in cycle 2. When a park and a resume are both refused in cycle 1, the park is reported in cycle 2
+and the resume in cycle 3.
+
+Both readies are registers. A request that stays on its link without being taken for two cycles in a row gets a ready
+for its own wave from the third cycle on, as soon as that wave is out of the state that makes the request wait. Any
+other park finds ``sch_park_ready`` high only when in the cycle before no wave was RESUMING and no resume transferred
+or was accepted. Likewise a resume finds ``sch_resume_ready`` high only when in the cycle before no wave was PARKING,
+no park transferred or was accepted, and the resume queue had room. A cycle in which both links transfer holds both
+readies low in the next cycle.
 
 AXI4-Lite slave
 ~~~~~~~~~~~~~~~
@@ -193,8 +220,8 @@ Registers
 ---------
 
 Address bits 1:0 are ignored, so an unaligned address reaches the word that contains it. Every other address that is
-not in the table gets SLVERR, reads 0 and is not written. Bits that the table does not name read 0. ``wstrb`` selects the bytes that a write changes in the
-RW registers and the bytes whose ones clear bits in ERROR.
+not in the table gets SLVERR, reads 0 and is not written. Bits that the table does not name read 0. ``wstrb`` selects
+the bytes that a write changes in the RW registers and the bytes whose ones clear bits in ERROR.
 
 .. csv-table:: Register map
    :header: Address, Name, Access, Bits, Reset, Meaning
@@ -214,7 +241,9 @@ RW registers and the bytes whose ones clear bits in ERROR.
    0x20 + 4b, FREE_GRANULES b, RO, 10:0, 1024, "free granules of bank b, writes ignored"
 
 The counters are 32 bits wide and wrap. STORED counts ``cfg_stored_pulse``, OVERFLOWED counts
-``cfg_overflow_pulse`` and FILLED counts ``cfg_filled_pulse`` of all eight banks, up to eight a cycle. A write to a
+``cfg_overflow_pulse`` and FILLED counts ``cfg_filled_pulse`` of all eight banks, up to eight a cycle. A bank pulse in
+cycle 0 is in the counter's value from cycle 3, two cycles later than a counter on the pulse itself would show it. An
+error pulse in cycle 0 sets its ERROR bit from cycle 2, one cycle later than a register on the pulse. A write to a
 counter clears it whatever its strobes. The enables reach the banks as levels and are sampled at P2, so a spill takes
 the enables that are in force when it reaches P2.
 
@@ -284,14 +313,16 @@ Where two requests meet on one entry, register or resource, the outcome is the f
    * - Case
      - Outcome
    * - Spill and fill of one entry at issue in one cycle
-     - The fill wins and issues first with the entry's old content, or as an empty fill. The spill issues later and
-       stores its register.
+     - The fill wins and issues first with the entry's old content, or as an empty fill. A fill of an overflowed
+       entry moves to the L1 wait queue instead, and the spill waits until that fill has issued. The spill then
+       issues and stores its register.
    * - Fill of an entry whose spill is in P2 or P3
      - The fill waits at issue until the spill has left P3, and then returns the spilled register, from the granule
        store or from the L1. The L1 sees the two writes before the two reads.
    * - Spill of an entry whose fill has issued
-     - The fill cleared the entry at issue, so the spill stores its register normally. The fill returns the old
-       register.
+     - The fill cleared the entry at issue, or as it moved to the L1 wait queue, so the spill stores its register
+       normally. A spill to an entry whose L1 fill still waits issues only after that fill, so the L1 sees the two
+       reads before the two writes. The fill returns the old register.
    * - Two spills of one entry
      - The second is taken and dropped with ``cfg_held_error``, and the stored register and the free granule count
        are unchanged.
@@ -299,16 +330,16 @@ Where two requests meet on one entry, register or resource, the outcome is the f
      - The order is free. The fill returns either the entry's content from before that spill (or an empty register)
        or the spilled register, and the entry ends stored or empty accordingly.
    * - Two fills of one entry
-     - The first takes the entry at issue. The second finds the entry empty and returns an all-zero register with
-       ``cfg_empty_error``.
+     - The first takes the entry at issue, or as it moves to the L1 wait queue. The second finds the entry empty and
+       returns an all-zero register with ``cfg_empty_error``.
    * - Park and resume of one wave in one cycle
      - Both are judged by the state at the start of the cycle. An IDLE wave takes the park and refuses the resume. A
        PARKING wave refuses the park and makes the resume wait. A PARKED wave refuses the park and takes the resume.
        A RESUMING wave makes the park wait and refuses the resume.
    * - Park of a wave in the cycle its resume done pulses
-     - The wave is IDLE from the next cycle, and the park is taken then at the earliest.
+     - The park is not taken in that cycle. It is taken in a later cycle and accepted.
    * - Resume of a wave in the cycle its park done pulses
-     - The wave is PARKED from the next cycle, and the resume is taken then at the earliest.
+     - The resume is not taken in that cycle. It is taken in a later cycle and accepted.
    * - Two done reports of one kind in one cycle
      - One is given per cycle, lowest wave first, and the other follows in a later cycle.
    * - On-chip stored report and overflow acknowledgement of one bank in one cycle
@@ -328,9 +359,10 @@ Where two requests meet on one entry, register or resource, the outcome is the f
    * - AXI write and read of one register in one cycle
      - The order is free. The read returns the whole value before the write or the whole value after it.
    * - Counter increment and clear in one cycle
-     - The counter restarts from the events of that cycle, so no event is lost. A read after the write response
-       returns at most the number of events since the write data was taken, and at least the number since the write
-       response.
+     - The clear keeps the pulses that the counter has not added yet, so the counter restarts from the pulses of
+       the two cycles before the clear and no event is lost. The clear takes effect at the first ``clk`` edge after
+       the ``aclk`` edge at which the slave has both the address and the data of the write and no earlier write
+       response is waiting.
    * - Error set and W1C clear in one cycle
      - The set wins, and the bit stays 1.
    * - Writes to CTRL while spills are in flight
