@@ -68,13 +68,16 @@ Pins and outline
    :header: Side, Pins
    :widths: 15, 85
 
-   north, "``rf_spill_*`` and ``rf_fill_*``, each bank's pins right above its partition, bank 0 at the west"
-   south, "``sch_*``, ``l1_*``, ``scan_*``, ``clk`` and ``rst_n`` near the centre"
-   west, "``axi_*``, ``aclk`` and ``aresetn``"
+   north, "``rf_spill_*`` and ``rf_fill_*`` on M3 and M5, each pin right above the partition pin that it feeds, bank 0 at the west"
+   south, "``sch_*``, ``l1_*``, ``scan_*``, ``scan_en``, ``clk`` and ``rst_n`` on M5, with ``clk`` and ``rst_n`` at the centre"
+   west, "``axi_*``, ``aclk`` and ``aresetn`` on M4"
 
-The outline is about 718 um by 304 um. It holds eight partitions of 81 um by 284 um in one row with 10 um channels, over
-a strip about 20 um tall. The top routes up to M7 and keeps M8 for the straps and supply pins. Over the south 116 um of each
-partition the top runs its east-west buses on M6, so the partitions leave that band free of signals on M6.
+The outline is 881.856 um by 375.84 um with the partitions as built, derived in "Clarkia-SPC specification", section
+Floorplan. It holds eight partitions of 98.8 um by 340.7 um in one row with channels of 10.1 um, over a strip 30 um
+tall. The top runs recorded so far used the partitions of the bank's second route and have a die of 881.28 um by
+375.84 um. The top routes up to M7 and keeps M8 for the straps and supply pins. Over the south 0.39 of each
+partition's height (133.4 um) the top runs its east-west buses on M6, so the partitions leave that band free of
+signals on M6.
 
 Views
 -----
@@ -83,8 +86,8 @@ Views
    :header: View, Contents
    :widths: 20, 80
 
-   LEF, "outline, pins with their layers, and obstructions on M1 to M6, the reserved band on M6 left open for the top's buses"
-   Liberty, "timing of the ports at the slow, typical and fast corners, written from the routed database with constraints that leave out the driving cells of the ports"
+   LEF, "``spc_bank.lef``, with the outline, pins with their layers, supply pins on M6, and obstructions on M1 to M6, the reserved band on M6 left open for the top's buses"
+   Liberty, "``spc_bank_slow.lib``, ``spc_bank_typical.lib`` and ``spc_bank_fast.lib``, timing of the ports at the slow, typical and fast corners, written from the routed database with constraints that leave out the driving cells of the ports"
    netlist, the routed Verilog netlist
    SPEF, the extracted parasitics of each corner
    SDC, the constraints of each mode (func and shift)
