@@ -147,11 +147,11 @@ stored returns an all-zero register with the timing of the pipeline and pulses `
 issue while a spill to the same entry is in P2 or P3, or while no place of the fill output is free.
 
 A fill of an overflowed entry moves out of the port register into the L1 wait queue (eight places) and clears the
-overflow bit as it moves, so the entry is taken from then on. It moves as soon as no spill to its entry is in P2 or
-P3 and a place is free. The oldest waiting fill issues in a cycle in which no other fill issues, once the return
-buffer and a pair of L1 beats are free, and queues its two reads at P3. Fills behind it in the port register pass it
-in the meantime. A spill to an entry whose L1 fill still waits is held at issue until that fill has issued, so that
-its L1 writes can't pass the fill's reads.
+overflow bit as it moves, so the entry is taken from then on. It moves as soon as no spill to its entry is in P2 or P3
+and a place is free. The oldest waiting fill issues in a cycle in which no other fill issues, once the return buffer
+and a pair of L1 beats are free, and queues its two reads at P3. Later fills pass it in the meantime. A spill to an
+entry whose L1 fill still waits is held at issue until that fill has issued, so that its L1 writes can't pass the
+fill's reads.
 
 A spill issues in a cycle in which no fill issues and a pair of L1 beats is free, so a spill can issue while a fill
 waits.
