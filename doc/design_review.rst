@@ -49,7 +49,8 @@ First review
    * - R5
      - With no partition M6 in the reserved band, one header SRAM alone dropped about 10 mV against the 6.3 mV share.
      - high
-     - The partition's M6 straps cross the band, and the band grows to 116 um to keep its free tracks at a third.
+     - The partition's M6 straps cross the band, and the band grows to 0.39 of the partition's height (133 um of
+       the measured outline) to keep its free tracks at a third.
      - bank sign-off IR check with the drop map of the band, and the floorplan check of the free M6 tracks
      - not yet run
    * - R6

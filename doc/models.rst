@@ -341,7 +341,7 @@ No run found a fault in the rules of the specification. The models showed the fo
   buffer only in cycles in which a fill reads its SRAM or a newer header of that SRAM arrives, and with one issue a
   cycle that holds for at most two headers at once. The third place is spare.
 * The stored report queue of a bank holds at most five reports with three L1 pairs and eight beats in the L1. The
-  bank's queue of eight is enough. The five are the reports of four overflowed registers whose eight write beats are
+  model bounds a queue of eight, so the bank's queue of sixteen has room to spare. The five are the reports of four overflowed registers whose eight write beats are
   answered one a cycle, plus one more, while on-chip spills report in every cycle.
 * The free of a fill and the allocation of a spill never meet on one edge in a bank, because both happen at P3 and P3
   holds one operation. The case that does happen is a granule freed at the P3 of a fill and allocated at the P3 of a
