@@ -29,3 +29,4 @@ top_route_2,2026-12-21,6cf1c7d,detailed route with repair on extracted wires and
 bank_signoff_2,2026-12-21,58da288,whole sign-off of route 3 (FAIL: gatesim power ir record),0.065,0.000,0.008,0,0,9841.4
 top_groute_3,2026-12-21,9ed3cd6,global route and repair (grid without channel M6),-0.157,-24.488,0.008,0,,6912.8
 top_route_3,2026-12-21,9ed3cd6,detailed route with repair on extracted wires and fill,-0.024,,0.011,,336,
+top_signoff_2,2026-12-21,9ed3cd6,sign-off but function and drc (FAIL: slack routing lvs ir levels goals record),-0.026,-0.508,0.011,,332,6843.6
