@@ -43,8 +43,12 @@ scan inputs included.
 
 The drop peaks at the rf_ port buffers of the north band (15.8 mV at ``output5707``). The grid stage had
 cleared the M5 straps over the banks' north pins, so that band was fed only through the channels, once every
-109 um. Clearing them had not changed the router's count at those pins, so the straps are back, and the
-next layout's drop is in its own record.
+109 um. Clearing them had not changed the router's count at those pins, so the straps are back. The next
+layout, built the same way from the RTL of the time with the straps back, passed ir at 0.62 % (4.3 mV)
+and had no M7 short. Its setup missed by 186 ps on a reset path of the newer RTL, and two leaf clock
+buffers' inputs reached 123 ps of slew at SS, so it did not replace this layout. Note that the banks draw no
+current here, since their views carry no power, so both drops are estimates until the bank's own power is
+given.
 
 The routing and lvs faults are those of top_route_1: the banks' north pins in the west 9 um of each bank lie
 under the bank's own M6 obstruction and inside an M5 obstruction along its whole north edge, so they cannot

@@ -26,33 +26,6 @@ add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen
 
-# Clear the M5 straps and their vias from the north band above each bank
-# There they stand right over rows of rf_ pins, which the router could then reach only through the banks'
-# own M6. The band's rails take their supply from the straps in the channels instead.
-set cleared 0
-foreach instance [$block getInsts] {
-    if {[[$instance getMaster] getName] ne $bank_master} continue
-    set box [$instance getBBox]
-    foreach net [list [$block findNet VDD] [$block findNet VSS]] {
-        foreach swire [$net getSWires] {
-            foreach sbox [$swire getWires] {
-                if {[$sbox yMin] < [$box yMax] || [$sbox xCenter] < [$box xMin] || [$sbox xCenter] > [$box xMax]} continue
-                if {[$sbox isVia]} {
-                    set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
-                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-                } else {
-                    set layers [list [[$sbox getTechLayer] getName]]
-                }
-                if {[llength [lsearch -all -inline -regexp $layers {^M[3-5]$}]]} {
-                    odb::dbSBox_destroy $sbox
-                    incr cleared
-                }
-            }
-        }
-    }
-}
-puts "grid: $cleared strap and via shapes cleared over the rf_ pins"
-
 # Clear the M6 straps from the channels between the banks, with their vias
 # No row stands there, and where such a strap ended on a bank's supply pin its via array overlapped the
 # bank grid's own vias to M7, which broke cut spacing on V6.
