@@ -30,4 +30,4 @@ bank_signoff_2,2026-12-21,58da288,whole sign-off of route 3 (FAIL: gatesim power
 top_groute_3,2026-12-21,9ed3cd6,global route and repair (grid without channel M6),-0.157,-24.488,0.008,0,,6912.8
 top_route_3,2026-12-21,9ed3cd6,detailed route with repair on extracted wires and fill,-0.024,,0.011,,336,
 top_signoff_2,2026-12-21,9ed3cd6,sign-off but function and drc (FAIL: slack routing lvs ir levels goals record),-0.026,-0.508,0.011,,332,6843.6
-top_signoff_3,2026-12-21,56a388d,sign-off power ir routing lvs slack electrical (route 4 with the north M5 straps back),-0.186,-28.450,0.011,,333,
+top_signoff_3,2026-12-21,7e260cd,sign-off power ir routing lvs slack electrical (route 4 with the north M5 straps back),-0.186,-28.450,0.011,,333,
