@@ -36,10 +36,11 @@ verdict() {
 
 step lock signoff lock
 step model-self-test python3 model/spc_model.py --self-test
-step function-bank verdict build/ci/signoff-bank signoff/bank.toml --only lock,design,bench
-step function-top verdict build/ci/signoff-top signoff/top.toml --only lock,design,bench
+step function-bank verdict build/ci/signoff-bank signoff/bank.toml --only lock,design,bench,mutants,coverage
+step function-top verdict build/ci/signoff-top signoff/top.toml --only lock,design,bench,mutants,coverage
 step flow-bank make flow-bank-ci
 step flow-top make flow-top-ci
+step floorplan-check-cases make check-floorplan-bank-cases
 
 echo "$passed passed, $failed failed"
 if [ $failed -ne 0 ]; then
