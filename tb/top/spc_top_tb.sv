@@ -2388,6 +2388,24 @@ module spc_top_tb;
     end
     wait_quiet(8000);
     check_registers();
+
+    // A bank writes a header around the fills that read its SRAM, so headers of the last spills of a wave can still
+    // wait in the buffer when the resumes ahead of it keep the SRAM busy up to its own fills. Sweep the start of
+    // those resumes against the park to reach that case.
+    $display("resume a wave right behind fills that hold its last headers back");
+    for (int offset = 0; offset < 24; offset++) begin
+      for (int w = 2; w < 5; w++) begin
+        request_park(w);
+      end
+      wait_quiet(2000);
+      request_park(1, cycle + 4);
+      request_resume(2, cycle + 4 + offset);
+      request_resume(3);
+      request_resume(4);
+      request_resume(1);
+      wait_quiet(2000);
+    end
+    check_registers();
   endtask
 
   initial begin
