@@ -52,6 +52,8 @@ release. No flip-flop uses an asynchronous reset, because an asynchronous assert
 output budget of its port or corrupt a register that is being written, and no ASAP7 scan flop has one. The top
 delays the synchronized core reset by two more registers before its own logic and the banks' ``rst_n`` pins take it,
 so that the AXI slave can tell from an ``aclk`` register whether the core is out of reset for a whole ``aclk`` cycle.
+The second of these registers has a copy for each bank, placed beside it, so that the reset does not cross the row
+in the cycle that ends at the bank's pin.
 The bank registers its pin once more before it fans it out. Every other flip-flop has a synchronous
 reset, or none where it holds pure data whose valid bit is reset.
 

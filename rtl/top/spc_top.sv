@@ -99,6 +99,15 @@ module spc_top
   end
 
   assign core_reset_n = core_reset_delay_q[1];
+
+  // Each bank takes its reset from a copy of the second delay register, so the
+  // copy can stand next to its bank and the reset need not cross the row in
+  // the cycle that feeds the bank's own flops.
+  logic [BANKS-1:0] bank_reset_q;
+
+  always_ff @(posedge clk) begin
+    bank_reset_q <= {BANKS{core_reset_delay_q[0]}};
+  end
   assign core_running = core_sync_reset_n && core_reset_delay_q[0] && core_reset_delay_q[1];
 
   spc_reset_sync u_axi_reset_sync (
@@ -269,7 +278,7 @@ module spc_top
   // bank 0
   spc_bank u_bank0 (
     .clk                 (clk),
-    .rst_n               (core_reset_n),
+    .rst_n               (bank_reset_q[0]),
     .rf_spill_valid      (rf_spill_valid[0]),
     .rf_spill_ready      (rf_spill_ready[0]),
     .rf_spill_wave       (rf_spill_wave[0*WAVE_BITS +: WAVE_BITS]),
@@ -312,7 +321,7 @@ module spc_top
   // bank 1
   spc_bank u_bank1 (
     .clk                 (clk),
-    .rst_n               (core_reset_n),
+    .rst_n               (bank_reset_q[1]),
     .rf_spill_valid      (rf_spill_valid[1]),
     .rf_spill_ready      (rf_spill_ready[1]),
     .rf_spill_wave       (rf_spill_wave[1*WAVE_BITS +: WAVE_BITS]),
@@ -355,7 +364,7 @@ module spc_top
   // bank 2
   spc_bank u_bank2 (
     .clk                 (clk),
-    .rst_n               (core_reset_n),
+    .rst_n               (bank_reset_q[2]),
     .rf_spill_valid      (rf_spill_valid[2]),
     .rf_spill_ready      (rf_spill_ready[2]),
     .rf_spill_wave       (rf_spill_wave[2*WAVE_BITS +: WAVE_BITS]),
@@ -398,7 +407,7 @@ module spc_top
   // bank 3
   spc_bank u_bank3 (
     .clk                 (clk),
-    .rst_n               (core_reset_n),
+    .rst_n               (bank_reset_q[3]),
     .rf_spill_valid      (rf_spill_valid[3]),
     .rf_spill_ready      (rf_spill_ready[3]),
     .rf_spill_wave       (rf_spill_wave[3*WAVE_BITS +: WAVE_BITS]),
@@ -441,7 +450,7 @@ module spc_top
   // bank 4
   spc_bank u_bank4 (
     .clk                 (clk),
-    .rst_n               (core_reset_n),
+    .rst_n               (bank_reset_q[4]),
     .rf_spill_valid      (rf_spill_valid[4]),
     .rf_spill_ready      (rf_spill_ready[4]),
     .rf_spill_wave       (rf_spill_wave[4*WAVE_BITS +: WAVE_BITS]),
@@ -484,7 +493,7 @@ module spc_top
   // bank 5
   spc_bank u_bank5 (
     .clk                 (clk),
-    .rst_n               (core_reset_n),
+    .rst_n               (bank_reset_q[5]),
     .rf_spill_valid      (rf_spill_valid[5]),
     .rf_spill_ready      (rf_spill_ready[5]),
     .rf_spill_wave       (rf_spill_wave[5*WAVE_BITS +: WAVE_BITS]),
@@ -527,7 +536,7 @@ module spc_top
   // bank 6
   spc_bank u_bank6 (
     .clk                 (clk),
-    .rst_n               (core_reset_n),
+    .rst_n               (bank_reset_q[6]),
     .rf_spill_valid      (rf_spill_valid[6]),
     .rf_spill_ready      (rf_spill_ready[6]),
     .rf_spill_wave       (rf_spill_wave[6*WAVE_BITS +: WAVE_BITS]),
@@ -570,7 +579,7 @@ module spc_top
   // bank 7
   spc_bank u_bank7 (
     .clk                 (clk),
-    .rst_n               (core_reset_n),
+    .rst_n               (bank_reset_q[7]),
     .rf_spill_valid      (rf_spill_valid[7]),
     .rf_spill_ready      (rf_spill_ready[7]),
     .rf_spill_wave       (rf_spill_wave[7*WAVE_BITS +: WAVE_BITS]),
