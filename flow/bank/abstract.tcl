@@ -1,8 +1,8 @@
 # Bank abstract
 
-# Take the reserved band's blockage off M6
-# The abstract would carry it as an obstruction and close the band to the top's buses, which may use every
-# M6 track there apart from the partition's supply straps.
+# Take the blockages of the reserved band and the north pin strip off M6
+# The abstract would carry them as obstructions and close the band to the top's buses, which may use every
+# M6 track there apart from the partition's supply straps, and the north pins to the top's wires.
 foreach obstruction [$block getObstructions] {
     if {[[[$obstruction getBBox] getTechLayer] getName] eq $band_layer} {
         odb::dbObstruction_destroy $obstruction

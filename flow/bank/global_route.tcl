@@ -1,5 +1,13 @@
 # Bank global route
 
+# Keep the router's M6 off the strip along the north pins
+# The top drops onto the rf_ pins from M6. Bank wires on M6 over them would stand in the abstract as
+# obstructions and leave those pins out of the top's reach. The abstract stage takes the blockage off again.
+set die [$block getDieArea]
+set pin_strip [odb::dbObstruction_create $block [$tech findLayer $band_layer] \
+    [$die xMin] [expr {[$die yMax] - round($north_pin_strip * $units)}] [$die xMax] [$die yMax]]
+$pin_strip setExceptPGNetsObstruction
+
 # Route on the grid
 global_route -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing

@@ -26,6 +26,9 @@ set signal_layers M2-M6
 set band_share 0.39
 set band_layer M6
 
+# Strip along the north edge that the bank leaves free on M6 for the top's wires to its rf_ pins
+set north_pin_strip 2.16
+
 # Macros
 set data_sram fakeram_256x128
 set header_sram fakeram_256x64
