@@ -31,3 +31,10 @@ proc repair_routed {setup_margin hold_margin rules drc_report} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args "-ext_model_file $rules" -route_args "-output_drc $drc_report"
 }
+
+# Repair setup on failing paths alone
+# Sizing every cell for slack and area at once made thousands of short paths fast enough to miss hold, and their
+# hold buffers crowded the global routes.
+proc repair_failing_setup {setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -few_cells
+}
