@@ -12,7 +12,7 @@ global_route -congestion_report_file $out/congestion.rpt -verbose
 # Repair slew, setup and hold on the routes' parasitics
 estimate_parasitics -global_routing
 repair_design -slew_margin $repair_slew_margin
-repair_timing -setup -setup_margin $repair_setup_margin
+repair_failing_setup $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 
 # Repair slew again where the setup repair made cells smaller
