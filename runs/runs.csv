@@ -31,3 +31,8 @@ top_groute_3,2026-12-21,9ed3cd6,global route and repair (grid without channel M6
 top_route_3,2026-12-21,9ed3cd6,detailed route with repair on extracted wires and fill,-0.024,,0.011,,336,
 top_signoff_2,2026-12-21,9ed3cd6,sign-off but function and drc (FAIL: slack routing lvs ir levels goals record),-0.026,-0.508,0.011,,332,6843.6
 top_signoff_3,2026-12-21,7e260cd,sign-off power ir routing lvs slack electrical (route 4 with the north M5 straps back),-0.186,-28.450,0.011,,333,
+bank_signoff_3,2026-12-21,f9177a5,whole sign-off of route 3 in two runs (stopped for memory; goals and record not reached),0.065,0.000,0.008,0,0,9841.4
+top_function_1,2026-12-21,570751e,testbench on the RTL (sign-off lock design bench),,,,,,
+top_function_2,2026-12-21,2e37934,testbench on the RTL with a reset register for each bank (sign-off lock design bench),,,,,,
+bank_route_4,2026-12-21,708016f,detailed route and fill (M6 kept off the north pin strip),0.055,0.000,0.012,0,0,9836.0
+bank_signoff_4,2026-12-21,10c62ab,whole sign-off of route 4 with --record (FAIL: record only),0.054,0.000,0.010,0,0,9836.0
