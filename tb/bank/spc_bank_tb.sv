@@ -176,6 +176,7 @@ module spc_bank_tb;
   int            held_error_pulses;
   int            empty_error_pulses;
   int            filled_pulses;
+  int            stored_reports;
   int            fills_out;
   int            spills_accepted;
   int            fills_accepted;
@@ -347,6 +348,7 @@ module spc_bank_tb;
     held_error_pulses = 0;
     empty_error_pulses = 0;
     filled_pulses = 0;
+    stored_reports = 0;
     fills_out = 0;
     locked_entries.delete();
     pending_frees.delete();
@@ -470,6 +472,13 @@ module spc_bank_tb;
                        entry_name(spills[expected.spill_id].entry), expected.beat));
       else if (l1_req_data !== data[256*beat +: 256])
         fail($sformatf("L1 write data of %s beat %0d differs", entry_name(entry), beat));
+
+      // keep a new spill's writes behind the reads of an older L1 fill of its entry
+      foreach (outstanding_fills[i])
+        if (outstanding_fills[i].entry == entry && outstanding_fills[i].spill_id != expected.spill_id
+            && fill_kind(outstanding_fills[i]) == DECISION_OVERFLOW && outstanding_fills[i].reads_seen < 2)
+          fail($sformatf("L1 write of %s beat %0d came before read beat %0d of the waiting fill of that entry",
+                         entry_name(entry), beat, outstanding_fills[i].reads_seen));
       l1_memory[int'(l1_req_addr)] = l1_req_data;
       response.data = random_beat();
     end else begin
@@ -642,6 +651,7 @@ module spc_bank_tb;
       fail($sformatf("no filled report %0d edges after a register of wave %0d left", cycle - filled_reports[0].leave_edge,
                      filled_reports[0].wave));
     if (seq_stored_valid) begin
+      stored_reports++;
       report_credit[seq_stored_wave]--;
       if (report_credit[seq_stored_wave] < 0)
         fail($sformatf("stored report of wave %0d with no register of it stored", seq_stored_wave));
@@ -1150,6 +1160,21 @@ module spc_bank_tb;
     int onchip_index [2];
     int wave [2];
     int checked;
+    entry_t target;
+    entry_t ahead [2];
+    register_t old_data;
+    register_t new_data;
+    int blockers;
+    int offset;
+    int id;
+    int held_before;
+    int empty_before;
+    int overflow_before;
+    int onchip_before;
+    int reports_before;
+    bit onchip;
+    longint base_edge;
+    longint fill_edge;
 
     predict_slots = 1'b1;
     rf_ready_always = 1'b1;
@@ -1185,6 +1210,74 @@ module spc_bank_tb;
       fail($sformatf("R1: %0d on-chip fills checked at exact latency, expected 2", exact_latency_fills - checked));
     $display("overflow latency: on-chip registers left %0d edges after their requests were taken",
              max_onchip_latency);
+
+    // A spill to an entry whose L1 fill still waits for the return buffer must issue after that fill. The rounds
+    // take one or two fills ahead, so that the waiting fill sits at every place of the wait queue in turn.
+    $display("overflow latency: spills to entries whose L1 fills wait for the return buffer");
+    for (int round = 0; round < 10; round++) begin
+      onchip = round >= 8;
+      blockers = 1 + round % 2;
+      offset = round % 5;
+      target = entry_t'(17 + round * 53);
+      ahead[0] = target ^ 9'h140;
+      ahead[1] = target ^ 9'h0a8;
+
+      // park the target and the fills ahead of it in the L1
+      cfg_store_enable <= 1'b0;
+      wait_edges(2);
+      for (int k = 0; k < blockers; k++)
+        queue_spill(ahead[k], make_register(pick_form()));
+      old_data = make_register(form_t'(round % 4));
+      queue_spill(target, old_data);
+      settle($sformatf("%s and %0d more parked in the L1", entry_name(target), blockers));
+      cfg_store_enable <= onchip;
+      wait_edges(2);
+
+      // fill them back to back and spill the target again once its fill is taken
+      held_before = held_error_pulses;
+      empty_before = empty_error_pulses;
+      overflow_before = overflow_decisions;
+      onchip_before = onchip_decisions;
+      reports_before = stored_reports;
+      base_edge = cycle + 3;
+      for (int k = 0; k < blockers; k++)
+        queue_fill(ahead[k], base_edge + k);
+      queue_fill(target, base_edge + blockers);
+      new_data = make_register(form_t'((round + 1) % 4));
+      queue_spill(target, new_data, base_edge + blockers + offset);
+      wait_spills_taken();
+
+      // check that the spill came behind the fill and was kept
+      id = entry_spill[target];
+      fill_edge = -1;
+      foreach (outstanding_fills[i])
+        if (outstanding_fills[i].entry == target)
+          fill_edge = outstanding_fills[i].accept_edge;
+      if (id < 0 || spills[id].data !== new_data)
+        fail($sformatf("round %0d: spill to %s was not taken as a new register", round, entry_name(target)));
+      else if (fill_edge < 0 || spills[id].accept_edge - fill_edge != offset)
+        fail($sformatf("round %0d: spill to %s taken at edge %0d, fill at %0d, expected %0d edges apart", round,
+                       entry_name(target), spills[id].accept_edge, fill_edge, offset));
+      settle($sformatf("spill %0d edges behind the waiting fill of %s", offset, entry_name(target)));
+
+      // expect the old register back, one stored report and no error
+      if (held_error_pulses != held_before)
+        fail($sformatf("round %0d: cfg_held_error for a spill to %s behind its fill", round, entry_name(target)));
+      if (empty_error_pulses != empty_before)
+        fail($sformatf("round %0d: cfg_empty_error for a fill of %s", round, entry_name(target)));
+      if (onchip_decisions - onchip_before != int'(onchip) || overflow_decisions - overflow_before != int'(!onchip))
+        fail($sformatf("round %0d: %0d stored and %0d overflowed for one spill to %s, expected it %s", round,
+                       onchip_decisions - onchip_before, overflow_decisions - overflow_before, entry_name(target),
+                       onchip ? "stored" : "overflowed"));
+      if (stored_reports - reports_before != 1)
+        fail($sformatf("round %0d: %0d stored reports for one spill to %s", round, stored_reports - reports_before,
+                       entry_name(target)));
+
+      // fill the target again for the new register
+      cfg_store_enable <= 1'b1;
+      queue_fill(target);
+      settle($sformatf("new register of %s returned", entry_name(target)));
+    end
   endtask
 
   // R6 and the header buffer ordering case on one header SRAM
