@@ -74,10 +74,11 @@ Pins and outline
 
 The outline is 881.856 um by 375.84 um with the partitions as built, derived in "Clarkia-SPC specification", section
 Floorplan. It holds eight partitions of 98.8 um by 340.7 um in one row with channels of 10.1 um, over a strip 30 um
-tall. The top runs recorded so far used the partitions of the bank's second route and have a die of 881.28 um by
+tall. The top runs before top_route_5 used the partitions of the bank's second route and had a die of 881.28 um by
 375.84 um. The top routes up to M7 and keeps M8 for the straps and supply pins. Over the south 0.39 of each
 partition's height (133.4 um) the top runs its east-west buses on M6, so the partitions leave that band free of
-signals on M6.
+signals on M6. A strip of 2.16 um along each partition's north edge is also free of partition signals on M6, so
+that your wires can drop onto the ``rf_`` pins from M6.
 
 Views
 -----
@@ -86,7 +87,7 @@ Views
    :header: View, Contents
    :widths: 20, 80
 
-   LEF, "``spc_bank.lef``, with the outline, pins with their layers, supply pins on M6, and obstructions on M1 to M6, the reserved band on M6 left open for the top's buses"
+   LEF, "``spc_bank.lef``, with the outline, pins with their layers, supply pins on M6, and obstructions on M1 to M6, the reserved band and the north pin strip on M6 left open for the top's wires"
    Liberty, "``spc_bank_slow.lib``, ``spc_bank_typical.lib`` and ``spc_bank_fast.lib``, timing of the ports at the slow, typical and fast corners, written from the routed database with constraints that leave out the driving cells of the ports"
    netlist, the routed Verilog netlist
    SPEF, the extracted parasitics of each corner

@@ -474,7 +474,8 @@ North-edge pins
 
 The register-file links take the north edge with 523 pins for the spill link and 523 for the fill link, 1,046 in all.
 Over the 98.8 um edge they are 94 nm apart on average. They are spread over M5 and M3, so each layer carries a pin
-every 189 nm, about four M5 tracks (48 nm pitch) or five M3 tracks (36 nm pitch). The ``seq_``, ``l1_``, ``cfg_``,
+every 189 nm, about four M5 tracks (48 nm pitch) or five M3 tracks (36 nm pitch). The top reaches them from M6, so
+the partition routes no signal on M6 in a strip of 2.16 um (eight rows) along the north edge. The ``seq_``, ``l1_``, ``cfg_``,
 clock, reset and scan pins take the south edge, and the ``clk`` pin sits in the middle of it.
 
 Port budgets
