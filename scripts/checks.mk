@@ -75,13 +75,13 @@ xcheck-layout: $(OWN_BUILD)/netlist/spc_bank.v $(OWN_BUILD)/netlist/spc_top.v
 	exit $$status
 
 # Flat timing of the final layouts with the sign-off parasitics of both levels
-BANK_SIGNOFF_OUT ?= build/signoff/bank
-TOP_SIGNOFF_OUT ?= build/signoff/top
+BANK_SIGNOFF_OUT ?= build/bank/signoff
+TOP_SIGNOFF_OUT ?= build/top/signoff
 FLAT_TIMING = $(PYTHON) scripts/flat_timing.py --top spc_top --block spc_bank --session "$(TIMING_SESSION)" \
 	--mode func=constraints/top_func.sdc --mode shift=constraints/top_shift.sdc
 
-flat-timing:
-	@$(FLAT_TIMING) --top-netlist $(TOP_SIGNOFF_OUT)/layout/final.v --block-netlist $(BANK_SIGNOFF_OUT)/layout/final.v \
+flat-timing: $(OWN_BUILD)/netlist/spc_bank.v $(OWN_BUILD)/netlist/spc_top.v
+	@$(FLAT_TIMING) --top-netlist $(OWN_BUILD)/netlist/spc_top.v --block-netlist $(OWN_BUILD)/netlist/spc_bank.v \
 		--top-parasitics $(TOP_SIGNOFF_OUT)/parasitics --block-parasitics $(BANK_SIGNOFF_OUT)/parasitics \
 		--out $(OWN_BUILD)/flat
 
