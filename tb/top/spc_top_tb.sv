@@ -111,7 +111,43 @@ module spc_top_tb;
   logic [TOP_SCAN_CHAINS-1:0]   scan_in = '0;
   logic [TOP_SCAN_CHAINS-1:0]   scan_out;
 
-  spc_top dut (.*);
+  // AXI master drives at the pins
+  logic                         axi_awvalid_pin = 1'b0;
+  logic [7:0]                   axi_awaddr_pin = '0;
+  logic                         axi_wvalid_pin = 1'b0;
+  logic [31:0]                  axi_wdata_pin = '0;
+  logic [3:0]                   axi_wstrb_pin = '0;
+  logic                         axi_bready_pin = 1'b0;
+  logic                         axi_arvalid_pin = 1'b0;
+  logic [7:0]                   axi_araddr_pin = '0;
+  logic                         axi_rready_pin = 1'b0;
+
+  // Pass the AXI master's drives to the pins at the falling clk edge. Verilator runs a '<=' in the tasks called from
+  // an initial block as '=', so a drive at the aclk edge would race the slave's flops.
+  always @(negedge clk) begin
+    axi_awvalid_pin <= axi_awvalid;
+    axi_awaddr_pin <= axi_awaddr;
+    axi_wvalid_pin <= axi_wvalid;
+    axi_wdata_pin <= axi_wdata;
+    axi_wstrb_pin <= axi_wstrb;
+    axi_bready_pin <= axi_bready;
+    axi_arvalid_pin <= axi_arvalid;
+    axi_araddr_pin <= axi_araddr;
+    axi_rready_pin <= axi_rready;
+  end
+
+  spc_top dut (
+    .*,
+    .axi_awvalid (axi_awvalid_pin),
+    .axi_awaddr  (axi_awaddr_pin),
+    .axi_wvalid  (axi_wvalid_pin),
+    .axi_wdata   (axi_wdata_pin),
+    .axi_wstrb   (axi_wstrb_pin),
+    .axi_bready  (axi_bready_pin),
+    .axi_arvalid (axi_arvalid_pin),
+    .axi_araddr  (axi_araddr_pin),
+    .axi_rready  (axi_rready_pin)
+  );
 
   // Generate aclk from clk so that both rising edges fall in one time step, because the registers cross between
   // the domains without synchronizers.
