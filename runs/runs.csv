@@ -36,3 +36,7 @@ top_function_1,2026-12-21,570751e,testbench on the RTL (sign-off lock design ben
 top_function_2,2026-12-21,2e37934,testbench on the RTL with a reset register for each bank (sign-off lock design bench),,,,,,
 bank_route_4,2026-12-21,708016f,detailed route and fill (M6 kept off the north pin strip),0.055,0.000,0.012,0,0,9836.0
 bank_signoff_4,2026-12-21,10c62ab,whole sign-off of route 4 with --record (FAIL: record only),0.054,0.000,0.010,0,0,9836.0
+top_groute_4,2026-12-21,10c62ab,global route and repair (every cell sized at once; GRT-0116 overflow at the north pins),-0.034,,,overflow,,
+top_groute_5,2026-12-21,20cde0b,global route and repair of failing paths alone,-0.191,-31.649,-0.006,0,,6712.9
+top_route_5,2026-12-21,20cde0b,detailed route with repair on extracted wires and fill,0.001,,0.010,,176,
+top_route_6,2026-12-21,20cde0b,detailed route with the bank abstract grown by one spacing (scratch checkout; not taken),-0.140,,0.010,,5,6947.1
