@@ -208,6 +208,10 @@ or was accepted. Likewise a resume finds ``sch_resume_ready`` high only when in 
 no park transferred or was accepted, and the resume queue had room. A cycle in which both links transfer holds both
 readies low in the next cycle.
 
+The resume queue holds the accepted resumes that wait for their broadcast. When no wave is PARKING, no park transfers
+and no accepted resume waits, resumes of parked waves offered back to back transfer in five consecutive cycles. Later
+ones transfer as the queue gives places up, about one every eight cycles while every fill link is ready.
+
 AXI4-Lite slave
 ~~~~~~~~~~~~~~~
 

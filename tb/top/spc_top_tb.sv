@@ -811,6 +811,8 @@ module spc_top_tb;
   bit park_taken;
   bit resume_taken;
   bit resume_before_park;
+  bit record_resumes = 1'b0;
+  int resume_cycles [$];
 
   always @(posedge clk) begin
     // take done and error pulses before new requests of the same edge
@@ -828,6 +830,9 @@ module spc_top_tb;
 
     park_taken = sch_park_valid && sch_park_ready;
     resume_taken = sch_resume_valid && sch_resume_ready;
+    if (resume_taken && record_resumes) begin
+      resume_cycles.push_back(cycle);
+    end
     if ((park_taken || resume_taken) && (!rst_n || core_in_reset)) begin
       reset_transfer("scheduler link", QUIET_EDGE_TOP);
     end else begin
@@ -1396,6 +1401,8 @@ module spc_top_tb;
 
     $display("resume 16 waves back to back");
     measure_resume = 1'b1;
+    record_resumes = 1'b1;
+    resume_cycles.delete();
     for (int w = 0; w < 16; w++) begin
       request_resume(w);
     end
@@ -1403,7 +1410,16 @@ module spc_top_tb;
       wait_idle(w, 2000);
     end
     measure_resume = 1'b0;
+    record_resumes = 1'b0;
     check_registers();
+
+    // with no park about and no resume waiting, the first five resumes transfer in consecutive cycles
+    $display("resume transfers in cycles %p", resume_cycles);
+    for (int r = 1; r < 5; r++) begin
+      if (resume_cycles.size() <= r || resume_cycles[r] != resume_cycles[0] + r) begin
+        fail($sformatf("back-to-back resume %0d did not transfer %0d cycles after the first", r, r));
+      end
+    end
 
     park_rate = park_measured / real'(park_last - park_first + 1);
     resume_rate = resume_measured / real'(resume_last - resume_first + 1);
