@@ -40,3 +40,4 @@ top_groute_4,2026-12-21,10c62ab,global route and repair (every cell sized at onc
 top_groute_5,2026-12-21,20cde0b,global route and repair of failing paths alone,-0.191,-31.649,-0.006,0,,6712.9
 top_route_5,2026-12-21,20cde0b,detailed route with repair on extracted wires and fill,0.001,,0.010,,176,
 top_route_6,2026-12-21,20cde0b,detailed route with the bank abstract grown by one spacing (scratch checkout; not taken),-0.140,,0.010,,5,6947.1
+bank_signoff_5,2026-12-21,4351682,whole sign-off of route 4 against the record (SIGNOFF PASS),0.054,0.000,0.010,0,0,9836.0
