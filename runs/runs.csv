@@ -41,3 +41,6 @@ top_groute_5,2026-12-21,20cde0b,global route and repair of failing paths alone,-
 top_route_5,2026-12-21,20cde0b,detailed route with repair on extracted wires and fill,0.001,,0.010,,176,
 top_route_6,2026-12-21,20cde0b,detailed route with the bank abstract grown by one spacing (scratch checkout; not taken),-0.140,,0.010,,5,6947.1
 bank_signoff_5,2026-12-21,4351682,whole sign-off of route 4 against the record (SIGNOFF PASS),0.054,0.000,0.010,0,0,9836.0
+top_signoff_4,2026-12-21,dc05dcc,whole sign-off of route 5 with --record (FAIL: mutants electrical; OPEN: slack routing drc levels),-0.005,-0.005,0.005,,1,6872.7
+flat_timing_1,2026-12-21,fe60cd9,flat timing of bank route 4 and top route 5 with sign-off parasitics (FAIL: setup at SS),-0.017,-0.031,0.010,,,
+own_checks_1,2026-12-21,fe60cd9,scan shift and four-state reset PASS; targets 5 of 7 met and 2 could not run,,,,,,
