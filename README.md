@@ -62,8 +62,9 @@ hold slack, the B0 figures.
 The test command is `bash .ci/run`, which runs `make ci`. It checks the locked limits, runs the sign-off command's
 design, testbench, mutant and coverage checks on both levels, the reference model's self-test, the bank flow through
 global placement with its equivalence check, early sign-off and floorplan check, the top's synthesis with its early
-sign-off, and the floorplan check on its known bad inputs. It takes about 40 minutes, against an aim of 20, mostly in
-the mutants of the two levels; that miss stands in signoff/pending. The top's mutant check alone needs about 32 GB.
+sign-off, and the floorplan check on its known bad inputs. It took 60 minutes in a clean clone of fe60cd9 while a
+sign-off run shared the machine, against an aim of 20, mostly in the mutants of the two levels; that miss stands in
+signoff/pending. The top's mutant check alone needs about 32 GB.
 
 | Target | What it does |
 |---|---|
