@@ -1,6 +1,7 @@
 # Limits of the bank partition, from the Clarkia-SPC specification
 kind = "block"
 kit = "asap7"
+# Ceiling on synthesized cells: twice the specification's estimate of 25,000 cells a partition
 cells = 50000
 
 [limits]
@@ -34,3 +35,8 @@ max = 8
 [[goal]]
 figure = "bench_ops_per_cycle"
 min = 1.0
+
+# Outline at RTL freeze, from the 50 % partition utilization
+[[goal]]
+figure = "die_area_um2"
+max = 33654

@@ -1,6 +1,7 @@
 # Limits of the top level, from the Clarkia-SPC specification
 kind = "block"
 kit = "asap7"
+# Ceiling on synthesized cells: twice the specification's estimate of 15,000 cells in the top
 cells = 30000
 
 [limits]
@@ -83,3 +84,8 @@ min = 8.0
 [[goal]]
 figure = "bench_park_regs_per_cycle"
 min = 8.0
+
+# Outline at RTL freeze: the row of eight partitions at 50 % utilization, their channels and the south strip
+[[goal]]
+figure = "die_area_um2"
+max = 331437
