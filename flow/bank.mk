@@ -16,7 +16,7 @@ BANK_CORNERS := SS FF
 BANK_LAYOUT_COMMON := flow/common.tcl flow/layout.tcl flow/bank/settings.tcl tools/tools.mk tools/layout_hooks.tcl
 
 .PHONY: synth-bank floorplan-bank place-bank cts-bank groute-bank route-bank gds-bank views-bank signoff-bank \
-	eqcheck-bank early-bank check-floorplan-bank \
+	equivalence-bank early-bank check-floorplan-bank \
 	check-floorplan-bank-cases picture-bank picture-bank-routed flow-bank-ci
 
 # Synthesis
@@ -131,9 +131,11 @@ BANK_VIEW_CORNER_fast := FF
 views-bank: $(BANK_VIEWS)
 
 # Constraints of the views
-# A driving cell on the clock port would be counted into every arc of the views, so it is left out.
+# A driving cell on the clock port would be counted into every arc of the views, so the clock port is left
+# without one. The data ports keep theirs, which the views' tables index by input slew.
 $(BANK_BUILD)/final/views.sdc: $(BANK_FUNC_SDC) $(BANK_BUILD)/final/spc_bank.def
-	grep -v '^set_driving_cell' $< > $@
+	sed 's/^\(set_driving_cell .*\)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' $< > $@
+	@grep -q '^set_driving_cell .*\[all_inputs -no_clocks\]$$' $@ || { echo "views: no driving cell line to keep off the clock in $<"; exit 1; }
 
 $(BANK_BUILD)/final/spc_bank_%.lib: $(BANK_BUILD)/final/spc_bank.def $(BANK_BUILD)/final/views.sdc flow/bank/views.tcl
 	@echo "$* timing view of spc_bank"
@@ -153,13 +155,13 @@ signoff-bank: $(BANK_BUILD)/final/spc_bank.gds $(BANK_VIEWS)
 		> $(BANK_BUILD)/signoff.log 2>&1; status=$$?; tail -40 $(BANK_BUILD)/signoff.log; exit $$status
 
 # Equivalence of the placed netlist with the RTL
-eqcheck-bank: $(BANK_BUILD)/eqcheck/passed
+equivalence-bank: $(BANK_BUILD)/equivalence/passed
 
-$(BANK_BUILD)/eqcheck/inputs.sum: FORCE $(BANK_BUILD)/place/spc_bank.def
+$(BANK_BUILD)/equivalence/inputs.sum: FORCE $(BANK_BUILD)/place/spc_bank.def
 	$(call stamp,$@,$(BANK_RTL),$(BANK_RTL) $(BANK_BUILD)/place/spc_bank.def tools/equivalence.yaml.in tools/tools.mk \
 		scripts/remove_ports.py)
 
-$(BANK_BUILD)/eqcheck/passed: $(BANK_BUILD)/eqcheck/inputs.sum $(BANK_BUILD)/place/spc_bank.def
+$(BANK_BUILD)/equivalence/passed: $(BANK_BUILD)/equivalence/inputs.sum $(BANK_BUILD)/place/spc_bank.def
 	@echo "equivalence of the placed spc_bank with the RTL"
 	rm -rf $(@D)/in $@
 	mkdir -p $(@D)/in
@@ -202,6 +204,6 @@ doc/images/bank_routed.png: $(BANK_BUILD)/final/spc_bank.def flow/picture.tcl
 # Flow steps of continuous integration, in order
 flow-bank-ci:
 	$(MAKE) place-bank
-	$(MAKE) eqcheck-bank
+	$(MAKE) equivalence-bank
 	$(MAKE) early-bank
 	$(MAKE) check-floorplan-bank

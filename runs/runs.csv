@@ -11,7 +11,7 @@ top_early_place_5,2026-12-21,9419797,global placement (early sign-off),,,,,,
 bank_place_1,2026-12-21,f705e30,global placement,-0.159,-16.723,-0.004,,,8453.2
 bank_place_2,2026-12-21,b1d3732,global placement,0.031,0.000,-0.004,,,8510.2
 bank_place_3,2026-12-21,3e8044c,global placement,0.013,0.000,-0.004,,,8537.5
-bank_eqcheck_1,2026-12-21,3e8044c,equivalence (no answer),,,,,,
+bank_equivalence_1,2026-12-21,3e8044c,equivalence (no answer),,,,,,
 bank_place_4,2026-12-21,f96dd4d,global placement and repair,0.062,0.000,-0.004,,,8640.0
 bank_place_5,2026-12-21,0b49767,global placement and repair,0.052,0.000,-0.004,,,8691.2
 bank_groute_7,2026-12-21,8b2ac3b,global route (routability check),0.048,0.000,,0,,8691.2

@@ -12,7 +12,7 @@ The cause was in the reference. The L1 queue's three-entry arrays (``pair_write`
 ``pair_data``) and the fill queue's six-entry arrays (``queue_data``, ``queue_entry``) are read with indexes
 that can pass their end. The reference writes those reads as unknown, and the job asked the netlist to agree
 with every value that they might take, which no netlist can. The job now lets such an unknown match any
-value, as the reference's findings file asks. The messages are kept in ``tools/logs/bank_eqcheck_1.txt``.
+value, as the reference's findings file asks. The messages are kept in ``tools/logs/bank_equivalence_1.txt``.
 
 =============================  ===================  ===================
 Run                            before               after
