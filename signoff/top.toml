@@ -1,4 +1,5 @@
 related_clocks = [["clk", "aclk"]]
+patience = 6
 include = "signoff/top.limits.toml"
 design = "design.json"
 
@@ -28,6 +29,7 @@ name = "spc_bank"
 lef = "build/bank/final/spc_bank.lef"
 gds = "build/bank/final/spc_bank.gds"
 lib = { slow = "build/bank/final/spc_bank_slow.lib", typical = "build/bank/final/spc_bank_typical.lib", fast = "build/bank/final/spc_bank_fast.lib" }
+report = "build/bank/signoff/report.json"
 
 [[crossing]]
 scheme = "reset"

@@ -8,10 +8,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Price clock wires on the trunk layer
 set_wire_rc -clock -layer $clock_wire_layer
 
+# Bound the slew on every clock net, trunks included
+# The tree is frozen for the later stepping, which holds every net to 80 ps.
+set_max_transition $clock_net_slew -clock_path [all_clocks]
+
 # Build the clk and aclk trees
 # Each bank's view carries its own insertion delay as a clock tree path on its clk pin. The builder counts
 # it, so the strip's flops are balanced against the banks' internal flops rather than against their pins.
-set_cts_config -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+# Trunks along the row get a buffer at least every clock_buffer_distance, so that no clock net runs far.
+set_cts_config -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -distance_between_buffers $clock_buffer_distance
 build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew
 set_propagated_clock [all_clocks]
 
@@ -27,9 +33,10 @@ proc clock_arrival {pin} {
     expr {($early + $late) / 2}
 }
 
-# Delay each bank's clk pin until the middle of its flops' arrivals meets the strip's mean at SS
+# Delay each bank's clk pin until the mean of its flops' arrivals meets the strip's mean at SS
+# Flat timing then takes its port reference, carried by the banks' flops, where the top alone takes it.
 set clk_mean [mean_clock_arrival clk SS]
-set target [expr {$clk_mean - [bank_insertion $bank_lib]}]
+set target [expr {$clk_mean - [bank_register_arrival $bank_lib]}]
 for {set index 0} {$index < $bank_count} {incr index} {
     set instance [bank_instance $index]
     set pin "[$instance getName]/clk"
@@ -47,17 +54,28 @@ for {set index 0} {$index < $bank_count} {incr index} {
 }
 
 # Delay the aclk tree at its root until its flops' mean meets clk's
-set port [$block findBTerm aclk]
-lassign [$port getFirstPinLocation] found x y
-set location [list [expr {double($x) / $units + 2.0}] [expr {double($y) / $units}]]
-set added 0
-while {[mean_clock_arrival aclk SS] < $clk_mean - $clock_delay_step / 2.0 && $added < $clock_delay_stages} {
-    set_dont_touch [insert_buffer -buffer_cell $clock_delay_buffer -net [get_nets [[$port getNet] getName]] \
-        -location $location -buffer_name aclk_delay]
+# Long delay cells take the bulk, so that few cells stand on a path that no clk path shares, and plain buffers
+# the rest. The first buffer drives the tree's root, so that no delay cell drives a large load.
+proc delay_aclk_root {cell} {
+    global block units
+    set port [$block findBTerm aclk]
+    lassign [$port getFirstPinLocation] found x y
+    set location [list [expr {double($x) / $units + 2.0}] [expr {double($y) / $units}]]
+    set_dont_touch [insert_buffer -buffer_cell $cell -net [get_nets [[$port getNet] getName]] -location $location \
+        -buffer_name aclk_delay]
     estimate_parasitics -placement
+}
+delay_aclk_root $clock_delay_buffer
+set added 1
+while {[mean_clock_arrival aclk SS] < $clk_mean - $clock_delay_cell_step / 2.0 && $added < $clock_delay_stages} {
+    delay_aclk_root $clock_delay_cell
     incr added
 }
-puts [format "cts: aclk mean at %.1f ps after %d delay buffers, clk mean %.1f ps" [mean_clock_arrival aclk SS] \
+while {[mean_clock_arrival aclk SS] < $clk_mean - $clock_delay_step / 2.0 && $added < $clock_delay_stages} {
+    delay_aclk_root $clock_delay_buffer
+    incr added
+}
+puts [format "cts: aclk mean at %.1f ps after %d delay cells, clk mean %.1f ps" [mean_clock_arrival aclk SS] \
     $added $clk_mean]
 
 # Buffer the scan enable and repair slew with margin

@@ -108,6 +108,10 @@ proc bank_instance {index} {
     error "rf_spill_valid\[$index\] reaches no $bank_master"
 }
 
+# Nets that span more than bus_span along the row run on the partitions' M6 band and M7.
+set bus_span 100
+set bus_layers M6-M7
+
 # scan
 # The reset synchronizers keep plain flops, so that no chain ends on a first stage.
 set scan_skip {*sync_stage*}
@@ -146,20 +150,21 @@ set clock_cluster_diameter 40
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_delay_step 20
 set clock_delay_stages 24
+# aclk needs over 400 ps at SS, so its root takes long delay cells of about 75 ps each before the 20 ps steps.
+set clock_delay_cell HB4xp67_ASAP7_75t_L
+set clock_delay_cell_step 75
+# Every clock net stays under 60 ps, and no tree cell drives more than 100 um of trunk.
+set clock_net_slew 60
+set clock_buffer_distance 100
 
-# Return the middle of a bank view's insertion delay, from its earliest and latest clock tree paths
-proc bank_insertion {view} {
-    set text [read [set channel [open $view]]]
+# Return the mean clock arrival at a bank's registers, which the bank flow writes beside each timing view
+proc bank_register_arrival {view} {
+    set path [file rootname $view].clock
+    if {![file exists $path]} { error "no mean register clock arrival at $path; make the bank's views again" }
+    set text [read [set channel [open $path]]]
     close $channel
-    set ends {}
-    foreach side {min max} {
-        set pattern {timing_type : SIDE_clock_tree_path;\s*cell_rise\(\w+\) \{\s*(?:index_1\("[^"]*"\);\s*)?values\("([-0-9.e]+)}
-        if {![regexp [string map [list SIDE $side] $pattern] $text -> value]} {
-            error "no ${side}_clock_tree_path on the clk pin of $view"
-        }
-        lappend ends $value
-    }
-    expr {([lindex $ends 0] + [lindex $ends 1]) / 2}
+    if {![regexp {mean_register_clock_arrival_ps ([-0-9.]+)} $text -> value]} { error "no arrival in $path" }
+    return $value
 }
 
 # repair after the tree
