@@ -60,7 +60,11 @@ def main():
     if missing:
         sys.exit(f"merge: {len(missing)} cells have no layout: {', '.join(sorted(missing)[:20])}")
 
-    merged.write(args.out)
+    # Write without timestamps, so that the same layout always gives the same file
+    options = kdb.SaveLayoutOptions()
+    options.set_format_from_filename(args.out)
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"merge: wrote {args.out} with {merged.cells()} cells")
 
 

@@ -50,8 +50,11 @@ def main():
     if empty:
         sys.exit(f"gds: {len(empty)} cells have no layout, such as {', '.join(sorted(empty)[:5])}")
 
-    # Write the merged layout
-    layout.write(args.out)
+    # Write without timestamps, so that the same layout always gives the same file
+    options = db.SaveLayoutOptions()
+    options.set_format_from_filename(args.out)
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"gds: wrote {args.out}, {len(list(top.called_cells()))} cells under {args.top}")
 
 
