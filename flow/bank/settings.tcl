@@ -77,7 +77,9 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 25
 set clock_max_slew 50
-set sram_clock_buffer BUFx4f_ASAP7_75t_L
+# Each SRAM's clock comes through a pair of buffers. The tree is frozen for the later stepping, which holds
+# every net to 80 ps, and BUFx4f left 83 ps at the SRAMs' clock pins at SS.
+set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_delay 50
 
 # Repair after the clock tree
