@@ -38,9 +38,3 @@ proc repair_routed {setup_margin hold_margin rules drc_report} {
 proc repair_failing_setup {setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -few_cells
 }
-
-# Keep nets on a range of routing layers, which estimates, repairs and both routers then follow
-# Buffers that a repair puts on such a net take the range over.
-proc keep_on_layers {nets layers} {
-    set_net_routing -layers $layers $nets
-}
