@@ -15,10 +15,13 @@ set_max_transition $clock_net_slew -clock_path [all_clocks]
 # Build the clk and aclk trees
 # Each bank's view carries its own insertion delay as a clock tree path on its clk pin. The builder counts
 # it, so the strip's flops are balanced against the banks' internal flops rather than against their pins.
-# Trunks along the row get a buffer at least every clock_buffer_distance, so that no clock net runs far.
-set_cts_config -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -distance_between_buffers $clock_buffer_distance
+set_cts_config -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew
+
+# Buffer the clock wires that run along the row
+# The trunks to the far banks left leaf buffers' inputs at 112 ps once routed (top_signoff_4).
+repair_clock_nets -max_wire_length $clock_max_wire
+
 set_propagated_clock [all_clocks]
 
 # Time the tree against port budgets at its mean arrival

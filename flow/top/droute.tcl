@@ -12,7 +12,8 @@ detailed_route -output_drc $out/route_drc.rpt {*}$route_options -verbose 1
 
 # Repair timing and limits on extracted wires, routing each round again
 # The top routing layer set by the first route stays in force for these rounds.
-repair_routed 0 $repair_hold_margin $platform_dir/rcx_patterns.rules $out/route_drc.rpt
+# Setup keeps 10 ps in hand, since sign-off's extraction read the routed top about 6 ps slower (top_signoff_4).
+repair_routed $repair_setup_margin $repair_hold_margin $platform_dir/rcx_patterns.rules $out/route_drc.rpt
 puts [format "droute: after the repair setup %.1f ps, hold %.1f ps, %d slew violations" [sta::worst_slack -max] \
     [sta::worst_slack -min] [sta::max_slew_violation_count]]
 

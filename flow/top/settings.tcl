@@ -108,10 +108,6 @@ proc bank_instance {index} {
     error "rf_spill_valid\[$index\] reaches no $bank_master"
 }
 
-# Nets that span more than bus_span along the row run on the partitions' M6 band and M7.
-set bus_span 100
-set bus_layers M6-M7
-
 # scan
 # The reset synchronizers keep plain flops, so that no chain ends on a first stage.
 set scan_skip {*sync_stage*}
@@ -153,9 +149,9 @@ set clock_delay_stages 24
 # aclk needs over 400 ps at SS, so its root takes long delay cells of about 75 ps each before the 20 ps steps.
 set clock_delay_cell HB4xp67_ASAP7_75t_L
 set clock_delay_cell_step 75
-# Every clock net stays under 60 ps, and no tree cell drives more than 100 um of trunk.
+# Every clock net stays under 60 ps. A wire of over 80 um on M4 or M5 cannot, so longer clock wires get a buffer.
 set clock_net_slew 60
-set clock_buffer_distance 100
+set clock_max_wire 80
 
 # Return the mean clock arrival at a bank's registers, which the bank flow writes beside each timing view
 proc bank_register_arrival {view} {
