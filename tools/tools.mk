@@ -33,3 +33,14 @@ tool-versions:
 	@$(LAYOUT_TOOL) -version
 	@$(EQUIVALENCE_TOOL) --version
 	@$(SIMULATOR) --version
+
+# Cells of each bank unit, from a synthesis that keeps every module
+UNIT_CELLS_OUT ?= build/bank/unit_cells
+
+.PHONY: unit-cells-bank
+unit-cells-bank:
+	@echo "synthesis of spc_bank by module into $(UNIT_CELLS_OUT)"
+	mkdir -p $(UNIT_CELLS_OUT)
+	SYNTH_LEVEL=bank SYNTH_TOP=spc_bank SYNTH_FILES='$(BANK_RTL)' SYNTH_SDC='$(BANK_FUNC_SDC)' SYNTH_OUT='$(UNIT_CELLS_OUT)' \
+		$(SYNTHESIS_TOOL) tools/unit_cells.tcl > $(UNIT_CELLS_OUT)/synth.log 2>&1 || { tail -20 $(UNIT_CELLS_OUT)/synth.log; exit 1; }
+	@grep -h "\[FLOW-040\]" $(UNIT_CELLS_OUT)/synth.log
