@@ -582,11 +582,43 @@ Size
 ----
 
 ``GRANULE_ROWS`` is 256, the only value that keeps 48 SRAM macros (six per partition). At 128 rows each bank would need
-pairs of 128x64 SRAMs for its data store, 80 macros in all, and the floorplan would no longer hold. The first plan
-counted 25,000 cells per partition and 15,000 in the top, 215,000 in all. Synthesis measured about 43,000 cells per
-bank, 12,300 of them registers, and about 15,000 in the top's own logic, so the planned size is corrected to 8 x
-42,968 + 15,034 = 358,778 cells with the same 48 macros. The outline of section Floorplan is derived from the
-measured bank.
+pairs of 128x64 SRAMs for its data store, 80 macros in all, and the floorplan would no longer hold.
+
+The first plan counted 25,000 cells per partition and 15,000 in the top, 215,000 in all. Synthesis of the frozen RTL
+gives 43,003 standard cells per bank, 12,348 of them registers, and 16,770 in the top's own logic. The planned size is
+therefore corrected to 8 x 43,003 + 16,770 = 360,794 synthesized standard cells, with the same 48 macros. Placement,
+clock trees and repairs add buffers to this, and the routed design holds 8 x 71,172 + 57,236 = 626,612 placed standard
+cells, not counting taps and fill. The outline of section Floorplan is derived from the synthesized bank.
+
+Counting cells
+~~~~~~~~~~~~~~
+
+A cell count in this document is one of the following. The sign-off reports carry those with a name in parentheses.
+
+.. list-table:: Kinds of cell count
+   :header-rows: 1
+
+   * - Count
+     - What it includes
+   * - synthesis total
+     - every cell of the synthesized netlist, with the six SRAM macros of a bank or the eight bank black boxes of the
+       top, as the synthesis cell report (``cells.rpt``) gives it
+   * - synthesized standard cells (``synth_cells``)
+     - the synthesis total without the macros and black boxes
+   * - synthesized logic cells (``logic_cells``)
+     - the synthesized standard cells without buffers and tie cells, which the sign-off size check holds to its
+       ceiling (42,518 in the frozen bank, 16,757 in the top)
+   * - placed standard cells (``placed_cells``)
+     - every cell of the placed or routed layout apart from taps, row end cells, fill and macros, so the buffers of
+       ports, clock trees and repairs are included
+   * - placed standard cells with taps
+     - the same with the tap and row end cells
+
+The synthesis total of a bank is therefore 6 more than its synthesized standard cells, and that of the top 8 more
+(16,778 against 16,770 for the frozen RTL).
+
+Synthesis
+~~~~~~~~~
 
 .. list-table:: Cell counts from synthesis
    :header-rows: 1
@@ -594,35 +626,296 @@ measured bank.
    * - Level
      - RTL
      - ``GRANULE_ROWS``
-     - Cells
+     - Synthesis total
+     - Synthesized standard cells
      - Registers
+     - Run
    * - bank
      - first full bank
      - 256
      - 40,046
+     -
      - 11,685
+     - first synthesis, no record kept
    * - bank
      - first full bank
      - 128
      - 35,561
+     -
      - 11,167
+     - first synthesis, no record kept
    * - bank
-     - as built
+     - frozen
      - 256
-     - 42,968
+     - 43,009
+     - 43,003
      - 12,348
+     - ``make synth-bank``, the netlist of bank_route_4 and bank_signoff_5
    * - bank
-     - as built
+     - frozen
      - 128
-     - 38,469
+     - 38,472
+     - 38,466
      - 11,830
+     - ``make synth-bank`` on a copy with ``GRANULE_ROWS`` set to 128
    * - top without the banks
      - first synthesis
      - 256
      - 15,034
      -
+     -
+     - first synthesis, no record kept
+   * - top without the banks
+     - frozen
+     - 256
+     - 16,778
+     - 16,770
+     - 3,593
+     - ``make synth-top``, the netlist of top_route_5 and top_signoff_4
 
-The counts at 128 rows keep the 256x128 SRAM wrappers of the data store, because no 128x64 macro exists in the kit,
-so they show only the logic that the smaller bitmap and addresses save, about 4,500 cells per bank. The bank as built
-has 663 more registers than the first full bank, about what the spill port's spare place (521 bits), the L1 wait queue
-and eight more places of the report queue add.
+The first synthesis kept no log, so its figures can't be split into standard cells and macros, and they may differ
+from a synthesis total by up to the six macros of a bank or the eight banks of the top. The counts at 128 rows keep
+the 256x128 SRAM wrappers of the data store, because no 128x64 macro exists in the kit, so they show only the logic
+that the smaller bitmap and addresses save, about 4,500 cells per bank. The frozen bank has 663 more registers than
+the first full bank, about what the spill port's spare place (521 bits), the L1 wait queue and eight more places of
+the report queue add. The per-bank copies of the second core reset register add 41 cells to the top, which had 16,729
+synthesized standard cells before them (top_signoff_2).
+
+Cells of each bank unit
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat netlist of the flow names only its registers by unit, so the cells of each unit come from a second synthesis
+that keeps every module. You make it with ``make unit-cells-bank``, which writes the reports by module into
+``build/bank/unit_cells`` unless ``UNIT_CELLS_OUT`` names another folder. It reads the same sources, libraries and
+constraints as the flow's synthesis. Logic is not optimized across the kept module ports, so its units sum to 45,425
+standard cells, 5.6 % more than the 43,003 of the flat netlist, with the same 12,348 registers. The last column sets
+each unit against the first estimate of 25,000 cells for the whole partition.
+
+.. list-table:: Cells of each bank unit at 256 rows, from the hierarchical synthesis of the frozen RTL
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Standard cells
+     - Registers
+     - Area (um\ :sup:`2`)
+     - Share of 25,000
+   * - port registers and issue, held and overflow vectors
+     - ``spc_issue``
+     - 10,348
+     - 2,193
+     - 1,380
+     - 41 %
+   * - compressor
+     - ``spc_compress``
+     - 6,607
+     - 1,314
+     - 886
+     - 26 %
+   * - slot allocator
+     - ``spc_alloc``
+     - 9,770
+     - 1,041
+     - 1,121
+     - 39 %
+   * - header store and header buffer
+     - ``spc_header``
+     - 1,681
+     - 288
+     - 229
+     - 7 %
+   * - data store (four SRAM wrappers only)
+     - ``spc_data``
+     - 0
+     - 0
+     - 0
+     - 0 %
+   * - fill path and output queue
+     - ``spc_fill``
+     - 10,772
+     - 4,317
+     - 1,930
+     - 43 %
+   * - L1 queue, wait queue and return buffer
+     - ``spc_l1_queue``
+     - 4,341
+     - 2,447
+     - 886
+     - 17 %
+   * - report queue
+     - ``spc_report``
+     - 476
+     - 116
+     - 65
+     - 2 %
+   * - clock gates
+     - 19 ``spc_clock_gate``
+     - 19
+     - 0
+     - 5
+     - 0.1 %
+   * - SRAM access registers and stage control
+     - ``spc_bank`` itself
+     - 1,411
+     - 632
+     - 228
+     - 6 %
+   * - sum of the units
+     -
+     - 45,425
+     - 12,348
+     - 6,729
+     - 182 %
+   * - flat synthesis of the flow
+     -
+     - 43,003
+     - 12,348
+     - 6,585
+     - 172 %
+
+The six SRAM macros are left out of both totals. Registers alone take half of the first estimate, and the fill path,
+the issue stage and the allocator together hold two thirds of the cells.
+
+Placed cells by kind
+~~~~~~~~~~~~~~~~~~~~
+
+You can count the placed cells of a layout by kind with ``scripts/cell_breakdown.py DEF``, which adds an area column
+when you give it the cell and macro LEF files with ``--lef``. It sorts every instance by the name that its flow step
+or repair gives it and by its master, and fails when an instance matches no kind or more than one. The table gives its
+output for the routed bank (route 4, signed off in bank_signoff_5) and the routed top (top_route_5, judged in
+top_signoff_4).
+
+.. list-table:: Placed cells by kind in the routed layouts
+   :header-rows: 1
+
+   * - Kind
+     - Instance names
+     - Bank cells
+     - Bank area (um\ :sup:`2`)
+     - Top cells
+     - Top area (um\ :sup:`2`)
+   * - port buffers
+     - ``port_buffer<N>`` (bank), ``input<N>`` and ``output<N>`` (top)
+     - 1,265
+     - 117.0
+     - 9,254
+     - 731.8
+   * - scan port buffers
+     - ``scan_in_buffer_<N>``, ``scan_out_buffer_<N>``
+     - 16
+     - 1.2
+     - 8
+     - 0.6
+   * - clock tree buffers
+     - ``clkbuf_*``
+     - 667
+     - 111.0
+     - 209
+     - 38.6
+   * - bank clock delay buffers
+     - ``bank_clock_delay_<N>``
+     - 0
+     - 0
+     - 18
+     - 1.3
+   * - ``aclk`` delay cells
+     - ``aclk_delay<N>``
+     - 0
+     - 0
+     - 16
+     - 1.2
+   * - SRAM clock buffers
+     - ``sram_clock_tap_<N>``, ``sram_clock_pin_<N>``
+     - 12
+     - 1.4
+     - 0
+     - 0
+   * - hold buffers
+     - ``hold<N>``
+     - 8,580
+     - 682.3
+     - 5,809
+     - 467.6
+   * - setup repair buffers and inverters
+     - ``rebuffer<N>``, ``split<N>``
+     - 18,304
+     - 1,409.7
+     - 16,914
+     - 1,966.5
+   * - logic rebuilt by setup repair
+     - ``remap<N>``
+     - 1,547
+     - 154.7
+     - 474
+     - 60.9
+   * - slew and load repair buffers
+     - ``load_slew<N>``, ``wire<N>``
+     - 342
+     - 31.4
+     - 8,187
+     - 1,004.8
+   * - synthesized logic
+     - ``_<N>_``
+     - 28,072
+     - 2,819.8
+     - 12,751
+     - 1,286.0
+   * - synthesized registers (scan flops)
+     - RTL names
+     - 12,348
+     - 4,502.3
+     - 3,593
+     - 1,313.2
+   * - clock gates
+     - ``*.u_icg``
+     - 19
+     - 5.3
+     - 0
+     - 0
+   * - tie cells
+     - ``_<N>_``, ``_<N>__<N>``
+     - 0
+     - 0
+     - 3
+     - 0.1
+   * - placed standard cells (``placed_cells``)
+     -
+     - 71,172
+     - 9,836.0
+     - 57,236
+     - 6,872.7
+   * - tap cells
+     - ``TAP_TAPCELL_ROW_*``
+     - 1,489
+     - 43.4
+     - 2,100
+     - 61.2
+   * - row end cells
+     - ``PHY_EDGE_ROW_*``
+     - 2,508
+     - 73.1
+     - 232
+     - 6.8
+   * - placed standard cells with taps
+     -
+     - 75,169
+     - 9,952.6
+     - 59,568
+     - 6,940.7
+   * - fill
+     - ``FILLER_*``
+     - 512,449
+     - 14,632.3
+     - 714,658
+     - 20,644.1
+   * - macros
+     - SRAMs (bank), ``u_bank<N>`` (top)
+     - 6
+     - 7,022.4
+     - 8
+     - 269,228.2
+
+The synthesized cells of the bank fall from 43,003 in its netlist to 40,439 placed (logic, registers and clock gates),
+because setup repair removes synthesized buffers and rebuilds some cones of logic as the ``remap`` cells. The buffers
+that the layout adds (ports, clock trees and repairs) are 41 % of the bank's placed standard cells and 71 % of the
+top's.

@@ -45,7 +45,7 @@ hold-and-transition ECO) has not been made.
 | Fill latency of a register held on chip | at most 8 cycles | 7 | bank_signoff_5 |
 | Bank operations per cycle | at least 1.0 | 1.012 | bank_signoff_5 |
 | Registers per cycle on resume and park | at least 8.0 | 8.0 and 8.0 | top_signoff_4 |
-| Cells at 256 granule rows | 25,000 a bank, 15,000 top (planned) | 43,003 a bank, 16,778 top logic | bank_signoff_5, top_route_5 |
+| Cells at 256 granule rows | 25,000 a bank, 15,000 top (planned) | 43,003 synthesized standard cells a bank and 16,770 in the top's logic (71,172 and 57,236 placed, without taps and fill) | bank_signoff_5, top_signoff_4 |
 | SRAM macros | 48 | 48 | top_route_5 |
 
 The project's own checks cover what the sign-off command does not measure. The scan shift simulation flushes a
