@@ -30,7 +30,7 @@ $(BANK_BUILD)/synth/spc_bank.v: $(BANK_BUILD)/synth/inputs.sum
 	rm -rf $(@D)/stages
 	mkdir -p $(@D)
 	$(call synthesize,bank,spc_bank,$(BANK_RTL),$(BANK_FUNC_SDC),$(@D))
-	@grep -h "FLOW-040" $(@D)/synth.log | head -1
+	@grep -h "\[FLOW-040\]" $(@D)/synth.log | head -1
 
 # Floorplan, macros, taps, pins, grid and scan swap
 floorplan-bank: $(BANK_BUILD)/floorplan/spc_bank.odb

@@ -44,3 +44,5 @@ bank_signoff_5,2026-12-21,4351682,whole sign-off of route 4 against the record (
 top_signoff_4,2026-12-21,dc05dcc,whole sign-off of route 5 with --record (FAIL: mutants electrical; OPEN: slack routing drc levels),-0.005,-0.005,0.005,,1,6872.7
 flat_timing_1,2026-12-21,fe60cd9,flat timing of bank route 4 and top route 5 with sign-off parasitics (FAIL: setup at SS),-0.017,-0.031,0.010,,,
 own_checks_1,2026-12-21,fe60cd9,scan shift and four-state reset PASS; targets 5 of 7 met and 2 could not run,,,,,,
+bank_rebuild_1,2026-12-21,0145bc5,route 4 rebuilt from a clean checkout at 4 threads (DEF and netlist equal),0.055,0.000,0.012,0,0,9836.0
+top_route_7,2026-12-21,29e55c3,global route with long nets on M6 and M7 (stopped in detailed route; not taken),-0.150,-14.706,-0.034,0,,6737.9
