@@ -22,8 +22,9 @@ set signal_layers M2-M6
 
 # Reserved M6 band
 # The band must leave a third of the partition's M6 tracks free for the top's buses. Each 5.4 um pitch of
-# the grid's M6 straps takes about 12 of its 84 tracks, so the band is 0.39 of the height.
-set band_share 0.39
+# the grid's M6 straps takes 13 of its 84 tracks, with the spacing that the technology asks beside wide wires,
+# so the band is 0.40 of the height. At 0.39 it kept 1,753 free tracks against 1,775 (own_checks_2).
+set band_share 0.40
 set band_layer M6
 
 # Strip along the north edge that the bank leaves free on M6 for the top's wires to its rf_ pins

@@ -60,8 +60,10 @@ set strip_height 30.0
 # the die's north edge so that no M5 strap ends under an rf_ pin.
 set north_gap 4.32
 set core_north_margin 1.08
-# The partition keeps M6 to itself above its reserved band, which takes 0.39 of its height.
-set band_share 0.39
+# The partition keeps M6 to itself above its reserved band, which takes 0.40 of its height, rounded up to a pair
+# of its rows as the bank's grid rounds it.
+set band_share 0.40
+set bank_row_height 0.27
 set bank_layers {M2 M3 M4 M5}
 set bank_pin_reach 0.5
 set bank_halo {0.54 0.54 0.54 0.54}
