@@ -62,6 +62,6 @@ ci:
 .PHONY: signoff
 signoff:
 	@mkdir -p build; status=0; \
-	for target in signoff-bank signoff-top scan-shift xcheck flat-timing targets; do \
+	for target in signoff-bank signoff-top scan-shift xcheck flat-timing clock-figures targets; do \
 		echo "== $$target"; $(MAKE) $$target || { status=1; echo "== $$target failed"; }; \
 	done; exit $$status

@@ -14,7 +14,8 @@ OWN_BANK_DEF = $(call latest_def,bank,spc_bank)
 OWN_TOP_DEF = $(call latest_def,top,spc_top)
 OWN_BANK_LEF = $(firstword $(wildcard build/bank/final/spc_bank.lef) build/bank/place/spc_bank.lef)
 
-.PHONY: scan-shift xcheck xcheck-layout flat-timing flat-timing-estimate targets targets-estimate own-check-cases
+.PHONY: scan-shift xcheck xcheck-layout flat-timing flat-timing-estimate clock-figures targets targets-estimate \
+	own-check-cases
 
 # Netlists of the latest layouts
 # Others' build products are never prerequisites here, so that a check runs on what exists and never starts
@@ -90,15 +91,24 @@ flat-timing-estimate: $(OWN_BUILD)/netlist/spc_bank.v $(OWN_BUILD)/netlist/spc_t
 	@$(FLAT_TIMING) --top-netlist $(OWN_BUILD)/netlist/spc_top.v --block-netlist $(OWN_BUILD)/netlist/spc_bank.v \
 		--estimate --out $(OWN_BUILD)/flat_estimate
 
+# Insertion delay, skew and clock-pin slew of each clock and partition, timed flat on the sign-off exports
+CLOCK_FIGURES = $(PYTHON) scripts/clock_figures.py --top spc_top --block spc_bank --session "$(TIMING_SESSION)" \
+	--top-netlist $(TOP_SIGNOFF_OUT)/layout/final.v --block-netlist $(BANK_SIGNOFF_OUT)/layout/final.v \
+	--top-parasitics $(TOP_SIGNOFF_OUT)/parasitics --block-parasitics $(BANK_SIGNOFF_OUT)/parasitics
+
+clock-figures:
+	@$(CLOCK_FIGURES) --sdc constraints/top_func.sdc --out $(OWN_BUILD)/clock
+
 # Targets that sign-off does not measure, on the final layouts with the sign-off outputs of both levels
-# The layouts are read as sign-off exported them, so that its parasitics match their nets.
+# The layouts are read as sign-off exported them, so that its parasitics match their nets. The export keeps the
+# band's M6 blockage without its exception for supply nets, so the band is read from the flow's own layout.
 OWN_LEFS := $(shell echo 'source flow/common.tcl; puts "$$tech_lef $$cell_lefs"' | tclsh)
 TARGETS = $(PYTHON) scripts/targets.py --lef $(OWN_LEFS) --bank-sdc constraints/bank_func.sdc \
 	--top-sdc constraints/top_func.sdc --session "$(TIMING_SESSION)"
 
 targets:
 	@$(TARGETS) --bank-def $(BANK_SIGNOFF_OUT)/layout/final.def --top-def $(TOP_SIGNOFF_OUT)/layout/final.def \
-		--bank-lef build/bank/final/spc_bank.lef \
+		--bank-flow-def build/bank/final/spc_bank.def --bank-lef build/bank/final/spc_bank.lef \
 		--bank-lib SS=build/bank/final/spc_bank_slow.lib --bank-lib FF=build/bank/final/spc_bank_fast.lib \
 		--bank-report $(BANK_SIGNOFF_OUT)/report.json --top-report $(TOP_SIGNOFF_OUT)/report.json \
 		--bank-spef $(BANK_SIGNOFF_OUT)/parasitics --top-spef $(TOP_SIGNOFF_OUT)/parasitics --out $(OWN_BUILD)/targets
@@ -129,10 +139,79 @@ own-check-cases: $(OWN_BUILD)/netlist/spc_bank.v $(OWN_BUILD)/netlist/spc_top.v
 		--mode func=tests/cases/flat_timing/late_clock.sdc --top-netlist $(OWN_BUILD)/netlist/spc_top.v \
 		--block-netlist $(OWN_BUILD)/netlist/spc_bank.v --estimate --out $(OWN_BUILD)/cases/flat_late_clock; \
 	then echo "case late_clock.sdc: passed a bad input"; status=1; else echo "case late_clock.sdc: refused"; fi; \
+	for case in tests/cases/clock/*.sdc; do \
+		echo "== case $$case"; \
+		$(CLOCK_FIGURES) --sdc $$case --corner TT --out $(OWN_BUILD)/cases/clock_$$(basename $$case .sdc); \
+		result=$$?; \
+		if [ $$result -eq 1 ]; then echo "case $$case: refused"; \
+		elif [ $$result -eq 0 ]; then echo "case $$case: passed a bad input"; status=1; \
+		else echo "case $$case: could not run"; status=1; fi; \
+	done; \
 	for case in tests/cases/targets/*.case; do \
 		echo "== case $$case"; \
 		if $(TARGETS) --bank-def $(OWN_BANK_DEF) --top-def $(OWN_TOP_DEF) --bank-lef $(OWN_BANK_LEF) --estimate \
 			--case $$case --out $(OWN_BUILD)/cases/targets_$$(basename $$case .case); \
 		then echo "case $$case: passed a bad input"; status=1; else echo "case $$case: refused"; fi; \
 	done; \
+	exit $$status
+
+# B0 stepping
+# Each ECO starts from its level's A0 routed layout, and the B0 sign-off runs give the final netlists and parasitics.
+BANK_B0_START ?= build/bank/final/spc_bank.def
+TOP_B0_START ?= build/top/final/spc_top.def
+BANK_B0_FINAL ?= build/bank_b0/final/spc_bank.def
+TOP_B0_FINAL ?= build/top_b0/final/spc_top.def
+BANK_B0_SIGNOFF_OUT ?= build/bank_b0/signoff
+TOP_B0_SIGNOFF_OUT ?= build/top_b0/signoff
+TOP_B0_FUNC_SDC ?= constraints/top_b0_func.sdc
+TOP_B0_SHIFT_SDC ?= constraints/top_b0_shift.sdc
+ECO_CHECKS = $(PYTHON) scripts/eco_checks.py --lef $(OWN_LEFS) --session "$(TIMING_SESSION)" \
+	$(if $(ECO_HOLD_PATTERN),--hold-pattern '$(ECO_HOLD_PATTERN)')
+
+.PHONY: eco-checks-bank eco-checks-top eco-check-cases flat-timing-b0
+
+# Change budget, moves and hold buffers of each level
+# The slews of the partition's nets are judged in the flat run at the top, with the drivers and loads that the
+# top puts on its pins.
+eco-checks-bank:
+	@$(ECO_CHECKS) --level bank --start $(BANK_B0_START) --final $(BANK_B0_FINAL) --only budget,moves,hold_area \
+		--out $(OWN_BUILD)/eco/bank
+
+eco-checks-top:
+	@$(ECO_CHECKS) --level top --start $(TOP_B0_START) --final $(TOP_B0_FINAL) --top spc_top --sdc $(TOP_B0_FUNC_SDC) \
+		--netlist $(TOP_B0_SIGNOFF_OUT)/layout/final.v --parasitics $(TOP_B0_SIGNOFF_OUT)/parasitics \
+		--block-netlist $(BANK_B0_SIGNOFF_OUT)/layout/final.v --block-parasitics $(BANK_B0_SIGNOFF_OUT)/parasitics \
+		--out $(OWN_BUILD)/eco/top
+
+# Flat timing of both B0 levels with the raised hold uncertainty
+flat-timing-b0:
+	@$(PYTHON) scripts/flat_timing.py --top spc_top --block spc_bank --session "$(TIMING_SESSION)" \
+		--mode func=$(TOP_B0_FUNC_SDC) --mode shift=$(TOP_B0_SHIFT_SDC) --hold-uncertainty-ps 10 \
+		--top-netlist $(TOP_B0_SIGNOFF_OUT)/layout/final.v --block-netlist $(BANK_B0_SIGNOFF_OUT)/layout/final.v \
+		--top-parasitics $(TOP_B0_SIGNOFF_OUT)/parasitics --block-parasitics $(BANK_B0_SIGNOFF_OUT)/parasitics \
+		--out $(OWN_BUILD)/flat_b0
+
+# Known bad inputs of the ECO checks, each made from the partition's A0 layout and sign-off run
+# Exit 1 is a refusal. Any other failure means that the case could not be judged.
+eco-check-cases:
+	@status=0; \
+	for case in tests/cases/eco/*.case; do \
+		echo "== case $$case"; \
+		$(ECO_CHECKS) --level bank --start $(BANK_B0_START) --final $(BANK_B0_START) --top spc_bank \
+			--netlist $(BANK_SIGNOFF_OUT)/layout/final.v --parasitics $(BANK_SIGNOFF_OUT)/parasitics \
+			--sdc constraints/bank_func.sdc --case $$case --out $(OWN_BUILD)/cases/eco_$$(basename $$case .case); \
+		result=$$?; \
+		if [ $$result -eq 1 ]; then echo "case $$case: refused"; \
+		elif [ $$result -eq 0 ]; then echo "case $$case: passed a bad input"; status=1; \
+		else echo "case $$case: could not run"; status=1; fi; \
+	done; \
+	case=tests/cases/eco/short_hold_uncertainty.sdc; \
+	echo "== case $$case"; \
+	mkdir -p $(OWN_BUILD)/cases; \
+	$(PYTHON) scripts/flat_timing.py --top spc_top --block spc_bank --session "$(TIMING_SESSION)" \
+		--mode func=$$case --hold-uncertainty-ps 10 --top-netlist $(TOP_SIGNOFF_OUT)/layout/final.v \
+		--block-netlist $(BANK_SIGNOFF_OUT)/layout/final.v --estimate --out $(OWN_BUILD)/cases/eco_short_hold_uncertainty \
+		| tee $(OWN_BUILD)/cases/eco_short_hold_uncertainty.log; \
+	if grep -q "sessions lack the hold uncertainty" $(OWN_BUILD)/cases/eco_short_hold_uncertainty.log; \
+	then echo "case $$case: refused"; else echo "case $$case: passed a bad input or could not run"; status=1; fi; \
 	exit $$status

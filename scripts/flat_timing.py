@@ -36,6 +36,40 @@ def without_module(netlist, block, out):
     return copy
 
 
+def hold_uncertainty(out, mode, corner, log):
+    """Least hold uncertainty in ps of each clock and between clocks, from the constraints as the session wrote them"""
+    scale = None
+    with open(log) as handle:
+        for line in handle:
+            if line.startswith("flat timing time unit:"):
+                scale = float(line.split(":")[1]) * 1e12
+    path = os.path.join(out, f"constraints_{mode}_{corner}.sdc")
+    if scale is None or not os.path.exists(path):
+        return None
+    clocks = {}
+    between = []
+    with open(path) as handle:
+        for line in handle:
+            created = re.match(r"create_(?:generated_)?clock -name (\S+)", line)
+            if created:
+                clocks.setdefault(created.group(1), [])
+            if not line.startswith("set_clock_uncertainty"):
+                continue
+            words = re.sub(r"[][{}]|\bget_clocks\b", " ", line).split()[1:]
+            if "-setup" in words and "-hold" not in words:
+                continue
+            values = [float(word) for word in words if re.fullmatch(r"-?[0-9.]+(e-?[0-9]+)?", word)]
+            if len(values) != 1:
+                raise SystemExit(f"flat timing: unparsed line in {path}: {line.strip()}")
+            if any(word.endswith(("from", "to")) for word in words if word.startswith("-")):
+                between.append(values[0] * scale)
+                continue
+            for word in words:
+                if not word.startswith("-") and not re.fullmatch(r"-?[0-9.]+(e-?[0-9]+)?", word):
+                    clocks.setdefault(word, []).append(values[0] * scale)
+    return {name: min(values) if values else 0.0 for name, values in clocks.items()}, between
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
@@ -48,6 +82,8 @@ def main():
     parser.add_argument("--session", required=True, help="command that runs a Tcl script, followed by LOG SCRIPT")
     parser.add_argument("--out", required=True)
     parser.add_argument("--estimate", action="store_true", help="placed netlists with ideal clocks and no parasitics")
+    parser.add_argument("--hold-uncertainty-ps", type=float,
+                        help="least hold uncertainty that every clock and clock pair must carry in the constraints")
     arguments = parser.parse_args()
     start = time.time()
     os.makedirs(arguments.out, exist_ok=True)
@@ -79,6 +115,7 @@ def main():
 
     # Time each mode at each corner in a session of its own
     results = []
+    weak = []
     for mode, sdc in modes.items():
         for corner in CORNERS:
             log = os.path.join(arguments.out, f"{mode}_{corner}.log")
@@ -99,6 +136,8 @@ def main():
             if os.path.exists(log):
                 with open(log) as handle:
                     for line in handle:
+                        if line.startswith(("flat timing reference:", "flat timing endpoint:")):
+                            print(line.rstrip())
                         match = re.search(r"flat timing result: mode (\S+) corner (\S+) setup_ns (\S+) "
                                           r"hold_ns (\S+) setup_tns_ns (\S+)", line)
                         if match:
@@ -110,6 +149,23 @@ def main():
             print(f"flat timing: {mode} at {corner}: setup {found[0]:.4f} ns, hold {found[1]:.4f} ns, "
                   f"{time.time() - began:.0f} s")
             results.append((mode, corner, found))
+
+            # Check that the constraints carry the hold uncertainty asked for
+            if arguments.hold_uncertainty_ps is not None:
+                uncertainty = hold_uncertainty(arguments.out, mode, corner, log)
+                if uncertainty is None:
+                    print(f"flat timing: {mode} at {corner} wrote no constraints or time unit, see {log}")
+                    weak.append((mode, corner))
+                    continue
+                clocks, between = uncertainty
+                text = ", ".join(f"{name} {value:.1f} ps" for name, value in sorted(clocks.items()))
+                if between:
+                    text += f", {min(between):.1f} ps at least between clocks"
+                print(f"flat timing: hold uncertainty in {mode} at {corner}: {text}")
+                if not clocks or min(list(clocks.values()) + between) < arguments.hold_uncertainty_ps:
+                    print(f"flat timing: {mode} at {corner} is timed with less than "
+                          f"{arguments.hold_uncertainty_ps:.1f} ps of hold uncertainty")
+                    weak.append((mode, corner))
 
     # Write the table
     figures = os.path.join(arguments.out, "figures.txt")
@@ -127,7 +183,9 @@ def main():
     print(open(figures).read().rstrip())
     print(f"flat timing: {len(results) - bad} of {len(results)} sessions met setup and hold, "
           f"{time.time() - start:.0f} s")
-    if bad:
+    if weak:
+        print(f"flat timing: {len(weak)} sessions lack the hold uncertainty asked for")
+    if bad or weak:
         print("flat timing: FAIL")
         sys.exit(1)
     print("flat timing: ESTIMATE MET" if arguments.estimate else "flat timing: PASS")

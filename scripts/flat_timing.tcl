@@ -56,11 +56,54 @@ set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
 foreach sdc $::env(FLAT_SDC) { read_sdc $sdc }
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 
+# Write the constraints as read, for the check of their hold uncertainty
+write_sdc -no_timestamp $::env(FLAT_OUT)/constraints_${mode}_${corner}.sdc
+puts "flat timing time unit: [sta::unit_scale time]"
+
 # Report the worst paths
 set reports $::env(FLAT_OUT)
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/setup_${mode}_${corner}.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/hold_${mode}_${corner}.rpt
 check_setup -verbose > $reports/check_setup_${mode}_${corner}.rpt
+
+# Print the reference arrival of the port budgets and the clock latency at the worst endpoints
+# The helper takes the mean over every register of the clock. Read flat, those are mostly the partitions'
+# registers, while the top's sign-off sees only the strip's.
+proc clock_latency {pin} {
+    expr {([$pin arrival rise min] + [$pin arrival rise max]) / 2}
+}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set reference [lindex [at_mean_arrival $name] 3]
+    if {$reference eq ""} {
+        puts "flat timing reference: $name in $mode at $corner has no propagated latency"
+        continue
+    }
+    set groups {strip {} partitions {}}
+    foreach pin [all_registers -clock_pins -edge_triggered -rise_clock $name] {
+        if {[get_property [$pin instance] is_macro] || [get_property [$pin instance] is_memory]} continue
+        set group strip
+        foreach instance $::env(FLAT_INSTANCES) {
+            if {[string first $instance/ [get_full_name $pin]] == 0} { set group partitions }
+        }
+        dict lappend groups $group [clock_latency $pin]
+    }
+    set text ""
+    dict for {group values} $groups {
+        if {[llength $values]} {
+            append text [format ", %d %s registers at %.1f ps" [llength $values] $group \
+                [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e12}]]
+        }
+    }
+    puts [format "flat timing reference: %s in %s at %s, mean %.1f ps, reference pin %s at %.1f ps%s" \
+        $name $mode $corner [expr {[sta::time_ui_sta [mean_clock_arrival $name]] * 1e12}] [get_full_name $reference] \
+        [expr {[clock_latency $reference] * 1e12}] $text]
+}
+foreach end [find_timing_paths -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
+    puts [format "flat timing endpoint: %s at %s, %s from %s, slack %.1f ps, capture clock latency %.1f ps" \
+        $mode $corner [get_full_name [$end pin]] [get_full_name [$end startpoint]] [expr {[$end slack] * 1e12}] \
+        [expr {[$end target_clk_delay] * 1e12}]]
+}
 
 # Write the figures
 set setup [sta::worst_slack_cmd max]

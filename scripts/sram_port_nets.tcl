@@ -2,21 +2,21 @@
 
 # Read the kit at one corner and the level's layout
 source flow/common.tcl
-set corner $::env(R12_CORNER)
+set corner $::env(NETS_CORNER)
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
-foreach lef $::env(R12_LEFS) { read_lef $lef }
+foreach lef $::env(NETS_LEFS) { read_lef $lef }
 foreach library [corner_libs $corner {R L SL}] { read_liberty $library }
-foreach library $::env(R12_LIBS) { read_liberty $library }
-read_def $::env(R12_DEF)
+foreach library $::env(NETS_LIBS) { read_liberty $library }
+read_def $::env(NETS_DEF)
 
 # Take the sign-off parasitics, or estimate them from the placement
 # Any warning while the parasitics are read stops the run, because a net left without them would be timed as ideal.
-if {$::env(R12_SPEF) ne ""} {
+if {$::env(NETS_SPEF) ne ""} {
     utl::teeStringBegin
-    read_spef $::env(R12_SPEF)
+    read_spef $::env(NETS_SPEF)
     if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\]} [utl::teeStringEnd]]} {
-        error "r12 nets: warnings while reading $::env(R12_SPEF), which may not match $::env(R12_DEF)"
+        error "sram port nets: warnings while reading $::env(NETS_SPEF), which may not match $::env(NETS_DEF)"
     }
 } else {
     source $rc_script
@@ -24,15 +24,15 @@ if {$::env(R12_SPEF) ne ""} {
 }
 
 # Read the functional constraints
-set ::clock_tree_built $::env(R12_CLOCK_TREE)
+set ::clock_tree_built $::env(NETS_CLOCK_TREE)
 set ::env(SIGNOFF_MODE) func
 set ::env(SIGNOFF_CORNER) $corner
 set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
-foreach sdc $::env(R12_SDC) { read_sdc $sdc }
+foreach sdc $::env(NETS_SDC) { read_sdc $sdc }
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 
 # Collect the nets into SRAM inputs and the nets of the ports, leaving out the clocks
-set clock_ports [get_ports $::env(R12_CLOCKS)]
+set clock_ports [get_ports $::env(NETS_CLOCKS)]
 set nets {}
 foreach sram [get_cells -quiet -filter "ref_name =~ fakeram_*"] {
     foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
@@ -48,7 +48,7 @@ foreach port [get_ports *] {
 }
 
 # Write the worst slew and hold slack of each net
-set table [open $::env(R12_OUT) w]
+set table [open $::env(NETS_OUT) w]
 foreach name [dict keys $nets] {
     set net [get_nets $name]
     set slew 0.0
@@ -61,4 +61,4 @@ foreach name [dict keys $nets] {
     puts $table [format "%s\t%s\t%.2f\t%.2f" [dict get $nets $name] $name $slew $hold]
 }
 close $table
-puts "r12 nets: [dict size $nets] nets at $corner written to $::env(R12_OUT)"
+puts "sram port nets: [dict size $nets] nets at $corner written to $::env(NETS_OUT)"
