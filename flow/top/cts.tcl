@@ -18,10 +18,6 @@ set_max_transition $clock_net_slew -clock_path [all_clocks]
 set_cts_config -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew
 
-# Buffer the clock wires that run along the row
-# The trunks to the far banks left leaf buffers' inputs at 112 ps once routed (top_signoff_4).
-repair_clock_nets -max_wire_length $clock_max_wire
-
 set_propagated_clock [all_clocks]
 
 # Time the tree against port budgets at its mean arrival
@@ -99,3 +95,28 @@ foreach clock {clk aclk} {
         puts [format "cts: %s mean arrival at %s %.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
     }
 }
+
+# Give the long clock wires double width and spacing
+# At single width the trunks to the far banks left leaf buffers' inputs at 112 ps once routed (top_signoff_4).
+# Buffers on those trunks made the far banks' clk pins up to 40 ps late, and the hold buffers of their rf_
+# inputs then filled the north gap and spilled into the strip (top_route_8), so the wires are widened instead.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunks 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set xs {}
+    set ys {}
+    foreach pin [$net getITerms] {
+        lassign [$pin getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] < 2} continue
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+        - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > $clock_max_wire * $units} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunks
+    }
+}
+puts "cts: $trunks clock nets over $clock_max_wire um get double width and spacing"

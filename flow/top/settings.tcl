@@ -151,7 +151,8 @@ set clock_delay_stages 24
 # aclk needs over 400 ps at SS, so its root takes long delay cells of about 75 ps each before the 20 ps steps.
 set clock_delay_cell HB4xp67_ASAP7_75t_L
 set clock_delay_cell_step 75
-# Every clock net stays under 60 ps. A wire of over 80 um on M4 or M5 cannot, so longer clock wires get a buffer.
+# Every clock net stays under 60 ps. A wire of over 80 um on M4 or M5 cannot at single width, so longer clock
+# wires are routed at double width and spacing.
 set clock_net_slew 60
 set clock_max_wire 80
 
