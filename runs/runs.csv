@@ -48,3 +48,4 @@ bank_rebuild_1,2026-12-21,0145bc5,route 4 rebuilt from a clean checkout at 4 thr
 top_route_7,2026-12-21,29e55c3,global route with long nets on M6 and M7 (stopped in detailed route; not taken),-0.150,-14.706,-0.034,0,,6737.9
 own_checks_2,2026-12-21,d983e35,targets (6 of 7), clock figures (FAIL: 56 clk pins over 80 ps at SS) and the flat port reference on route 4 and route 5,,,,,,
 bank_abstract_1,2026-12-21,d983e35,top route with the bank abstract opened at the north pins (0 router faults; routed repair +7.0 ps),0.007,,0.011,0,0,
+top_route_8,2026-12-21,662d404,global route with clock wires buffered after the tree (GRT-0116 overflow; not taken),,,,overflow,,
