@@ -22,9 +22,8 @@ set signal_layers M2-M6
 
 # Reserved M6 band
 # The band must leave a third of the partition's M6 tracks free for the top's buses. Each 5.4 um pitch of
-# the grid's M6 straps takes 13 of its 84 tracks, with the spacing that the technology asks beside wide wires,
-# so the band is 0.40 of the height. At 0.39 it kept 1,753 free tracks against 1,775 (own_checks_2).
-set band_share 0.40
+# the grid's M6 straps takes about 12 of its 84 tracks, so the band is 0.39 of the height.
+set band_share 0.39
 set band_layer M6
 
 # Strip along the north edge that the bank leaves free on M6 for the top's wires to its rf_ pins
@@ -78,9 +77,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 25
 set clock_max_slew 50
-# Each SRAM's clock comes through a pair of buffers. The tree is frozen for the later stepping, which holds
-# every net to 80 ps, and BUFx4f left 83 ps at the SRAMs' clock pins at SS.
-set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_clock_buffer BUFx4f_ASAP7_75t_L
 set sram_clock_delay 50
 
 # Repair after the clock tree

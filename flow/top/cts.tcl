@@ -8,16 +8,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Price clock wires on the trunk layer
 set_wire_rc -clock -layer $clock_wire_layer
 
-# Bound the slew on every clock net, trunks included
-# The tree is frozen for the later stepping, which holds every net to 80 ps.
-set_max_transition $clock_net_slew -clock_path [all_clocks]
-
 # Build the clk and aclk trees
 # Each bank's view carries its own insertion delay as a clock tree path on its clk pin. The builder counts
 # it, so the strip's flops are balanced against the banks' internal flops rather than against their pins.
 set_cts_config -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew
-
 set_propagated_clock [all_clocks]
 
 # Time the tree against port budgets at its mean arrival
@@ -32,10 +27,9 @@ proc clock_arrival {pin} {
     expr {($early + $late) / 2}
 }
 
-# Delay each bank's clk pin until the mean of its flops' arrivals meets the strip's mean at SS
-# Flat timing then takes its port reference, carried by the banks' flops, where the top alone takes it.
+# Delay each bank's clk pin until the middle of its flops' arrivals meets the strip's mean at SS
 set clk_mean [mean_clock_arrival clk SS]
-set target [expr {$clk_mean - [bank_register_arrival $bank_lib]}]
+set target [expr {$clk_mean - [bank_insertion $bank_lib]}]
 for {set index 0} {$index < $bank_count} {incr index} {
     set instance [bank_instance $index]
     set pin "[$instance getName]/clk"
@@ -53,28 +47,17 @@ for {set index 0} {$index < $bank_count} {incr index} {
 }
 
 # Delay the aclk tree at its root until its flops' mean meets clk's
-# Long delay cells take the bulk, so that few cells stand on a path that no clk path shares, and plain buffers
-# the rest. The first buffer drives the tree's root, so that no delay cell drives a large load.
-proc delay_aclk_root {cell} {
-    global block units
-    set port [$block findBTerm aclk]
-    lassign [$port getFirstPinLocation] found x y
-    set location [list [expr {double($x) / $units + 2.0}] [expr {double($y) / $units}]]
-    set_dont_touch [insert_buffer -buffer_cell $cell -net [get_nets [[$port getNet] getName]] -location $location \
-        -buffer_name aclk_delay]
-    estimate_parasitics -placement
-}
-delay_aclk_root $clock_delay_buffer
-set added 1
-while {[mean_clock_arrival aclk SS] < $clk_mean - $clock_delay_cell_step / 2.0 && $added < $clock_delay_stages} {
-    delay_aclk_root $clock_delay_cell
-    incr added
-}
+set port [$block findBTerm aclk]
+lassign [$port getFirstPinLocation] found x y
+set location [list [expr {double($x) / $units + 2.0}] [expr {double($y) / $units}]]
+set added 0
 while {[mean_clock_arrival aclk SS] < $clk_mean - $clock_delay_step / 2.0 && $added < $clock_delay_stages} {
-    delay_aclk_root $clock_delay_buffer
+    set_dont_touch [insert_buffer -buffer_cell $clock_delay_buffer -net [get_nets [[$port getNet] getName]] \
+        -location $location -buffer_name aclk_delay]
+    estimate_parasitics -placement
     incr added
 }
-puts [format "cts: aclk mean at %.1f ps after %d delay cells, clk mean %.1f ps" [mean_clock_arrival aclk SS] \
+puts [format "cts: aclk mean at %.1f ps after %d delay buffers, clk mean %.1f ps" [mean_clock_arrival aclk SS] \
     $added $clk_mean]
 
 # Buffer the scan enable and repair slew with margin
@@ -95,28 +78,3 @@ foreach clock {clk aclk} {
         puts [format "cts: %s mean arrival at %s %.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
     }
 }
-
-# Give the long clock wires double width and spacing
-# At single width the trunks to the far banks left leaf buffers' inputs at 112 ps once routed (top_signoff_4).
-# Buffers on those trunks made the far banks' clk pins up to 40 ps late, and the hold buffers of their rf_
-# inputs then filled the north gap and spilled into the strip (top_route_8), so the wires are widened instead.
-create_ndr -name clock_trunk -width *2 -spacing *2
-set trunks 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set xs {}
-    set ys {}
-    foreach pin [$net getITerms] {
-        lassign [$pin getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
-    }
-    if {[llength $xs] < 2} continue
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
-        - [tcl::mathfunc::min {*}$ys]}]
-    if {$span > $clock_max_wire * $units} {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-        incr trunks
-    }
-}
-puts "cts: $trunks clock nets over $clock_max_wire um get double width and spacing"

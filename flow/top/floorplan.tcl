@@ -55,7 +55,6 @@ foreach instance $banks {
         odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [expr {[$box yMin] + $edge}] \
             [$box xMax] [expr {[$box yMax] - $edge}]
     }
-    set row_pair [expr {2 * round($bank_row_height * $units)}]
-    set band_top [expr {[$box yMin] + int(ceil($band_share * [$box getDY] / double($row_pair))) * $row_pair}]
+    set band_top [expr {[$box yMin] + round($band_share * [$box getDY])}]
     odb::dbObstruction_create $block $m6 [$box xMin] $band_top [$box xMax] [$box yMax]
 }

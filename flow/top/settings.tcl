@@ -60,10 +60,8 @@ set strip_height 30.0
 # the die's north edge so that no M5 strap ends under an rf_ pin.
 set north_gap 4.32
 set core_north_margin 1.08
-# The partition keeps M6 to itself above its reserved band, which takes 0.40 of its height, rounded up to a pair
-# of its rows as the bank's grid rounds it.
-set band_share 0.40
-set bank_row_height 0.27
+# The partition keeps M6 to itself above its reserved band, which takes 0.39 of its height.
+set band_share 0.39
 set bank_layers {M2 M3 M4 M5}
 set bank_pin_reach 0.5
 set bank_halo {0.54 0.54 0.54 0.54}
@@ -148,22 +146,20 @@ set clock_cluster_diameter 40
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_delay_step 20
 set clock_delay_stages 24
-# aclk needs over 400 ps at SS, so its root takes long delay cells of about 75 ps each before the 20 ps steps.
-set clock_delay_cell HB4xp67_ASAP7_75t_L
-set clock_delay_cell_step 75
-# Every clock net stays under 60 ps. A wire of over 80 um on M4 or M5 cannot at single width, so longer clock
-# wires are routed at double width and spacing.
-set clock_net_slew 60
-set clock_max_wire 80
 
-# Return the mean clock arrival at a bank's registers, which the bank flow writes beside each timing view
-proc bank_register_arrival {view} {
-    set path [file rootname $view].clock
-    if {![file exists $path]} { error "no mean register clock arrival at $path; make the bank's views again" }
-    set text [read [set channel [open $path]]]
+# Return the middle of a bank view's insertion delay, from its earliest and latest clock tree paths
+proc bank_insertion {view} {
+    set text [read [set channel [open $view]]]
     close $channel
-    if {![regexp {mean_register_clock_arrival_ps ([-0-9.]+)} $text -> value]} { error "no arrival in $path" }
-    return $value
+    set ends {}
+    foreach side {min max} {
+        set pattern {timing_type : SIDE_clock_tree_path;\s*cell_rise\(\w+\) \{\s*(?:index_1\("[^"]*"\);\s*)?values\("([-0-9.e]+)}
+        if {![regexp [string map [list SIDE $side] $pattern] $text -> value]} {
+            error "no ${side}_clock_tree_path on the clk pin of $view"
+        }
+        lappend ends $value
+    }
+    expr {([lindex $ends 0] + [lindex $ends 1]) / 2}
 }
 
 # repair after the tree
