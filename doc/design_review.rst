@@ -50,12 +50,12 @@ First review
    * - R5
      - With no partition M6 in the reserved band, one header SRAM alone dropped about 10 mV against the 6.3 mV share.
      - high
-     - The partition's M6 straps cross the band, and the band grows to 0.40 of the partition's height (136.62 um of
+     - The partition's M6 straps cross the band, and the band grows to 0.39 of the partition's height (133.38 um of
        the measured outline) to keep its free tracks at a third.
      - bank sign-off IR check with the drop map of the band, and the floorplan check of the free M6 tracks
-     - drop passed: 0.30 % on VDD and 0.28 % on VSS against its 1 % (bank_signoff_5). At 0.39 of the height the band
-       kept 1,753 free M6 tracks against 1,775 once the spacing beside wide straps was counted (own_checks_2), so it
-       was raised to 0.40
+     - drop passed: 0.30 % on VDD and 0.28 % on VSS against its 1 % (bank_signoff_5). Open: the band keeps 1,753
+       free M6 tracks against 1,775 once the spacing beside wide straps is counted (own_checks_2); a band of 0.40
+       closed the gap but the top then missed setup (top_route_9)
    * - R6
      - Spill, spill, spill, fill, fill on one header SRAM overflowed a two-entry header buffer.
      - medium

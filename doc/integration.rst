@@ -75,8 +75,8 @@ Pins and outline
 The outline is 881.856 um by 375.84 um with the partitions as built, derived in "Clarkia-SPC specification", section
 Floorplan. It holds eight partitions of 98.8 um by 340.7 um in one row with channels of 10.1 um, over a strip 30 um
 tall. The top runs before top_route_5 used the partitions of the bank's second route and had a die of 881.28 um by
-375.84 um. The top routes up to M7 and keeps M8 for the straps and supply pins. Over the south 0.40 of each
-partition's height (136.62 um) the top runs its east-west buses on M6, so the partitions leave that band free of
+375.84 um. The top routes up to M7 and keeps M8 for the straps and supply pins. Over the south 0.39 of each
+partition's height (133.38 um) the top runs its east-west buses on M6, so the partitions leave that band free of
 signals on M6. A strip of 2.16 um along each partition's north edge is also free of partition signals on M6, so
 that your wires can drop onto the ``rf_`` pins from M6.
 

@@ -462,12 +462,12 @@ Reserved M6 band
 The top reserves a third of the M6 tracks over each partition for its east-west buses (L1 request gather, L1 response
 broadcast, fill broadcast). The band lies along the south of the partition and carries no partition signal on M6.
 The partition's M6 supply straps cross the band to keep the IR drop in its share. M6 runs horizontally at a 64 nm
-pitch, so each 5.4 um pitch of the straps spans 84 tracks. A VDD and VSS pair of 0.288 um straps blocks 13 of them,
-because the technology asks 72 nm of spacing beside wires wider than 33 nm. For a third of all tracks to stay free,
-the band takes (1/3) / (1 - 13/84) = 0.395 of the partition's height, and 0.40 is used, rounded up to a pair of rows:
-136.62 um of the 340.74 um outline. A band of 0.39 (133.38 um) kept 1,753 free tracks of 5,324, short of the 1,775
-needed, when the target check counted them on route 4 (own_checks_2). The top's window over the band is rounded the
-same way, so that both levels see the same band. At any cut between partitions the buses carry about
+pitch, so each 5.4 um pitch of the straps spans 84 tracks. A VDD and VSS pair of 0.288 um straps was taken to block
+12 of them, so the band takes (1/3) / (1 - 12/84) = 0.39 of the partition's height, 133.38 um of the 340.74 um outline
+once rounded up to a pair of rows. Counted with the 72 nm of spacing that the technology asks beside wires wider than
+33 nm, a pair blocks 13 tracks, and the band keeps 1,753 free tracks of 5,324, 22 short of a third (own_checks_2). A band
+of 0.40 made the bank's L1 and fill outputs 20 to 30 ps later and the top did not close (top_route_9), so the band
+stays at 0.39 and the shortfall is open. At any cut between partitions the buses carry about
 900 wires against these tracks, the strip's own M4 and M6, and the top's M7. The header SRAMs reach into the band,
 which they may, because their obstructions stop at M4.
 

@@ -49,3 +49,5 @@ top_route_7,2026-12-21,29e55c3,global route with long nets on M6 and M7 (stopped
 own_checks_2,2026-12-21,d983e35,targets (6 of 7), clock figures (FAIL: 56 clk pins over 80 ps at SS) and the flat port reference on route 4 and route 5,,,,,,
 bank_abstract_1,2026-12-21,d983e35,top route with the bank abstract opened at the north pins (0 router faults; routed repair +7.0 ps),0.007,,0.011,0,0,
 top_route_8,2026-12-21,662d404,global route with clock wires buffered after the tree (GRT-0116 overflow; not taken),,,,overflow,,
+bank_route_5,2026-12-21,579d3f5,detailed route and fill with the band at 0.40 and BUFx8 SRAM clock pairs (not taken),0.026,0.000,0.010,0,0,9764.0
+top_route_9,2026-12-21,af59366,detailed route on bank route 5 (repair stopped at -208 ps; not taken),-0.208,-25.326,0.011,,,7221.6
