@@ -75,43 +75,17 @@ set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 2222 -from [get_ports aresetn]
 set_false_path -hold -from [get_ports {rst_n aresetn}]
 
-# Sort the scan ports by the clock of the flops that they meet, through port, repair and hold buffers
-# A chain never crosses a clock domain, so each scan port meets flops of one clock. A port that meets no aclk
-# flop, as before the chains are stitched, counts with clk.
-set aclk_flops {}
-foreach flop [all_registers -clock aclk -cells] { dict set aclk_flops [get_full_name $flop] 1 }
-proc scan_port_meets_aclk {port aclk_flops} {
-    set side [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
-    set other [expr {$side eq "input" ? "output" : "input"}]
-    set nets [get_nets -quiet [get_full_name $port]]
-    for {set hop 0} {$hop < 16 && [llength $nets]} {incr hop} {
-        set next {}
-        foreach pin [get_pins -quiet -of_objects $nets -filter "direction == $side"] {
-            set cell [get_cells -of_objects $pin]
-            if {[dict exists $aclk_flops [get_full_name $cell]]} { return 1 }
-            set outward [get_pins -quiet -of_objects $cell -filter "direction == $other"]
-            if {[llength $outward] == 1} { lappend next [get_nets -quiet -of_objects $outward] }
-        }
-        set nets [concat {*}$next]
-    }
-    return 0
-}
-set core_scan_inputs {}
-set axi_scan_inputs {}
-foreach port [get_ports -quiet scan_in*] {
-    if {[scan_port_meets_aclk $port $aclk_flops]} { lappend axi_scan_inputs $port } else { lappend core_scan_inputs $port }
-}
-set core_scan_outputs {}
-set axi_scan_outputs {}
-foreach port [get_ports -quiet scan_out*] {
-    if {[scan_port_meets_aclk $port $aclk_flops]} { lappend axi_scan_outputs $port } else { lappend core_scan_outputs $port }
-}
-
 # Bound the scan ports' wires to one period of their chain's clock. With scan_en held low they carry nothing,
 # and the specification gives them a budget only in the shift mode.
-if {[llength $core_scan_inputs]} { set_max_delay -ignore_clock_latency 1111 -from $core_scan_inputs }
-if {[llength $core_scan_outputs]} { set_max_delay -ignore_clock_latency 1111 -to $core_scan_outputs }
-if {[llength $axi_scan_inputs]} { set_max_delay -ignore_clock_latency 2222 -from $axi_scan_inputs }
-if {[llength $axi_scan_outputs]} { set_max_delay -ignore_clock_latency 2222 -to $axi_scan_outputs }
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 132} {incr chain} {
+    lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_max_delay -ignore_clock_latency 1111 -from $core_scan_inputs
+set_max_delay -ignore_clock_latency 1111 -to $core_scan_outputs
+set_max_delay -ignore_clock_latency 2222 -from [get_ports {scan_in[132]}]
+set_max_delay -ignore_clock_latency 2222 -to [get_ports {scan_out[132]}]
 set_false_path -hold -from [get_ports scan_in*]
 set_false_path -hold -to [get_ports scan_out*]

@@ -37,41 +37,12 @@ if {[llength $typical_only]} {
 
 source /opt/signoff/sdc.tcl
 
-# Sort the scan ports by the clock of the flops that they meet, through port, repair and hold buffers
-# A chain never crosses a clock domain, so each scan port meets flops of one clock. A port that meets no aclk
-# flop, as before the chains are stitched, counts with clk.
-set aclk_flops {}
-foreach flop [all_registers -clock aclk -cells] { dict set aclk_flops [get_full_name $flop] 1 }
-proc scan_port_meets_aclk {port aclk_flops} {
-    set side [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
-    set other [expr {$side eq "input" ? "output" : "input"}]
-    set nets [get_nets -quiet [get_full_name $port]]
-    for {set hop 0} {$hop < 16 && [llength $nets]} {incr hop} {
-        set next {}
-        foreach pin [get_pins -quiet -of_objects $nets -filter "direction == $side"] {
-            set cell [get_cells -of_objects $pin]
-            if {[dict exists $aclk_flops [get_full_name $cell]]} { return 1 }
-            set outward [get_pins -quiet -of_objects $cell -filter "direction == $other"]
-            if {[llength $outward] == 1} { lappend next [get_nets -quiet -of_objects $outward] }
-        }
-        set nets [concat {*}$next]
-    }
-    return 0
-}
-set core_scan_inputs {}
-set axi_scan_inputs {}
-foreach port [get_ports -quiet scan_in*] {
-    if {[scan_port_meets_aclk $port $aclk_flops]} { lappend axi_scan_inputs $port } else { lappend core_scan_inputs $port }
-}
-set core_scan_outputs {}
-set axi_scan_outputs {}
-foreach port [get_ports -quiet scan_out*] {
-    if {[scan_port_meets_aclk $port $aclk_flops]} { lappend axi_scan_outputs $port } else { lappend core_scan_outputs $port }
-}
-
 # clk ports: register file, scheduler, L1 and the clk scan chains
 set core_clock [at_mean_arrival clk]
-set core_ports [concat [get_ports {rf_* sch_* l1_*}] $core_scan_inputs $core_scan_outputs]
+set core_ports [get_ports {rf_* sch_* l1_*}]
+for {set chain 0} {$chain < 132} {incr chain} {
+    lappend core_ports [get_ports "scan_in\[$chain\]"] [get_ports "scan_out\[$chain\]"]
+}
 set core_inputs [get_ports $core_ports -filter "direction == input"]
 set core_outputs [get_ports $core_ports -filter "direction == output"]
 set_input_delay {*}$core_clock -max 2000 $core_inputs
@@ -81,8 +52,8 @@ set_output_delay {*}$core_clock -min 0 $core_outputs
 
 # aclk ports: AXI4-Lite slave and the AXI scan chain
 set axi_clock [at_mean_arrival aclk]
-set axi_inputs [concat [get_ports axi_* -filter "direction == input"] $axi_scan_inputs]
-set axi_outputs [concat [get_ports axi_* -filter "direction == output"] $axi_scan_outputs]
+set axi_inputs [get_ports {axi_* scan_in[132]} -filter "direction == input"]
+set axi_outputs [get_ports {axi_* scan_out[132]} -filter "direction == output"]
 set_input_delay {*}$axi_clock -max 2000 $axi_inputs
 set_input_delay {*}$axi_clock -min 0 $axi_inputs
 set_output_delay {*}$axi_clock -max 2000 $axi_outputs
