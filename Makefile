@@ -42,6 +42,7 @@ endef
 include flow/bank.mk
 -include flow/top.mk
 include scripts/checks.mk
+include flow/b0.mk
 
 # Protocol models
 ifneq ($(wildcard model/murphi/model.mk),)
@@ -62,6 +63,7 @@ ci:
 .PHONY: signoff
 signoff:
 	@mkdir -p build; status=0; \
-	for target in signoff-bank signoff-top scan-shift xcheck flat-timing clock-figures targets; do \
+	for target in signoff-bank signoff-top signoff-bank-b0 signoff-top-b0 scan-shift xcheck flat-timing clock-figures \
+		targets eco-checks-bank eco-checks-top flat-timing-b0; do \
 		echo "== $$target"; $(MAKE) $$target || { status=1; echo "== $$target failed"; }; \
 	done; exit $$status

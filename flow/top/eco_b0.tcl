@@ -1,0 +1,305 @@
+# Top level B0 ECO round
+
+# ECO settings
+# Repairs aim a little past the B0 limits, since the changed nets are timed on estimates until they are routed.
+set eco_slew_margin 5
+set eco_hold_margin 2
+set eco_max_move 2
+set eco_hold_batches 8
+set eco_setup_margin 20
+set eco_insert_buffers 0
+
+# Read the banks' views and the constraints with the trees built, the scan enable free for hold repair
+read_bank_views
+keep_port_buffers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+constrain_propagated
+
+# Route from M2 as the A0 route does, since M1 wires beside a cell's M1 pin break rule V0.M1.AUX.3
+set route_options [list -bottom_routing_layer M2 -top_routing_layer $top_routing_layer]
+
+# Read the sign-off parasitics of each corner
+# Any warning while they are read stops the run, because a net left without them would be timed as ideal.
+utl::teeStringBegin
+foreach corner $corners { read_spef -corner $corner $::env(ECO_PARASITICS)/$corner.spef }
+set warnings [lsearch -all -inline -regexp [split [utl::teeStringEnd] "\n"] {\[(WARNING|ERROR) [A-Z]+-[0-9]+\]}]
+if {[llength [lsearch -all -inline -not -regexp $warnings {STA-1122}]]} {
+    error "eco: warnings while reading the parasitics, which may not match $::env(LAYOUT_DB)"
+}
+
+# Report timing and slew at both corners
+proc report_eco_timing {label} {
+    global corners
+    set line "eco: $label"
+    foreach corner $corners {
+        set scene [sta::find_scene $corner]
+        set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+        set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+        append line [format ", %s setup %.1f ps hold %.1f ps" $corner $setup $hold]
+    }
+    puts "$line, [sta::max_slew_violation_count] pins over their slew limits"
+}
+report_eco_timing "A0 layout"
+
+# Record the A0 cells
+set start {}
+set logic_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
+    dict set start [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient] \
+        [$inst getPlacementStatus]]
+    if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} { incr logic_cells }
+}
+puts "eco: $logic_cells logic cells in the A0 layout"
+
+# Keep the clock trees as built
+set clock_nets {}
+set clock_cells {}
+foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "output" || ![sta::is_clock $pin]} continue
+    lappend clock_nets [get_nets -of_objects $pin]
+    lappend clock_cells [get_property $pin instance]
+}
+set_dont_touch $clock_nets
+set_dont_touch $clock_cells
+puts "eco: [llength $clock_nets] clock nets kept"
+
+# Take out the fill and open the incremental global route
+remove_fillers
+global_route -start_incremental
+report_eco_timing "incremental route open"
+
+# Return the data nets that have a pin over a slew limit
+proc slow_data_nets {limit} {
+    set nets {}
+    foreach pin [get_pins -hierarchical *] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $limit || [sta::is_clock $pin]} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net]} { dict set nets [get_full_name $net] $net }
+    }
+    dict values $nets
+}
+
+# Return the worst slew on a net's pins
+proc net_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net] { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+    return $worst
+}
+
+# Upsize the drivers of slow data nets first
+# Most of these nets start in the crowded strip, where a larger driver fits more often than a new buffer.
+# Each driver takes the smallest equivalent cell that brings its net under the aim, or stays as it is.
+set slew_aim [expr {80.0 * (100 - $eco_slew_margin) / 100}]
+set upsized 0
+foreach net [slow_data_nets $slew_aim] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set inst [get_property $driver instance]
+    set original [lindex [get_lib_cells */[get_property $inst ref_name]] 0]
+    set original_area [get_property $original area]
+
+    # List the equivalents of at least its area that the flow may use, smallest first
+    set candidates {}
+    foreach cell [sta::find_equiv_cells $original] {
+        set name [get_name $cell]
+        set area [get_property $cell area]
+        if {$name eq [get_name $original] || $area < $original_area} continue
+        set barred 0
+        foreach pattern $dont_use_cells { if {[string match $pattern $name]} { set barred 1 } }
+        if {$barred} continue
+        lappend candidates [list $area $cell]
+    }
+
+    # Take the first that brings the net under the aim
+    set fixed 0
+    foreach candidate [lsort -real -index 0 $candidates] {
+        if {[catch {replace_cell $inst [lindex $candidate 1]}]} break
+        if {[net_slew $net] <= $slew_aim} {
+            set fixed 1
+            break
+        }
+    }
+    if {$fixed} { incr upsized } else { replace_cell $inst $original }
+}
+puts "eco: $upsized drivers upsized"
+report_eco_timing "after upsizing"
+
+# Repair the remaining data transitions with buffers where the strip has room for them
+# In the first rounds the legalizer moved new buffers up to 21 um from the nets that they serve, whose
+# routed slews then reached 210 ps, so the top takes no new buffers by default.
+if {$eco_insert_buffers} {
+    repair_design -slew_margin $eco_slew_margin
+    report_eco_timing "after the slew repair"
+}
+
+# Repair setup on the paths that miss it, by sizes and buffers alone
+# The new nets are estimated until they are routed, and routed they came out up to 45 ps slower, so the repair
+# aims past 0. Downsizing for area is left out, since every resized cell counts against the ECO's budget.
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+        -skip_size_down {*}[expr {$eco_insert_buffers ? {} : {-skip_buffering}}]
+    report_eco_timing "after the setup repair"
+}
+
+# Repair hold in batches, checking setup at 35 ps after each
+for {set batch 1} {$batch <= $eco_hold_batches} {incr batch} {
+    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $eco_hold_margin} break
+    repair_timing -hold -hold_margin $eco_hold_margin -max_passes 1
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+            -skip_size_down
+    }
+    report_eco_timing "after hold batch $batch"
+}
+unset_dont_touch $clock_nets
+unset_dont_touch $clock_cells
+
+# Sort the cells into added, resized and unchanged, and put the last two back in their A0 places
+# The repairs move cells along late paths, and flip them to their new rows.
+set changes {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start $name]} {
+        dict set changes $name added
+        continue
+    }
+    lassign [dict get $start $name] master x y orient status
+    if {[[$inst getMaster] getName] ne $master} { dict set changes $name resized }
+    if {$status ne "PLACED"} continue
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    if {![dict exists $changes $name]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+# Legalize the new and resized cells with the others locked in their A0 places
+detailed_placement -max_displacement $eco_max_move
+
+# Take back each resize that found no room within reach, and legalize again until none is left
+# A resize taken back keeps its net's slew, which the report then counts.
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set reverted 0
+    dict for {name kind} $changes {
+        if {$kind ne "resized"} continue
+        set inst [$block findInst $name]
+        lassign [dict get $start $name] master x y orient status
+        lassign [$inst getLocation] new_x new_y
+        if {hypot($new_x - $x, $new_y - $y) / $units <= $eco_max_move} continue
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+        dict unset changes $name
+        incr reverted
+    }
+    if {!$reverted} break
+    puts "eco: $reverted resizes taken back"
+    detailed_placement -max_displacement $eco_max_move
+}
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Measure the moves from the A0 places
+set largest_move 0.0
+set moved {}
+dict for {name record} $start {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        dict set changes $name removed
+        continue
+    }
+    lassign $record master x y orient status
+    lassign [$inst getLocation] new_x new_y
+    set move [expr {hypot($new_x - $x, $new_y - $y) / $units}]
+    if {$move > 0} { lappend moved $inst }
+    set largest_move [expr {max($largest_move, $move)}]
+}
+
+# Take out the wires of every net on a moved, added or reshaped cell
+# A cell that only changed its threshold flavour keeps its layout, so its wires stay.
+set touched {}
+set reshaped {}
+dict for {name kind} $changes {
+    if {$kind eq "added"} { lappend reshaped [$block findInst $name] }
+    if {$kind ne "resized"} continue
+    set inst [$block findInst $name]
+    set before [regsub {_ASAP7_75t_[A-Z]+$} [lindex [dict get $start $name] 0] {}]
+    if {[regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {}] ne $before} { lappend reshaped $inst }
+}
+foreach inst [concat $moved $reshaped] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: wires of [dict size $touched] nets taken out"
+
+# Route the touched nets again
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+detailed_route -output_drc $out/route_drc.rpt {*}$route_options -verbose 1
+set markers [llength [regexp -all -inline -line {^violation type} [read [open $out/route_drc.rpt]]]]
+
+# Fill the rows and join the supplies
+# Decap cells are left out, since placed after routing they can break spacing to the wires.
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# Save the database, its DEF and netlist ahead of extraction
+write_db $out/$design.odb
+write_def $out/$design.def
+write_verilog $out/$design.v
+set saved 1
+puts "== saved $out/$design.odb"
+
+# Write the changes, one cell a line
+set counts {added 0 resized 0 removed 0}
+set listing [open $out/changes.txt w]
+dict for {name kind} $changes {
+    dict incr counts $kind
+    set inst [$block findInst $name]
+    set before [expr {[dict exists $start $name] ? [lindex [dict get $start $name] 0] : "-"}]
+    set after [expr {$inst eq "NULL" ? "-" : [[$inst getMaster] getName]}]
+    puts $listing "$kind\t$name\t$before\t$after"
+}
+close $listing
+
+# Time the routed result at both corners on extracted wires
+extract_for_timing $platform_dir/rcx_patterns.rules
+constrain_propagated 0
+report_eco_timing "after the round"
+foreach corner $corners {
+    report_checks -scenes $corner -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 \
+        > $out/setup_$corner.rpt
+    report_checks -scenes $corner -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 \
+        > $out/hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.rpt
+
+# Write the figures
+set figures [open $out/figures.txt w]
+puts $figures "logic_cells_a0 $logic_cells"
+dict for {kind count} $counts { puts $figures "cells_$kind $count" }
+set changed [expr {[dict get $counts added] + [dict get $counts resized]}]
+puts $figures [format "changed_pct %.2f" [expr {100.0 * $changed / $logic_cells}]]
+puts $figures [format "largest_move_um %.3f" $largest_move]
+puts $figures "cells_moved [llength $moved]"
+puts $figures "route_markers $markers"
+foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    puts $figures [format "setup_slack_%s_ps %.1f" $corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+    puts $figures [format "hold_slack_%s_ps %.1f" $corner [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+puts $figures "slew_violations [sta::max_slew_violation_count]"
+close $figures
+puts [read [open $out/figures.txt]]
