@@ -51,3 +51,5 @@ bank_abstract_1,2026-12-21,d983e35,top route with the bank abstract opened at th
 top_route_8,2026-12-21,662d404,global route with clock wires buffered after the tree (GRT-0116 overflow; not taken),,,,overflow,,
 bank_route_5,2026-12-21,579d3f5,detailed route and fill with the band at 0.40 and BUFx8 SRAM clock pairs (not taken),0.026,0.000,0.010,0,0,9764.0
 top_route_9,2026-12-21,af59366,detailed route on bank route 5 (repair stopped at -208 ps; not taken),-0.208,-25.326,0.011,,,7221.6
+top_function_3,2026-12-21,029f653 with the testbench changes,"testbench, coverage and mutants",,,,,,
+top_route_10,2026-12-21,ef82595,detailed route and fill rebuilt from the committed scripts (same files as bank_abstract_1; 0 router faults),0.007,,0.011,0,0,
