@@ -921,3 +921,52 @@ The synthesized cells of the bank fall from 43,003 in its netlist to 40,439 plac
 because setup repair removes synthesized buffers and rebuilds some cones of logic as the ``remap`` cells. The buffers
 that the layout adds (ports, clock trees and repairs) are 41 % of the bank's placed standard cells and 71 % of the
 top's.
+
+B0 stepping
+-----------
+
+The B0 stepping is made by ECO on the routed A0 databases of the bank and the top, because the SS libraries were
+correlated after netlist freeze. The RTL, the clock trees, the macros, the pins and the supply grid stay as A0 built
+them, and the A0 scripts stay as they are, so that make still rebuilds the A0 databases.
+
+.. list-table:: B0 targets
+   :header-rows: 1
+
+   * - Target
+     - A0
+     - B0
+   * - Hold uncertainty, met at SS and FF in func and shift
+     - 5 ps
+     - 10 ps (35 ps between ``clk`` and ``aclk``, with the 25 ps of pin skew)
+   * - Setup at SS, 35 ps uncertainty and 5 % OCV, at both levels and flat
+     - met
+     - met
+   * - Max data transition
+     - 110 ps
+     - 80 ps
+   * - Hold buffers
+     - under 8 % of cell area
+     - under 10 % of cell area
+   * - Cells added or resized by the ECO, per level
+     - none
+     - at most 4 % of the placed standard cells of the A0 routed database, without taps, row end cells and fill:
+       2,846 of 71,172 in the bank (route 4) and 2,120 of 53,019 in the top (route 10)
+   * - Largest move of a cell of the A0 database
+     - none
+     - 2 um
+
+The constraints of B0 (``constraints/bank_b0_*.sdc`` and ``constraints/top_b0_*.sdc``) source those of A0 and then
+raise the hold uncertainty and set the 80 ps limit on data paths. Sign-off's timer counts the pins of a propagated
+clock tree as data, so the frozen trees are held to 80 ps too, and a clock pin over 80 ps in A0 is an A0 fault.
+
+``make dry-run-b0`` times the A0 layouts with these constraints and the sign-off parasitics of A0 and counts the hold
+ends under the margin, the data nets and clock pins over 80 ps and the free sites within 2 um of each fix, so that the
+budget is known before it is spent. ``make eco-bank`` and ``make eco-top`` then run one round on the routed database
+of each level. A round sizes the drivers of slow nets up where a larger cell fits within 2 um, repairs hold with the
+10 ps margin by sizing first, keeps every other cell locked in place, takes out the wires of the nets it touched and
+routes them again, and reports setup and hold at SS and FF. The bank's round also writes the bank's B0 views and
+abstract, which the top's B0 round and sign-off read. Each level has its own sign-off configuration
+(``signoff/bank_b0.toml``, ``signoff/top_b0.toml``) with the same locked limits and a ``[frozen]`` table whose start
+is the A0 routed layout and which keeps the clock tree, the logic, the ports, the pins and the outline. The moves,
+which the command cannot hold to 2 um, the change budget and the hold buffers' share are the project's own checks
+(``make eco-checks-bank``, ``make eco-checks-top``), as is flat timing at the B0 margin (``make flat-timing-b0``).

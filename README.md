@@ -11,70 +11,79 @@ AXI4-Lite registers, 48 SRAM macros in all.
 
 ![The routed bank partition](doc/images/bank_routed.png)
 
-The picture shows the routed bank partition, drawn by `make picture-bank-routed` from the layout of the run
-`bank_signoff_4` (route 4). The routed top is in [doc/images/top_routed.png](doc/images/top_routed.png).
+The picture shows the routed bank partition, drawn by `make picture-bank-routed` from the layout of route 4. The
+routed top of route 10 is in [doc/images/top_routed.png](doc/images/top_routed.png).
 
 ## Status
 
-This is the A0 stepping. The bank partition is signed off, and the top, so the design, is not. The RTL is frozen at
-commit 2e37934, the last commit that changed it, while the layouts and their scripts still change. The figures
-below come from the runs named in each row, whose commits runs/runs.csv gives.
+This is the A0 stepping, and neither A0 nor B0 is signed off. The RTL is frozen at commit 2e37934. The layouts are
+the bank's route 4 and the top's route 10, which the scripts of commit ef82595 rebuild file for file from a clean
+checkout at 4 threads (bank_rebuild_1, top_route_10). The figures below come from the runs named in each row, whose
+commits runs/runs.csv gives.
 
 | Level | Layout | Sign-off | Open |
 |---|---|---|---|
-| bank | routed, GDS, LEF and Liberty views (route 4) | SIGNOFF PASS in `bank_signoff_5`, against the figures that `bank_signoff_4` recorded | none |
-| top | routed to M7 with the eight bank abstracts, merged GDS (route 5) | SIGNOFF FAIL in `top_signoff_4`: 21 checks pass, gate simulation, LVS and the drop among them | setup -5.0 ps at one endpoint, four slews over 110 ps, one DRC marker, the routing rules item (timed out), the bank's run for `levels`, and the mutants of that run (83.3 %, 93.3 % in CI since) |
+| bank | route 4: routed, GDS without timestamps, LEF opened at the north pins, Liberty at SS, TT and FF | whole run `bank_signoff_6` on this GDS: see its row in runs/runs.csv | none in A0 |
+| top | route 10: routed to M7 with the eight bank abstracts, 0 router faults, merged GDS | `top_signoff_5`, slack and electrical only: setup +3.4 ps, hold +12.4 ps | four clock pins at 115.3 ps against 110 ps; the whole run (routing rules, DRC, levels, mutants) was not run on route 10 |
+| bank B0 | ECO round 1 on route 4: 2 cells added, 3 resized, none moved | slack and electrical only: setup +53.3 ps, hold +5.1 ps at 10 ps of margin | six SRAM clock pins at 83 ps against 80 ps, kept by the frozen A0 tree |
+| top B0 | ECO rounds on route 5, not yet on route 10 | slack and electrical only | setup -12.2 ps, 150 pins over 80 ps |
 
-Every open item stands in [signoff/pending](signoff/pending) with its figure and cause. The B0 stepping (the
-hold-and-transition ECO) has not been made.
+Every open item stands in [signoff/pending](signoff/pending) with its figure and cause. The own checks that the
+command does not make were run on route 4 and route 10: flat timing meets setup (+2.8 ps at SS) and misses hold by
+0.2 ps on one input at FF, the port reference of the flat and the top-alone runs now agree within 2 ps, and 58 clock
+pins of the top are over the 80 ps that B0 holds every net to (own_checks_3).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5 % OCV | 1.111 ns | bank setup +53.9 ps; top -5.0 ps at 1 of 13,670 endpoints; flat -17.1 ps | bank_signoff_5, top_signoff_4, flat_timing_1 |
-| Hold at SS and FF, 5 ps uncertainty | met | bank +10.1 ps (FF); top met; flat +10.0 ps (FF) | bank_signoff_5, top_signoff_4, flat_timing_1 |
-| AXI4-Lite clock, scan shift clock | 450 MHz divided, 100 MHz | met in the func and shift modes at both levels | bank_signoff_5, top_signoff_4 |
-| Max data transition | 110 ps | bank 83.1 ps; top 135.4 ps at 4 pins | bank_signoff_5, top_signoff_4 |
+| Core clock at SS, 0.63 V, 100 C, 5 % OCV | 1.111 ns | bank +53.9 ps; top +3.4 ps; flat +2.8 ps | bank_signoff_5, top_signoff_5, own_checks_3 |
+| Hold at SS and FF, 5 ps uncertainty (A0) | met | bank +10.1 ps; top +12.4 ps; flat -0.2 ps at one input | bank_signoff_5, top_signoff_5, own_checks_3 |
+| Hold at SS and FF, 10 ps uncertainty (B0) | met | bank B0 +5.1 ps; top B0 +1.3 ps (route 5) | bank_eco_b0_1, top_eco_b0_1 |
+| AXI4-Lite clock, scan shift clock | 450 MHz divided, 100 MHz | met in the func and shift modes at both levels | bank_signoff_5, top_signoff_5 |
+| Max data transition (A0) | 110 ps | bank 83.1 ps; top 115.3 ps at four clock pins, data nets within 110 ps | bank_signoff_5, top_signoff_5 |
+| Max data transition (B0) | 80 ps | bank B0: data 0 over, 6 SRAM clock pins at 83.1 ps; top B0: 150 pins over (route 5) | bank_eco_b0_1, top_eco_b0_1 |
+| B0 change budget, moves, hold buffers | 4 % of cells, 2 um, 10 % of area | bank 0.01 %, 0 um, 6.94 %; top 1.14 %, 1.99 um (route 5) | bank_eco_b0_1, top_eco_b0_1 |
 | Port budgets | 445, 500, 610 and 1,100 ps | in the constraints of both levels, checked by `constrained` | bank_signoff_5, top_signoff_4 |
-| SLVT share of cells | at most 32 % | 0 % | own_checks_1 |
-| Hold buffers | under 8 % of cell area | 6.93 % (bank 6.94 %, top 6.80 %) | own_checks_1 |
-| Partition utilization | 50 % | 51.9 % | bank_signoff_5, own_checks_1 |
-| Channels between partitions | at most 12 um | 10.1 um | own_checks_1 |
-| Static drop per rail, both levels added | at most 3 % (1 % bank, 2 % top) | bank 0.30 % VDD, 0.28 % VSS; top 0.29 % VDD, 0.46 % VSS | bank_signoff_5, top_signoff_4 |
+| SLVT share of cells | at most 32 % | 0 % | own_checks_2 |
+| Hold buffers (A0) | under 8 % of cell area | 6.93 % (bank 6.94 %, top 6.80 % on route 5) | own_checks_2 |
+| Partition utilization | 50 % | 51.9 % | bank_signoff_5, own_checks_2 |
+| Channels between partitions | at most 12 um | 10.1 um | own_checks_2 |
+| Free M6 tracks in the reserved band | a third, 1,775 of 5,324 | 1,753 | own_checks_2 |
+| Static drop per rail, both levels added | at most 3 % (1 % bank, 2 % top) | 0.59 % VDD, 0.74 % VSS | own_checks_2 |
 | Fill latency of a register held on chip | at most 8 cycles | 7 | bank_signoff_5 |
 | Bank operations per cycle | at least 1.0 | 1.012 | bank_signoff_5 |
 | Registers per cycle on resume and park | at least 8.0 | 8.0 and 8.0 | top_signoff_4 |
-| Cells at 256 granule rows | 25,000 a bank, 15,000 top (planned) | 43,003 synthesized standard cells a bank and 16,770 in the top's logic (71,172 and 57,236 placed, without taps and fill) | bank_signoff_5, top_signoff_4 |
-| SRAM macros | 48 | 48 | top_route_5 |
+| Cells at 256 granule rows | 25,000 a bank, 15,000 top (planned) | 43,003 synthesized standard cells a bank and 16,770 in the top's logic (71,172 and 57,236 placed, without taps and fill, on route 4 and route 5) | bank_signoff_5, top_signoff_4 |
+| SRAM macros | 48 | 48 | top_route_10 |
 
-The project's own checks cover what the sign-off command does not measure. The scan shift simulation flushes a
-pattern through all 16 chains of the bank and all 133 of the top, and the four-state reset test finds no control
-output unknown after reset on the RTL or the synthesized netlists (own_checks_1). Flat timing of both levels with
-the sign-off parasitics meets hold everywhere and misses setup at SS by 17.1 ps on eight endpoints, which the top's
-own run meets (flat_timing_1). Of the target script's seven checks, five pass and two could not run on the
-sign-off exports (the M6 band's free tracks and the sum of the drops); those two stand in signoff/pending with the
-figures that the runs give. The A0 layouts already hold every SRAM input and port net within 80 ps and 10 ps of
-hold slack, the B0 figures.
+The scan shift simulation flushes a pattern through all 16 chains of the bank and all 133 of the top, and the
+four-state reset test finds no control output unknown after reset on the RTL or the synthesized netlists
+(own_checks_1). Those two were not run again on route 10.
 
 ## Using the repository
 
 The test command is `bash .ci/run`, which runs `make ci`. It checks the locked limits, runs the sign-off command's
 design, testbench, mutant and coverage checks on both levels, the reference model's self-test, the bank flow through
 global placement with its equivalence check, early sign-off and floorplan check, the top's synthesis with its early
-sign-off, and the floorplan check on its known bad inputs. It took 60 minutes in a clean clone of fe60cd9 while a
-sign-off run shared the machine, against an aim of 20, mostly in the mutants of the two levels; that miss stands in
-signoff/pending. The top's mutant check alone needs about 32 GB.
+sign-off, and the floorplan check on its known bad inputs. The top's function checks, which take about half an hour
+and 32 GB, run beside the rest. The time of the last run is in signoff/pending against the aim of 20 minutes.
 
 | Target | What it does |
 |---|---|
 | `make ci` | the checks above, with a log per step under `build/ci/` |
 | `make place-bank`, `make place-top` | synthesis, floorplan, scan, grid and placement of a level |
-| `make route-bank`, `make gds-bank`, `make views-bank` | the bank's clock tree, routing, GDS and its LEF and Liberty views |
+| `make route-bank`, `make gds-bank`, `make views-bank` | the bank's clock tree, routing, GDS, and its LEF and Liberty views with the mean register clock arrival of each corner |
 | `make route-top`, `make gds-top` | the top's clock trees, routing and merged GDS |
-| `make signoff-bank`, `make signoff-top` | a whole sign-off run of a level (40 to 60 minutes, up to 45 GB) |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then the own checks |
-| `make scan-shift`, `make xcheck`, `make flat-timing`, `make targets` | the project's own checks of what the sign-off command does not measure |
+| `make signoff-bank`, `make signoff-top` | a whole A0 sign-off run of a level (40 minutes to 2.5 hours, up to 45 GB) |
+| `make dry-run-b0` | the B0 constraints on the A0 layouts and their sign-off parasitics: hold ends, slews and room for each fix |
+| `make eco-bank`, `make eco-top` | the B0 ECO round on each routed A0 level, with GDS, and for the bank its views and abstract |
+| `make signoff-bank-b0`, `make signoff-top-b0` | a whole B0 sign-off run of a level |
+| `make signoff` | every level from a clean checkout to GDS, both steppings included, the sign-off command on the four configurations, then the own checks |
+| `make scan-shift`, `make xcheck`, `make flat-timing`, `make clock-figures`, `make targets` | the project's own checks of A0 that the sign-off command does not make |
+| `make eco-checks-bank`, `make eco-checks-top`, `make flat-timing-b0` | the own checks of B0: change budget, moves, hold buffers, transition of every net, flat timing |
+| `make own-check-cases`, `make eco-check-cases` | the known bad inputs that each own check must refuse |
+| `make unit-cells-bank` | a synthesis that keeps every module, for the cells of each bank unit |
 | `make model` | the Murphi protocol models (Debian package rumur), outside CI |
 
 The project needs the `signoff` command (version 1.6), which is its sign-off: only its verdict SIGNOFF PASS counts
