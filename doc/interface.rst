@@ -301,7 +301,9 @@ Reset assertion
 
 Every ready and valid output is the AND of its register and the reset of its logic, so it falls right after the edge
 at which that reset falls, before any register behind it is reset. No transfer happens from then on until the
-release, and a transfer completed before it is dropped with the rest of the store. The AXI readies are also gated by
+release, and a transfer completed before it is dropped with the rest of the store. ``l1_req_write`` is reset with the
+arbiter's request register, so it is low from the edge after the core logic takes the reset until the next request
+after the release. The AXI readies are also gated by
 an ``aclk`` register that is low in every ``aclk`` cycle that the core spends in reset, in whole or in part, so no
 write reaches a register while the core is in reset.
 

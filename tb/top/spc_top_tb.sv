@@ -461,6 +461,10 @@ module spc_top_tb;
   int l1_latency_min = 2;
   int l1_latency_max = 6;
 
+  // After an edge with scan_en high the banks no longer hold what the scoreboard expects, so the checks of the
+  // links stand aside and the fill links are only recorded until the next core reset.
+  bit scan_window = 1'b0;
+
   // first transfers after a reset
   bit report_release = 1'b0;
   int first_park_edge = -1;
@@ -548,6 +552,7 @@ module spc_top_tb;
   } spill_t;
 
   spill_t spill_queue [BANKS][$];
+  spill_t scan_returns [BANKS][$];
 
   function automatic void queue_wave_spills(int wave);
     for (int index = 0; index < index_count; index++) begin
@@ -788,8 +793,13 @@ module spc_top_tb;
   always @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (rf_fill_valid[b] && rf_fill_ready[b] && rst_n && !core_in_reset) begin
-        on_fill_taken(b, int'(rf_fill_wave[b*WAVE_BITS +: WAVE_BITS]), int'(rf_fill_index[b*INDEX_BITS +: INDEX_BITS]),
-                      rf_fill_data[b*REG_BITS +: REG_BITS]);
+        if (scan_window) begin
+          scan_returns[b].push_back({rf_fill_wave[b*WAVE_BITS +: WAVE_BITS], rf_fill_index[b*INDEX_BITS +: INDEX_BITS],
+                                     rf_fill_data[b*REG_BITS +: REG_BITS]});
+        end else begin
+          on_fill_taken(b, int'(rf_fill_wave[b*WAVE_BITS +: WAVE_BITS]),
+                        int'(rf_fill_index[b*INDEX_BITS +: INDEX_BITS]), rf_fill_data[b*REG_BITS +: REG_BITS]);
+        end
       end
       rf_fill_ready[b] <= !fill_hold[b] && chance(fill_ready_percent);
     end
@@ -816,7 +826,7 @@ module spc_top_tb;
 
   always @(posedge clk) begin
     // take done and error pulses before new requests of the same edge
-    if (rst_n && !core_in_reset) begin
+    if (rst_n && !core_in_reset && !scan_window) begin
       if (sch_park_done_valid) begin
         on_park_done(int'(sch_park_done_wave));
       end
@@ -1011,7 +1021,7 @@ module spc_top_tb;
   logic [L1_ADDR_BITS+L1_DATA_BITS:0] l1_waiting_payload;
 
   always @(posedge clk) begin
-    if (!rst_n || core_in_reset) begin
+    if (!rst_n || core_in_reset || scan_window) begin
       l1_waiting = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
         fill_waiting[b] = 1'b0;
@@ -1073,6 +1083,11 @@ module spc_top_tb;
       if (l1_req_valid || l1_rsp_ready) begin
         fail("L1 valid or ready during rst_n");
       end
+    end
+
+    // The write flag is reset with the port register, so it is low from the edge after the logic takes rst_n.
+    if (!rst_n && core_reset_edges + 1 >= QUIET_EDGE_TOP + 1 && l1_req_write) begin
+      fail("l1_req_write high during rst_n");
     end
   end
 
@@ -1491,6 +1506,7 @@ module spc_top_tb;
     rst_n = 1'b0;
     core_in_reset = 1'b1;
     flush_core = 1'b1;
+    scan_window = 1'b0;
     for (int b = 0; b < BANKS; b++) begin
       spill_queue[b].delete();
     end
@@ -1498,6 +1514,54 @@ module spc_top_tb;
     resume_queue.delete();
     clear_core_model();
   endtask
+
+  task automatic pulse_core_reset();
+    assert_core_reset();
+    wait_cycles(12);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    wait_cycles(12);
+  endtask
+
+  // The first register of each bank after a scan edge must be index 1, which the output register took from the
+  // head of the queue, and the next six, from the queue places, must all be one value. A netlist with the top's
+  // chains stitched shifts them on that edge, which can reset a bank; a bank that returns no register of the
+  // resume first is left out for that reason.
+  function automatic void check_scan_returns(int wave);
+    spill_t kept;
+    spill_t moved;
+    int checked;
+    int size;
+
+    checked = 0;
+    for (int b = 0; b < bank_count; b++) begin
+      kept.wave = wave[WAVE_BITS-1:0];
+      kept.index = 3'd0;
+      kept.data = fill_data[b][wave * INDEXES];
+      moved.wave = wave[WAVE_BITS-1:0];
+      moved.index = 3'd1;
+      moved.data = fill_data[b][wave * INDEXES + 1];
+      size = scan_returns[b].size();
+      if (size > 0 && scan_returns[b][0] === kept) begin
+        fail($sformatf("bank %0d output register kept index 0 through the scan edge", b));
+      end else if (size > 0 && scan_returns[b][0] === moved) begin
+        checked++;
+        if (size < 7) begin
+          fail($sformatf("bank %0d returned %0d registers after the scan edge, expected 7 or more", b, size));
+        end
+        for (int k = 2; k < 7 && k < size; k++) begin
+          if (scan_returns[b][k] !== scan_returns[b][1]) begin
+            fail($sformatf("bank %0d register %0d from the queue differs from the first after the scan edge", b, k));
+          end
+        end
+      end else begin
+        $display("  bank %0d returned %0d registers after the scan edge, none of wave %0d first", b, size, wave);
+      end
+      scan_returns[b].delete();
+    end
+    $display("cycle %0d: %0d of %0d banks checked after the scan edge", cycle, checked, BANKS);
+  endfunction
 
   // Core reset in mid-traffic, with an AXI write caught between address and data.
   task automatic test_reset_core();
@@ -1510,6 +1574,7 @@ module spc_top_tb;
     int write_edge;
     int read_edge;
     int waited;
+    int writes_before;
 
     $display("traffic before the core reset");
     write_register(ADDR_CTRL, 32'h2);
@@ -1708,6 +1773,64 @@ module spc_top_tb;
     end
     wait_quiet(2000);
     for (int w = 8; w < 12; w++) begin
+      request_resume(w);
+    end
+    wait_quiet(2000);
+    check_registers();
+
+    // stall the L1 port under overflow writes, so that write beats wait in the arbiter when rst_n falls
+    $display("core reset with write beats waiting at a stalled L1 port");
+    write_register(ADDR_CTRL, 32'h2);
+    request_park(24);
+    request_park(25);
+    writes_before = l1_writes;
+    waited = 0;
+    while (l1_writes < writes_before + 40 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    l1_hold = 1'b1;
+    wait_cycles(16);
+    $display("cycle %0d: rst_n falls after %0d L1 writes of waves 24 and 25", cycle, l1_writes - writes_before);
+    pulse_core_reset();
+    l1_hold = 1'b0;
+
+    // One clk edge of shift mode while every bank holds seven registers of a resume. Every gated pipeline register
+    // takes its input on that edge, so the output register takes the head of the queue and the six queue places
+    // all take the one result at the expander.
+    $display("one scan_en edge in mid-resume with every fill link held");
+    spill_form = 2;
+    request_park(26);
+    wait_parked(26, 2000);
+    spill_form = -1;
+    fill_hold = '1;
+    request_resume(26);
+    wait_cycles(40);
+
+    // Keep the L1 port stalled until the reset, because a netlist's arbiter presents whatever the shift left in it.
+    l1_hold = 1'b1;
+    scan_window = 1'b1;
+
+    // Raise scan_en after a falling clk edge with aclk high, so that the one rising edge it covers is a clk edge on
+    // which aclk falls and the AXI slave is left out.
+    do begin
+      @(negedge clk);
+    end while (!aclk);
+    scan_en = 1'b1;
+    @(negedge clk);
+    scan_en = 1'b0;
+    fill_hold = '0;
+    wait_cycles(30);
+    check_scan_returns(26);
+    l1_hold = 1'b0;
+    pulse_core_reset();
+
+    // park and resume after the reset
+    for (int w = 27; w < 29; w++) begin
+      request_park(w);
+    end
+    wait_quiet(2000);
+    for (int w = 27; w < 29; w++) begin
       request_resume(w);
     end
     wait_quiet(2000);
