@@ -55,3 +55,4 @@ top_function_3,2026-12-21,029f653 with the testbench changes,"testbench, coverag
 top_route_10,2026-12-21,ef82595,detailed route and fill rebuilt from the committed scripts (same files as bank_abstract_1; 0 router faults),0.007,,0.011,0,0,
 top_eco_a0_1,2026-12-21,ef82595,ECO widening 10 long clock nets of route 10 (setup -13.8 ps by the tool's extraction; not taken),-0.014,,0.011,,0,
 top_signoff_5,2026-12-21,1204454,sign-off slack and electrical of route 10 (slack met; 4 clock pins at 115.3 ps),0.003,0.000,0.012,,,
+top_eco_b0_2,2026-12-21,ba99d3b,B0 ECO round on route 10 (setup -5.0 ps and 362 pins over 80 ps by the tool's timer),-0.005,,0.006,,0,
