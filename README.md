@@ -16,14 +16,14 @@ routed top of route 10 is in [doc/images/top_routed.png](doc/images/top_routed.p
 
 ## Status
 
-This is the A0 stepping, and neither A0 nor B0 is signed off. The RTL is frozen at commit 2e37934. The layouts are
+This is the A0 stepping. The bank partition is signed off, and the top, so the design, is not, nor is the B0 stepping. The RTL is frozen at commit 2e37934. The layouts are
 the bank's route 4 and the top's route 10, which the scripts of commit ef82595 rebuild file for file from a clean
 checkout at 4 threads (bank_rebuild_1, top_route_10). The figures below come from the runs named in each row, whose
 commits runs/runs.csv gives.
 
 | Level | Layout | Sign-off | Open |
 |---|---|---|---|
-| bank | route 4: routed, GDS without timestamps, LEF opened at the north pins, Liberty at SS, TT and FF | whole run `bank_signoff_6` on this GDS: see its row in runs/runs.csv | none in A0 |
+| bank | route 4: routed, GDS without timestamps, LEF opened at the north pins, Liberty at SS, TT and FF | SIGNOFF PASS in `bank_signoff_6`, the whole run on this GDS (29 checks pass) | none of its own; for B0, its six SRAM clock pins at 83 ps |
 | top | route 10: routed to M7 with the eight bank abstracts, 0 router faults, merged GDS | `top_signoff_5`, slack and electrical only: setup +3.4 ps, hold +12.4 ps | four clock pins at 115.3 ps against 110 ps; the whole run (routing rules, DRC, levels, mutants) was not run on route 10 |
 | bank B0 | ECO round 1 on route 4: 2 cells added, 3 resized, none moved | slack and electrical only: setup +53.3 ps, hold +5.1 ps at 10 ps of margin | six SRAM clock pins at 83 ps against 80 ps, kept by the frozen A0 tree |
 | top B0 | ECO rounds on route 5, not yet on route 10 | slack and electrical only | setup -12.2 ps, 150 pins over 80 ps |
