@@ -64,10 +64,11 @@ cycles of all twelve runs      38,894          39,294
 Not checked
 -----------
 
-The whole check with mutants, ``signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j 4`` from a
-clean clone of 18820eb (the same RTL, testbench and configuration), waited for the heavy-run lock and had not started
-when this record was written. The figures above therefore come from the replay and not from the command's own mutant
-check, and the proofs that could replace the four survivors were not run.
+The whole check with mutants was queued from a clean clone of 18820eb and did not start before the run of
+continuous integration on 5335442, which has this testbench (c9242a8). There the command's own mutant check caught
+28 of 30 drawn mutants and 20 of 20 control mutants (93.3 % and 100 %, ci_2), against 18 of 20 control mutants in the
+replay above: the command's draw of that run differs from top_signoff_4's, and its own proofs set two others aside as
+equivalent.
 
 The gate simulation check was not run either. The routed and synthesized top netlists of top_signoff_4 were built in
 scratch folders the way that check builds them, with the banks as RTL. Every run passed on both from a random start,
