@@ -59,3 +59,4 @@ top_eco_b0_2,2026-12-21,ba99d3b,B0 ECO round on route 10 (setup -5.0 ps and 362 
 bank_signoff_6,2026-12-21,1204454,whole sign-off of route 4 with the GDS written without timestamps (SIGNOFF PASS),0.054,0.000,0.010,0,0,9836.0
 ci_1,2026-12-21,fe60cd9,continuous integration in 60 minutes (7 passed; top mutants 28 of 30 and 19 of 20 control),,,,,,
 ci_2,2026-12-21,5335442,continuous integration in 25.9 minutes with the top's function checks beside the rest (7 passed; top mutants 28 of 30 and 20 of 20 control),,,,,,
+own_checks_3,2026-12-21,5c3ba9c,own checks on route 4 and route 10 (scan shift and four-state PASS; flat hold -0.2 ps; 58 clock pins over 80 ps; targets 5 of 7),0.003,,-0.000,,,
