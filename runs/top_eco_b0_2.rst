@@ -1,6 +1,19 @@
 Top B0 ECO 2: the first round on route 10
 =========================================
 
+Before the round, ``make dry-run-b0`` timed route 4 and route 10 with the B0 constraints and their sign-off parasitics
+(bank_signoff_6, top_signoff_5):
+
+=====  ===============  ===============  ==========  ==========  =====================================
+Level  Hold ends under  Worst hold, SS   Data nets   Clock pins  Fix sites, free sites within 2 um
+       the margin       and FF           over 80 ps  over 80 ps  (least, median)
+=====  ===============  ===============  ==========  ==========  =====================================
+bank   0                +28.9, +5.2 ps   1           6           1 (493, 493)
+top    0                +30.0, +7.3 ps   382         14          372 (2, 301), 11 without a gap of 5
+=====  ===============  ===============  ==========  ==========  =====================================
+
+Both modes gave the same counts. Hold needs no buffer at either level, so the budget goes to the slews.
+
 ``make eco-top`` ran the top's B0 round of ba99d3b on route 10, the A0 top of ef82595, with the parasitics of its
 sign-off slack and electrical checks (top_signoff_5) and the B0 bank of bank_eco_b0_1, in 24 minutes at 4 threads::
 
