@@ -17,7 +17,7 @@ clock figures              FAIL         58 clk pins over 80 ps at SS (worst 115.
                                         60 ps at TT (35.1 ps)
 targets                    5 of 7 met   SLVT 0 %; hold buffers 6.63 % (bank 6.94 %, top 2.82 %); utilization
                                         51.9 %; channels 10.1 um; SRAM and port nets 0 over 80 ps or under 10 ps;
-                                        M6 band 1,753 free tracks against 1,775; the drop sum could not run
+                                        M6 band 1,753 free tracks against 1,775; drop sum 1.25 % and 1.18 % (from top_signoff_6)
 =========================  ===========  ==========================================================================
 
 The port reference of the flat run now agrees with the top alone: the strip's 3,506 registers arrive at 566.6 ps at SS
@@ -30,5 +30,7 @@ The first scan shift of the top stopped with the simulator's message that the de
 it had been started under a 16 GB limit of virtual memory. Run again without the limit it passed.
 
 The drop sum reads the ``ir`` items of both levels' sign-off reports, and the top's slack and electrical run has none,
-so it could not run here; the top's ``ir`` check is run on its own below when it ends. ``m6_band_tracks`` and the clock
-figures stay open in signoff/pending.
+so it could not run on those exports. Run again on the exports of the top's own ``ir`` check (top_signoff_6) it met,
+1.25 % on VDD and 1.18 % on VSS against 3 %, while the SRAM and port nets could not be timed there, as that run writes
+no parasitics. Between the two runs six of the seven targets are met. ``m6_band_tracks`` and the clock figures stay open
+in signoff/pending.

@@ -1,0 +1,25 @@
+Top sign-off 6: routing, drop and levels of route 10
+====================================================
+
+Three more checks of the sign-off command were run on route 10, each on its own, from fresh checkouts of 5c3ba9c and
+later, at 4 threads. DRC, LVS, the function, logic and clock checks of a whole run were not run on route 10.
+
+=========  ======  =========================================================================================
+Check      Result  Figure or first item
+=========  ======  =========================================================================================
+routing    FAIL    0 shorts, 0 opens of 64,857 signal nets, nothing above M7; 2,656 markers of the M5
+                   end-of-line keep-out rule, 332 at each bank, between its abstract and the top's ``rf_``
+                   wires at the north pins (``inst:u_bank0 and net1010 at 27.312 370.890 um``); 902 s
+ir         PASS    drop 0.95 % on VDD (6.66 mV at ``u_bank4``) and 0.90 % on VSS, against 2 %; 870 s
+levels     PASS    the bank's whole run bank_signoff_6 judged this GDS and this RTL; 43 s
+=========  ======  =========================================================================================
+
+The rules item finished within its time-out at ``patience = 6``, where route 5's had run out on one tile after 30
+minutes. Its markers stand where the abstract now carries the bank's own M3 and M5 shapes, grown by one spacing, inside
+the north pin strip (bank_abstract_1). The router itself counted no violation there. The shapes are larger than the
+bank's metal by that spacing, so some markers may not be faults of the merged GDS, but DRC of the merged GDS was not run
+and none of them is set aside here.
+
+With the top's drop, the drop sum of the target script meets: 1.25 % on VDD (bank 0.30 %, top 0.95 %) and 1.18 % on
+VSS (0.28 %, 0.90 %) against 3 %. The top's drop is higher than route 5's (0.29 % and 0.46 %); the worst point lies
+inside bank 4, and the cause was not looked into.
