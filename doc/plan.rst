@@ -589,8 +589,8 @@ pairs of 128x64 SRAMs for its data store, 80 macros in all, and the floorplan wo
 The first plan counted 25,000 cells per partition and 15,000 in the top, 215,000 in all. Synthesis of the frozen RTL
 gives 43,003 standard cells per bank, 12,348 of them registers, and 16,770 in the top's own logic. The planned size is
 therefore corrected to 8 x 43,003 + 16,770 = 360,794 synthesized standard cells, with the same 48 macros. Placement,
-clock trees and repairs add buffers to this, and the routed design holds 8 x 71,172 + 57,236 = 626,612 placed standard
-cells, not counting taps and fill. The outline of section Floorplan is derived from the synthesized bank.
+clock trees and repairs add buffers to this, and the routed design holds 8 x 71,172 + 53,019 = 622,395 placed standard
+cells, not counting taps and fill (route 4 and route 10). The outline of section Floorplan is derived from the synthesized bank.
 
 Counting cells
 ~~~~~~~~~~~~~~
