@@ -2,100 +2,110 @@ Clarkia-SPC integration notes
 =============================
 
 Clarkia-SPC is delivered as one hardened top (``spc_top``) that contains eight copies of the bank partition
-(``spc_bank``). You place it in the shader core with its register-file links facing the register file, and you connect
-its clocks, resets, scan ports and supplies as described here. The ports themselves are specified in "Clarkia-SPC
-interface".
+(``spc_bank``) in one row. You place it in the shader core with its register-file links facing the register file, and
+you connect its clocks, resets, scan ports and supplies as described here. The ports and their transfer rules are
+specified in "Clarkia-SPC interface". The layouts described here are the bank's route 4 and the top's route 10. The A0
+bank is signed off (bank_signoff_6), but the A0 top and both levels of the B0 stepping are not. The items still open are
+listed in section Open items.
+
+Outline and pins
+----------------
+
+The outline is 881.856 um by 375.84 um, derived in "Clarkia-SPC specification", section Channels and top outline. It
+holds eight partitions of 98.766 um by 340.74 um in one row, bank 0 at the west, with channels of 10.1 um between them
+and a strip of about 30 um along the south edge for the shared logic. The top routes its signals on M2 to M7 and keeps
+M8 for its supply straps and pins.
+
+.. csv-table:: Pins of spc_top
+   :header: Side, Pins, Layer
+   :widths: 10, 72, 18
+
+   north, "``rf_spill_*`` and ``rf_fill_*``, 1,046 for each bank, bank 0 at the west, each pin right above the partition pin that it feeds", "M5 and M3, alternating in port order"
+   south, "``rst_n``, ``clk`` and ``scan_en`` at the centre, the ``l1_`` request pins west of them and the response pins east of them, ``sch_*`` west of the requests", M5
+   south, "the 16 ``scan_in`` and ``scan_out`` pairs of each bank below that bank, ``scan_in[131:128]`` and ``scan_out[131:128]`` east of the L1 responses, and ``scan_in[132]`` and ``scan_out[132]`` at the west end", M5
+   west, "``aresetn``, ``aclk`` and ``axi_*``, upwards from 2 um above the south-west corner", M4
+   all, "``VDD`` and ``VSS``, on the straps over the whole die", M8
+
+The ``rf_`` pins of a bank are spread evenly over its width less 1 um at each end, about 92.5 nm apart, which puts a pin
+on each of the two layers at a pitch of 185 nm. The exact pin positions are in the DEF of the top
+(``build/top/final/spc_top.def``).
+
+Over the south 0.39 of the height of each partition (133.38 um) the top runs its east-west buses on M6, and the
+partitions keep that band free of their signals on M6. The band keeps 1,753 free M6 tracks against the 1,775 that the
+specification asks for (own_checks_3), which is an open item. A strip of 2.16 um along the north edge of each partition
+is also free of partition signals on M6, where the wires of the top drop onto the ``rf_`` pins of the partition.
 
 Clocks
 ------
 
-``clk`` is the core clock, 1.111 ns in func. It enters at the centre of the south edge and reaches the ``clk`` pin in
-the middle of each partition's south edge through a balanced tree in the top's strip. The top's tree is built to the
-insertion delay given by the partition's timing views.
+``clk`` is the core clock, 1.111 ns (900 MHz) in func. It enters at the centre of the south edge and reaches the ``clk``
+pin in the middle of the south edge of each partition through a balanced tree in the strip. The ``clk`` pin of each
+partition is delayed until the registers inside it take their edge together with the registers of the strip. The mean
+arrival at the registers, given below, is the reference for the port delays in section Port timing.
 
-``aclk`` clocks the AXI4-Lite slave only. Your clock controller makes it by dividing ``clk`` by two, with the rising
-edges of ``aclk`` aligned with rising edges of ``clk``. It enters at the west edge. Paths between the two domains are
-timed as synchronous paths, so the two pins must stay within 25 ps of each other at the block's edge. The constraints
-add these 25 ps to the setup and hold uncertainty of every crossing in both directions (60 ps for setup and 30 ps for
-hold in A0). A larger skew at the pins breaks the crossing timing, and no synchronizer stands behind it.
+.. csv-table:: Mean clk arrival at the registers, from the clk pin (own_checks_3)
+   :header: Corner, Strip registers, Bank registers
+   :widths: 20, 40, 40
 
-While ``scan_en`` is 1 the clock controller must bypass its divider, so that ``clk`` and ``aclk`` are each a 10 ns
-clock with aligned edges during shift. The shift-mode constraints declare ``aclk`` as its own clock on its port for
-that reason.
+   SS, 566.6 ps, 565.2 ps
+   FF, 358.8 ps, 356.8 ps
+
+``aclk`` clocks the AXI4-Lite slave only and enters at the west edge. Your clock controller makes it by dividing ``clk``
+by two, with the rising edges of ``aclk`` aligned with rising edges of ``clk``. The ``aclk`` tree is delayed at its root
+until its registers take their edge with the ``clk`` registers. In func the constraints declare ``aclk`` on its port as
+a clock generated from ``clk`` with a division by two. Paths between the two domains are therefore timed as synchronous
+paths, and no synchronizer stands behind them.
+
+The ``clk`` and ``aclk`` pins must stay within 25 ps of each other at the edge of the block. The constraints add these
+25 ps to the uncertainty of the crossings in both directions, which gives 60 ps for setup and 30 ps for hold in A0, and
+35 ps for hold in B0. A larger skew at the pins breaks the timing of the crossings.
+
+While ``scan_en`` is 1 the clock controller must bypass its divider, so that ``clk`` and ``aclk`` are each a 10 ns clock
+with aligned edges during shift. The shift-mode constraints declare ``aclk`` as a separate clock on its port for that
+reason.
 
 Resets
 ------
 
-``rst_n`` (core) and ``aresetn`` (AXI) are active low and may be asserted and released at any time. Each is taken
-through a two-stage synchronizer in its own domain on assertion and on release, so no flop in the block sees an
-asynchronous reset. Hold each one low for at least four cycles of its clock. Keep both high during scan shift. The
-constraints bound the wire from each reset pin to its synchronizer to one period of its clock.
+``rst_n`` resets the core and ``aresetn`` the AXI slave. Both are active low. What each reset does, and the first clock
+edge at which each port can transfer after it, are specified in "Clarkia-SPC interface", section Resets. Your reset
+controller must do the following:
 
-The register file, the scheduler and the L1 must reset their sides of the links together with ``rst_n``. A ``rst_n``
-reset drops every outstanding L1 request, and the block then expects no response for them. "Clarkia-SPC interface"
-gives the first edge at which each port can transfer after each reset.
+- Hold each reset low for at least four cycles of its clock.
+- Keep ``clk`` and ``aclk`` running while a reset is low. Each pin passes through a two-stage synchronizer in its own
+  domain on assertion as well as on release, and no flop in the block has an asynchronous reset. A reset therefore takes
+  effect only on clock edges.
+- Reset the register file, the scheduler and the L1 sides of the links together with ``rst_n``. A ``rst_n`` reset drops
+  all outstanding L1 requests, and the block expects no response for them.
+- Keep both resets high during scan shift.
 
-Scan
-----
+The interface gives the outcome of each reset alone and of both together. When both are released, each port can
+transfer from the later of its two first edges. The reset pins need no timing relation to their clocks. The constraints only
+bound the wire from each pin to its synchronizer to one period of its clock (1,111 ps for ``rst_n`` and 2,222 ps for
+``aresetn``).
 
-.. csv-table:: Scan chains of the top
-   :header: Bits, Chains, Clock
-   :widths: 20, 55, 25
+Port timing
+-----------
 
-   ``scan_in[16b+k]``, "chain k of bank b (b 0 to 7, k 0 to 15)", ``clk``
-   ``scan_in[131:128]``, the top's own core logic, ``clk``
-   ``scan_in[132]``, the AXI slave, ``aclk``
+The constraints give each data port an input and an output delay, counted from the mean clock arrival at the registers
+of the block. Your logic has that delay for its part of each path to or from a pin. Because the minimum delay is 0 ps,
+your inputs must hold their data until the registers of the block have taken the clock edge.
 
-``scan_out`` is numbered as ``scan_in``. Every flop except the two synchronizer flops of each reset is on a chain, and
-no chain holds more than 1,000 flops, crosses a clock domain or crosses a partition edge. ``scan_en`` also drives the
-test enable of every clock gate, so gated registers shift while it is 1. Shift runs at 100 MHz with a 2.0 ns budget
-on every port. In func, hold ``scan_en`` at 0.
+.. csv-table:: Port delays
+   :header: Ports, Clock, Delay in func, Delay in shift
+   :widths: 40, 14, 23, 23
 
-Power
------
+   ``rf_*``, ``clk``, 445 ps, 2.0 ns
+   ``sch_*``, ``clk``, 500 ps, 2.0 ns
+   ``l1_*``, ``clk``, 610 ps, 2.0 ns
+   ``axi_*``, ``aclk``, "1,100 ps", 2.0 ns
+   "``scan_in[131:0]``, ``scan_out[131:0]``", ``clk``, none, 2.0 ns
+   "``scan_in[132]``, ``scan_out[132]``", ``aclk``, none, 2.0 ns
 
-The block has one supply, ``VDD``, and one ground, ``VSS``. The top's supply pins are on M8, and its grid adds M7 and M8
-straps to the partitions' M6 straps. A partition has M1 and M2 rails, M5 straps, M6 straps and its supply pins on M6.
-Budget 3 % of static drop on each rail for the whole block. The top takes 2 % (12.6 mV at 0.63 V) and each partition
-1 % (6.3 mV), so your grid must deliver the supply to the top's M8 pins within the drop that the rest of the chip
-allows. Each ``fakeram_256x128`` draws 4 mW and each ``fakeram_256x64`` 2.5 mW, 21 mW for the six SRAMs of a
-partition and 168 mW for the block.
-
-Pins and outline
-----------------
-
-.. csv-table:: Pin sides of spc_top
-   :header: Side, Pins
-   :widths: 15, 85
-
-   north, "``rf_spill_*`` and ``rf_fill_*`` on M3 and M5, each pin right above the partition pin that it feeds, bank 0 at the west"
-   south, "``sch_*``, ``l1_*``, ``scan_*``, ``scan_en``, ``clk`` and ``rst_n`` on M5, with ``clk`` and ``rst_n`` at the centre"
-   west, "``axi_*``, ``aclk`` and ``aresetn`` on M4"
-
-The outline is 881.856 um by 375.84 um with the partitions as built, derived in "Clarkia-SPC specification", section
-Floorplan. It holds eight partitions of 98.8 um by 340.7 um in one row with channels of 10.1 um, over a strip 30 um
-tall. The top runs before top_route_5 used the partitions of the bank's second route and had a die of 881.28 um by
-375.84 um. The top routes up to M7 and keeps M8 for the straps and supply pins. Over the south 0.39 of each
-partition's height (133.38 um) the top runs its east-west buses on M6, so the partitions leave that band free of
-signals on M6. A strip of 2.16 um along each partition's north edge is also free of partition signals on M6, so
-that your wires can drop onto the ``rf_`` pins from M6.
-
-Views
------
-
-.. csv-table:: Views of the partition and the top
-   :header: View, Contents
-   :widths: 20, 80
-
-   LEF, "``spc_bank.lef``, with the outline, pins with their layers, supply pins on M6, and obstructions on M1 to M6, the reserved band and the north pin strip on M6 left open for the top's wires"
-   Liberty, "``spc_bank_slow.lib``, ``spc_bank_typical.lib`` and ``spc_bank_fast.lib``, timing of the ports at the slow, typical and fast corners, written from the routed database with constraints that leave out the driving cells of the ports"
-   netlist, the routed Verilog netlist
-   SPEF, the extracted parasitics of each corner
-   SDC, the constraints of each mode (func and shift)
-   GDS, the layout
-
-The SRAMs have typical Liberty views only, which the constraints derate by 10 % in both directions. Every timing
-figure that depends on them is an estimate until characterized SRAM views are available.
+The constraints assume that a ``BUFx4_ASAP7_75t_R`` drives each input and that each output drives 5 fF. A weaker driver
+or a larger load slows paths inside the block beyond what was timed. Buffer your side of each link to these figures.
+Transitions in the block are limited to 110 ps in A0, and to 80 ps on data paths in B0. In func the scan ports carry
+nothing, because ``scan_en`` is 0, and their wires are only bounded to one period of the clock of their chain.
 
 L1 address map
 --------------
@@ -115,3 +125,111 @@ bytes at this address.
 
 You must keep the window for the block while it can hold overflowed registers. L1_BASE may be changed only while no
 register is in the L1.
+
+Power
+-----
+
+The block has one supply, ``VDD``, and one ground, ``VSS``, with its pins on the M8 straps of the top. The grid of the
+top adds M7 and M8 straps over the partitions and drops onto their M6 supply pins. Static drop is limited to 3 % on each
+rail for the whole block. Because the drops of the two levels add, the share is 1 % in a partition and 2 % in the top.
+
+.. csv-table:: Static drop on each rail
+   :header: Level, Share, VDD, VSS, Run
+   :widths: 16, 12, 14, 14, 44
+
+   bank, 1 %, 0.30 %, 0.28 %, bank_signoff_6
+   top, 2 %, 0.95 %, 0.90 %, top_signoff_6
+   both added, 3 %, 1.25 %, 1.18 %, own_checks_3
+
+The drop analysis takes each ``fakeram_256x128`` at 4 mW and each ``fakeram_256x64`` at 2.5 mW, which is 21 mW for the
+six SRAMs of a partition and 168 mW for the block. Sign-off of the bank gives 53.4 mW for one partition with the
+activity of its workload run (bank_signoff_6). This is an estimate, because the SRAMs have typical views only. The power
+of the top has not been measured.
+
+Scan
+----
+
+All flops except the two synchronizer flops of each reset are scan flops. A chain holds at most 1,000 flops and does not
+cross a clock domain or a partition edge. A chain of a bank therefore runs from a ``scan_in`` pin of the top straight
+through that bank to the ``scan_out`` pin of the same number.
+
+.. csv-table:: Scan chains of the top
+   :header: Bits, Chains, Clock
+   :widths: 20, 55, 25
+
+   ``scan_in[16b+k]``, "chain k of bank b (b 0 to 7, k 0 to 15), 128 chains", ``clk``
+   ``scan_in[131:128]``, "the top's core logic, 4 chains", ``clk``
+   ``scan_in[132]``, "the AXI slave, 1 chain", ``aclk``
+
+``scan_out`` is numbered as ``scan_in`` and is not specified while ``scan_en`` is 0. In the current layouts the 16
+chains of a bank hold 768 to 772 flops each, and the 133 chains of the top hold 85 to 876 flops (own_checks_3).
+``scan_en`` also drives the test enable of each clock gate, which lets gated registers shift while it is 1.
+
+For shift, set ``scan_en`` to 1, hold both resets high, and run ``clk`` and ``aclk`` as separate 10 ns clocks with
+aligned edges. Each port then has a budget of 2.0 ns against the clock of its chain. In func, hold ``scan_en`` at 0.
+
+Views
+-----
+
+The tables give the file of each view and what makes it. The bank's paths are under ``build/bank`` (A0) and
+``build/bank_b0`` (B0), and the top's under ``build/top`` and ``build/top_b0``.
+
+.. csv-table:: Views of A0
+   :header: View, spc_bank, spc_top
+   :widths: 12, 44, 44
+
+   GDS, "``final/spc_bank.gds``, by ``make gds-bank``", "``final/spc_top.gds``, by ``make gds-top``, merged with the bank's GDS"
+   LEF, "``final/spc_bank.lef``, by ``make views-bank``", none
+   Liberty, "``final/spc_bank_slow.lib``, ``spc_bank_typical.lib`` and ``spc_bank_fast.lib`` (SS, TT and FF), by ``make views-bank``", none
+   netlist, "``signoff/layout/final.v``, exported by ``make signoff-bank``", "``signoff/layout/final.v``, exported by ``make signoff-top``"
+   SPEF, "``signoff/parasitics/SS.spef``, ``TT.spef`` and ``FF.spef``, exported by ``make signoff-bank``", "the same files, exported by ``make signoff-top``"
+   SDC, "``constraints/bank_func.sdc`` and ``constraints/bank_shift.sdc``", "``constraints/top_func.sdc`` and ``constraints/top_shift.sdc``"
+
+.. csv-table:: Views of B0
+   :header: View, spc_bank, spc_top
+   :widths: 12, 44, 44
+
+   GDS, "``final/spc_bank.gds``, by ``make eco-bank``", "``final/spc_top.gds``, by ``make eco-top``, merged with the B0 bank's GDS"
+   LEF, "``final/spc_bank.lef``, by ``make eco-bank``", none
+   Liberty, "the three corners as in A0, by ``make eco-bank``", none
+   netlist, "``signoff/layout/final.v``, exported by ``make signoff-bank-b0``", "``signoff/layout/final.v``, exported by ``make signoff-top-b0``"
+   SPEF, "the three corners as in A0, exported by ``make signoff-bank-b0``", "the three corners as in A0, exported by ``make signoff-top-b0``"
+   SDC, "``constraints/bank_b0_func.sdc`` and ``constraints/bank_b0_shift.sdc``", "``constraints/top_b0_func.sdc`` and ``constraints/top_b0_shift.sdc``"
+
+No make target writes the netlist or the SPEF. The sign-off command exports them into its output folder of the level
+(``signoff`` under the build path of the level) when it runs, with ``final.pg.v`` beside ``final.v`` for the netlist
+with supply connections. Hand off these exports, because they are the files that sign-off judged. The top has no LEF or
+Liberty view of its own. You take its outline and pins from its DEF, and you time it from its netlist and SPEF with the
+bank's Liberty views.
+
+The LEF of the bank carries the outline, the pins with their layers, the supply pins on M6, and obstructions on M1 to
+M6. It leaves the reserved band and the north pin strip open on M6 for the wires of the top, and inside the north pin
+strip it has finer M3 and M5 obstructions, which leave each ``rf_`` pin reachable on its layer. The Liberty views of the
+bank are written from the routed database at each corner with the functional constraints, less the driving cell on the
+clock port (``final/views.sdc``). Each has a ``.clock`` file beside it with the mean clock arrival at the registers of
+the bank, which the tree of the top is balanced against.
+
+The SRAMs have typical Liberty views only, which the constraints derate by 10 % in both directions. Timing figures that
+depend on them are estimates until characterized SRAM views are available. The kit has no layout for the SRAM macros,
+and they are empty cells in the GDS of both levels. The constraints read the SDC helper of the sign-off command to count
+the port delays from the mean register arrival, and can be read only where that command is installed.
+
+The B0 views are not final, because B0 is not signed off. ``make eco-bank`` and ``make eco-top`` start from the routed
+A0 layouts and read the parasitics of the A0 sign-off of their level. The A0 sign-off of a level must therefore run
+before its ECO. No whole B0 sign-off run has been made yet, and B0 has no exported netlist or SPEF.
+
+Open items
+----------
+
+The following open items affect integration. Each stands in ``signoff/pending`` with its figure and cause.
+
+.. csv-table:: Open items
+   :header: Item, State, Run
+   :widths: 20, 60, 20
+
+   top clock pins, "Four clock buffer inputs on the trunks to the far banks reach up to 115.3 ps at SS against the 110 ps limit.", top_signoff_5
+   bank north pins, "The routing check finds 2,656 M5 end-of-line markers, 332 at each bank, between the abstract of the bank and the ``rf_`` wires of the top. DRC of the merged GDS has not been run to tell which are faults of the metal.", top_signoff_6
+   A0 top, "DRC, LVS and the function checks have not been run on route 10, and the top is not signed off.", "top_signoff_5, top_signoff_6"
+   flat hold, "Flat timing misses hold by 0.2 ps at FF on ``rf_spill_data[1986]`` into bank 3, which the top alone meets by 12.4 ps.", own_checks_3
+   M6 band, "The band keeps 1,753 free tracks against 1,775.", own_checks_3
+   B0, "Neither level is signed off. The bank keeps six SRAM clock pins at up to 83.1 ps against 80 ps, and after its first ECO round the top reads -5.0 ps of setup and 362 pins over 80 ps by the layout tool's timer.", "bank_eco_b0_1, top_eco_b0_2"
