@@ -1,8 +1,9 @@
-Top sign-off 6: routing, drop and levels of route 10
-====================================================
+Top sign-off 6: the checks of route 10 beside slack and electrical
+==================================================================
 
-Three more checks of the sign-off command were run on route 10, each on its own, from fresh checkouts of 5c3ba9c and
-later, at 4 threads. DRC, LVS, the function, logic and clock checks of a whole run were not run on route 10.
+More checks of the sign-off command were run on route 10, in groups, from fresh checkouts of 5c3ba9c and later, at
+4 threads. DRC, the clock checks, antenna, power, sdc, constrained, exceptions, goals and record were not run on
+route 10, so this is no whole run. The testbench, coverage and mutants ran in continuous integration (ci_2).
 
 =========  ======  =========================================================================================
 Check      Result  Figure or first item
@@ -12,6 +13,13 @@ routing    FAIL    0 shorts, 0 opens of 64,857 signal nets, nothing above M7; 2,
                    wires at the north pins (``inst:u_bank0 and net1010 at 27.312 370.890 um``); 902 s
 ir         PASS    drop 0.95 % on VDD (6.66 mV at ``u_bank4``) and 0.90 % on VSS, against 2 %; 870 s
 levels     PASS    the bank's whole run bank_signoff_6 judged this GDS and this RTL; 43 s
+gatesim    PASS    24 of 24 runs on the synthesized and the final netlist; 195 s
+size,      PASS    size 2, structure 7, equiv 6, rtl 6 and crossings 4 items; 204 s
+logic
+placement  PASS    4 items; 101 s
+macros     PASS    7 items; 344 s
+grid       PASS    7 items; 313 s
+lvs        PASS    7 items; 1,146 s
 =========  ======  =========================================================================================
 
 The rules item finished within its time-out at ``patience = 6``, where route 5's had run out on one tile after 30

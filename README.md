@@ -25,7 +25,7 @@ gives.
 | Level | Layout | Sign-off | Open |
 |---|---|---|---|
 | bank | route 4: routed, GDS without timestamps, LEF opened at the north pins, Liberty at SS, TT and FF | SIGNOFF PASS in `bank_signoff_6`, the whole run on this GDS (29 checks pass) | none of its own; for B0, its six SRAM clock pins at 83 ps |
-| top | route 10: routed to M7 with the eight bank abstracts, 0 router faults, merged GDS | slack, electrical, routing, ir and levels only (top_signoff_5, top_signoff_6): setup +3.4 ps, hold +12.4 ps, drop 0.95 % and 0.90 %, levels met | four clock pins at 115.3 ps against 110 ps; 2,656 end-of-line markers at the banks' north pins; DRC, LVS and the function checks not run on route 10 |
+| top | route 10: routed to M7 with the eight bank abstracts, 0 router faults, merged GDS | every check but DRC, clocks, antenna, power and the constraint checks, in groups (top_signoff_5, top_signoff_6): setup +3.4 ps, hold +12.4 ps, drop 0.95 % and 0.90 %, gate simulation 24 of 24, equivalence, LVS and levels met | four clock pins at 115.3 ps against 110 ps; 2,656 end-of-line markers at the banks' north pins; DRC not run on route 10 |
 | bank B0 | ECO round 1 on route 4: 2 cells added, 3 resized, none moved | slack, electrical and frozen only (bank_eco_b0_1): setup +53.3 ps, hold +5.1 ps at 10 ps of margin, frozen met | six SRAM clock pins at 83 ps against 80 ps, kept by the frozen A0 tree |
 | top B0 | ECO round 1 on route 10: 600 cells resized (1.13 %), largest move 1.94 um | not run; the layout tool's timer reads setup -5.0 ps and 362 pins over 80 ps (top_eco_b0_2) | the slews driven by the banks' outputs, and the clock pins of the frozen tree |
 
