@@ -1,0 +1,9 @@
+# Layout tool hooks of the top level alone
+# The bank's flow does not read this file, so a change here rebuilds only the top.
+
+# Build the clock tree with bounds on skew, on slew at the registers and on the longest wire between two of
+# the tree's cells
+proc build_clock_tree_with_longest_wire {root_buffer buffers max_skew max_slew longest_wire} {
+    clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers -max_skew $max_skew -max_slew $max_slew \
+        -distance_between_buffers $longest_wire
+}
