@@ -7,3 +7,10 @@ proc build_clock_tree_with_longest_wire {root_buffer buffers max_skew max_slew l
     clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers -max_skew $max_skew -max_slew $max_slew \
         -distance_between_buffers $longest_wire
 }
+
+# Repair setup and hold on extracted wires, routing each round again, with rounds for any gain and the extra
+# rounds for misses that are closing
+proc repair_routed_thorough {setup_margin hold_margin rules drc_report} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -all_gains -more_rounds \
+        -extract_args "-ext_model_file $rules" -route_args "-output_drc $drc_report"
+}
