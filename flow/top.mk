@@ -12,7 +12,7 @@ TOP_CTS_STAGES := cts reports
 TOP_GROUTE_STAGES := groute reports
 TOP_ROUTE_STAGES := droute
 TOP_CORNERS := SS FF
-TOP_LAYOUT_COMMON := flow/common.tcl flow/layout.tcl flow/top/settings.tcl tools/tools.mk tools/layout_hooks.tcl
+TOP_LAYOUT_COMMON := flow/common.tcl flow/layout.tcl flow/top/settings.tcl tools/tools.mk tools/layout_hooks.tcl tools/top_hooks.tcl
 
 # Bank views from the bank flow; name others on the command line to try the top before they exist
 BANK_LEF ?= build/bank/final/spc_bank.lef

@@ -12,7 +12,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Each bank's view carries its own insertion delay as a clock tree path on its clk pin. The builder counts
 # it, so the strip's flops are balanced against the banks' internal flops rather than against their pins.
 set_cts_config -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
-build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew
+build_clock_tree_with_longest_wire $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew $clock_longest_wire
 set_propagated_clock [all_clocks]
 
 # Time the tree against port budgets at its mean arrival

@@ -92,11 +92,12 @@ set place_density 0.55
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-# The bank instance that carries register file link b, found through the port buffer if there is one
+# The bank instance that carries register file link b, found through the port buffer and any buffers that
+# placement's repair put behind it
 proc bank_instance {index} {
     global bank_master
     set net [[[ord::get_db_block] findBTerm "rf_spill_valid\[$index\]"] getNet]
-    foreach hop {port buffer} {
+    for {set hop 0} {$hop < 8} {incr hop} {
         set next "NULL"
         foreach pin [$net getITerms] {
             if {[[[$pin getInst] getMaster] getName] eq $bank_master} { return [$pin getInst] }
@@ -140,6 +141,13 @@ set clock_max_skew 25
 set clock_max_slew 50
 set clock_cluster_size 24
 set clock_cluster_diameter 40
+# Without a bound the builder left trunks of up to 307 um to the far banks on one BUFx12f each, whose far ends
+# saw 115 ps of slew at SS after routing, over the 110 ps limit and far over the later stepping's 80 ps. The
+# builder places a buffer at least every so many microns of the tree and balances the branches with them. The
+# bound counts from a cell to each of its loads, not along the net: at 150 um a net of 305 um to four banks
+# stayed. At 90 um no clock net spans more than about 95 um.
+set clock_longest_wire 90
+source tools/top_hooks.tcl
 # The tree builder balances the strip's flops against the latest flop inside a bank, and builds aclk's tree
 # apart from clk's. Each bank's clk pin and the aclk tree's root then get buffers of about 20 ps each until
 # the banks' flops and the AXI flops take their edge with the strip's clk flops.
