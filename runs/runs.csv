@@ -46,7 +46,7 @@ flat_timing_1,2026-12-21,fe60cd9,flat timing of bank route 4 and top route 5 wit
 own_checks_1,2026-12-21,fe60cd9,scan shift and four-state reset PASS; targets 5 of 7 met and 2 could not run,,,,,,
 bank_rebuild_1,2026-12-21,0145bc5,route 4 rebuilt from a clean checkout at 4 threads (DEF and netlist equal),0.055,0.000,0.012,0,0,9836.0
 top_route_7,2026-12-21,29e55c3,global route with long nets on M6 and M7 (stopped in detailed route; not taken),-0.150,-14.706,-0.034,0,,6737.9
-own_checks_2,2026-12-21,d983e35,targets (6 of 7), clock figures (FAIL: 56 clk pins over 80 ps at SS) and the flat port reference on route 4 and route 5,,,,,,
+own_checks_2,2026-12-21,d983e35,targets (6 of 7); clock figures (FAIL: 56 clk pins over 80 ps at SS) and the flat port reference on route 4 and route 5,,,,,,
 bank_abstract_1,2026-12-21,d983e35,top route with the bank abstract opened at the north pins (0 router faults; routed repair +7.0 ps),0.007,,0.011,0,0,
 top_route_8,2026-12-21,662d404,global route with clock wires buffered after the tree (GRT-0116 overflow; not taken),,,,overflow,,
 bank_route_5,2026-12-21,579d3f5,detailed route and fill with the band at 0.40 and BUFx8 SRAM clock pairs (not taken),0.026,0.000,0.010,0,0,9764.0
@@ -62,3 +62,6 @@ ci_2,2026-12-21,5335442,continuous integration in 25.9 minutes with the top's fu
 own_checks_3,2026-12-21,5c3ba9c,own checks on route 4 and route 10 (scan shift and four-state PASS; flat hold -0.2 ps; 58 clock pins over 80 ps; targets 5 of 7),0.003,,-0.000,,,
 top_signoff_6,2026-12-21,5c3ba9c,sign-off routing ir levels gatesim logic placement macros grid and lvs of route 10 (routing FAIL: 2656 end-of-line markers at the bank north pins; the rest PASS),,,,,2656,
 top_route_11,2026-12-21,7c67824,clock nets over 80 um at double width from the tree on route 4's bank (GRT-0116 overflow at the north pins; not taken),,,,overflow,,
+bank_abstract_2,2026-12-22,578dfbb,bank abstract with the north strip's metal as drawn; sign-off routing check alone on route 10's DEF (no rules marker; only the stale pending row fails),,,,,0,
+bank_route_6,2026-12-22,578dfbb,bank rebuilt with BUFx6f SRAM clock pairs and with a band of 0.40 too (views' port arcs move by up to 200 ps; not taken),0.060,0.000,0.012,,,9830.7
+top_route_12,2026-12-22,578dfbb,top routed with the drawn abstract; clock tree bounded to 90 um; routing from M2; routed repair with any gain (sign-off slack and electrical pass: setup +10.5 ps and worst slew 97.9 ps at SS),0.0105,0.000,0.0104,,0,
