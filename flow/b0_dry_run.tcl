@@ -109,7 +109,7 @@ foreach corner $corners {
 set data_nets {}
 set clock_pins 0
 set worst 0.0
-foreach pin [concat [get_pins -hierarchical *] [get_ports *]] {
+foreach pin [concat [get_pins -hierarchical *] [lmap port [get_ports *] { sta::get_port_pin $port }]] {
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= 80.0} continue
     set worst [expr {max($worst, $slew)}]
