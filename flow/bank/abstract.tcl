@@ -33,10 +33,14 @@ set strip_bottom [expr {[[$block getDieArea] yMax] - [database_units $north_pin_
 # the pin: that metal is the pin's, and the top's wire onto the pin may end anywhere inside it. The pins keep
 # their one shape at the edge, since shapes of a pin that reach into the bank send the top's global router
 # there.
+# The cuts between the pin layers and their neighbours are kept as obstructions too, the pins' own included: the
+# kit's deck holds vias to their spacing whatever their nets, and without them the top's router dropped its V4 onto
+# a pin 48 nm from the bank's own V4 under it (V4.S.1-2-3 in top_signoff_7).
 set pin_clearance [database_units 0.1]
+set strip_cut_layers {V2 V3 V4 V5}
 set obstruction_shapes [dict create]
 proc keep_shape {owner layer x0 y0 x1 y1} {
-    if {$layer ni $::pin_layers || $y1 <= $::strip_bottom} return
+    if {($layer ni $::pin_layers && $layer ni $::strip_cut_layers) || $y1 <= $::strip_bottom} return
     set y0 [expr {max($y0, $::strip_bottom)}]
     lassign $owner pin_layer pin_x0 pin_x1 pin_y0
     if {$layer eq $pin_layer && $x0 >= $pin_x0 && $x1 <= $pin_x1} {
@@ -49,7 +53,7 @@ set left_out 0
 proc keep_via {owner via x y} {
     foreach box [$via getBoxes] {
         set layer [$box getTechLayer]
-        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+        if {$layer eq "NULL"} continue
         keep_shape $owner [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
             [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
     }
@@ -164,5 +168,5 @@ file delete $coarse_lef
 
 set saved 1
 puts "abstract: $cut coarse obstructions cut back to the north pin strip; inside it, $kept shapes on $pin_layers\
-    as drawn, and $left_out of the pins' own nets left out under their pins"
+    and $strip_cut_layers as drawn, and $left_out of the pins' own nets left out under their pins"
 puts "abstract: wrote $out/$design.lef"
