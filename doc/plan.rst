@@ -589,8 +589,8 @@ pairs of 128x64 SRAMs for its data store, 80 macros in all, and the floorplan wo
 The first plan counted 25,000 cells per partition and 15,000 in the top, 215,000 in all. Synthesis of the frozen RTL
 gives 43,003 standard cells per bank, 12,348 of them registers, and 16,770 in the top's own logic. The planned size is
 therefore corrected to 8 x 43,003 + 16,770 = 360,794 synthesized standard cells, with the same 48 macros. Placement,
-clock trees and repairs add buffers to this, and the routed design holds 8 x 71,172 + 53,019 = 622,395 placed standard
-cells, not counting taps and fill (route 4 and route 10). The outline of section Floorplan is derived from the synthesized bank.
+clock trees and repairs add buffers to this, and the routed design holds 8 x 71,172 + 57,410 = 626,786 placed standard
+cells, not counting taps and fill (route 4 and route 12). The outline of section Floorplan is derived from the synthesized bank.
 
 Counting cells
 ~~~~~~~~~~~~~~
@@ -784,8 +784,8 @@ Placed cells by kind
 You can count the placed cells of a layout by kind with ``scripts/cell_breakdown.py DEF``, which adds an area column
 when you give it the cell and macro LEF files with ``--lef``. It sorts every instance by the name that its flow step
 or repair gives it and by its master, and fails when an instance matches no kind or more than one. The table gives its
-output for the routed bank (route 4, signed off in bank_signoff_5) and the routed top (top_route_5, judged in
-top_signoff_4).
+output for the routed bank (route 4, signed off in bank_signoff_5) and the routed top (top_route_12, judged in
+top_signoff_7).
 
 .. list-table:: Placed cells by kind in the routed layouts
    :header-rows: 1
@@ -800,32 +800,32 @@ top_signoff_4).
      - ``port_buffer<N>`` (bank), ``input<N>`` and ``output<N>`` (top)
      - 1,265
      - 117.0
-     - 9,254
-     - 731.8
+     - 9,230
+     - 710.2
    * - scan port buffers
      - ``scan_in_buffer_<N>``, ``scan_out_buffer_<N>``
      - 16
      - 1.2
-     - 8
-     - 0.6
+     - 9
+     - 0.7
    * - clock tree buffers
      - ``clkbuf_*``
      - 667
      - 111.0
-     - 209
-     - 38.6
+     - 228
+     - 38.3
    * - bank clock delay buffers
      - ``bank_clock_delay_<N>``
      - 0
      - 0
-     - 18
-     - 1.3
+     - 15
+     - 1.1
    * - ``aclk`` delay cells
      - ``aclk_delay<N>``
      - 0
      - 0
-     - 16
-     - 1.2
+     - 19
+     - 1.4
    * - SRAM clock buffers
      - ``sram_clock_tap_<N>``, ``sram_clock_pin_<N>``
      - 12
@@ -836,32 +836,32 @@ top_signoff_4).
      - ``hold<N>``
      - 8,580
      - 682.3
-     - 5,809
-     - 467.6
+     - 5,956
+     - 502.6
    * - setup repair buffers and inverters
      - ``rebuffer<N>``, ``split<N>``
      - 18,304
      - 1,409.7
-     - 16,914
-     - 1,966.5
+     - 17,337
+     - 2,056.0
    * - logic rebuilt by setup repair
      - ``remap<N>``
      - 1,547
      - 154.7
-     - 474
-     - 60.9
+     - 330
+     - 36.1
    * - slew and load repair buffers
      - ``load_slew<N>``, ``wire<N>``
      - 342
      - 31.4
-     - 8,187
-     - 1,004.8
+     - 7,811
+     - 920.8
    * - synthesized logic
      - ``_<N>_``
      - 28,072
      - 2,819.8
-     - 12,751
-     - 1,286.0
+     - 12,879
+     - 1,311.7
    * - synthesized registers (scan flops)
      - RTL names
      - 12,348
@@ -884,8 +884,8 @@ top_signoff_4).
      -
      - 71,172
      - 9,836.0
-     - 57,236
-     - 6,872.7
+     - 57,410
+     - 6,892.3
    * - tap cells
      - ``TAP_TAPCELL_ROW_*``
      - 1,489
@@ -902,14 +902,14 @@ top_signoff_4).
      -
      - 75,169
      - 9,952.6
-     - 59,568
-     - 6,940.7
+     - 59,742
+     - 6,960.3
    * - fill
      - ``FILLER_*``
      - 512,449
      - 14,632.3
-     - 714,658
-     - 20,644.1
+     - 713,544
+     - 20,624.5
    * - macros
      - SRAMs (bank), ``u_bank<N>`` (top)
      - 6
@@ -950,7 +950,7 @@ them, and the A0 scripts stay as they are, so that make still rebuilds the A0 da
    * - Cells added or resized by the ECO, per level
      - none
      - at most 4 % of the placed standard cells of the A0 routed database, without taps, row end cells and fill:
-       2,846 of 71,172 in the bank (route 4) and 2,120 of 53,019 in the top (route 10)
+       2,846 of 71,172 in the bank (route 4) and 2,296 of 57,410 in the top (route 12)
    * - Largest move of a cell of the A0 database
      - none
      - 2 um

@@ -1,34 +1,56 @@
-Own checks 4: route 4 and route 12
-==================================
+Own checks 4: route 4 with route 12 and route 13
+================================================
 
 The project's own checks were run in the shared build at bcf371c and later, on the bank's route 4 (bank_signoff_6's
-exports) and the top's route 12 (the exports of its whole sign-off run, top_signoff_7). The B0 checks ran on the B0
-rounds of the two levels (bank_eco_b0_1, top_eco_b0_3) with the exports of their slack, electrical and frozen checks.
+exports) and on two top layouts: route 12 (the exports of its whole sign-off run, top_signoff_7) and route 13, the
+same placement and trees routed again with the bank's cuts in its abstract (the exports of top_signoff_8). The B0
+checks ran on the B0 rounds of the two levels (bank_eco_b0_1, top_eco_b0_3, on route 12) with the exports of their
+slack, electrical and frozen checks.
 
 A0
 --
 
-=========================  ===========  ==========================================================================
-Check                      Result       Figures
-=========================  ===========  ==========================================================================
-scan shift                 PASS         bank: 16 chains of 768 to 772 flops; top: 133 chains of 85 to 876 flops,
-                                        3,589 scan flops, every chain shifts its pattern at its traced length
-four-state reset           PASS         RTL and synthesized netlists of both levels, 0 unknown outputs (the
-                                        netlists are those of own_checks_3, since neither synthesis changed)
-flat timing                PASS         6 of 6 sessions; setup +1.2 ps at SS in func (``core_reset_delay_q[1]``
-                                        to ``sch_error_valid``), hold +3.5 ps at FF in func
-                                        (``sch_error_wave[1]``)
-clock figures              FAIL         49 clk pins over 80 ps at SS, worst 84.9 ps at ``clkbuf_12_1_0_clk/A``;
-                                        none at TT or FF; aclk within 80 ps at every corner (53.9 ps); register
-                                        clock pins within 60 ps at TT (35.1 ps)
-targets                    TARGETS
-=========================  ===========  ==========================================================================
+=========================  ==================================  ==================================
+Check                      Route 12                            Route 13
+=========================  ==================================  ==================================
+scan shift                 PASS: bank 16 chains of 768 to      PASS, the same chains
+                           772 flops; top 133 chains of 85
+                           to 876 flops, 3,589 scan flops
+four-state reset           PASS on the RTL and synthesized     not run again (neither synthesis
+                           netlists of both levels             changed)
+flat timing                PASS, 6 of 6: setup +1.2 ps at SS   FAIL, 5 of 6: setup -22.9 ps at SS
+                           (``core_reset_delay_q[1]`` to       on the same path, 1 endpoint; hold
+                           ``sch_error_valid``), hold +3.5 ps  +6.6 ps at FF (``rf_spill_data``
+                           at FF (``sch_error_wave[1]``)       into bank 5)
+clock figures              FAIL: 49 clk pins over 80 ps at     FAIL: 49, worst 84.8 ps at the same
+                           SS, worst 84.9 ps at                pin; none at TT or FF
+                           ``clkbuf_12_1_0_clk/A``; none at
+                           TT or FF; aclk 53.9 ps; register
+                           clock pins 35.1 ps at TT
+targets                    5 of 7: SLVT 0 %; hold buffers      not run (needs the report of
+                           6.96 % (bank 6.94, top 7.29);       top_signoff_8)
+                           utilization 51.9 %; channels 10.1
+                           um; drop sum 1.25 % and 1.18 %;
+                           missed: M6 band 1,753 of 1,775,
+                           and one port net,
+                           ``l1_req_data[48]`` at 81.5 ps
+=========================  ==================================  ==================================
 
-Flat timing's port reference agrees with the top alone: at SS the strip's 3,506 registers arrive at 616.6 ps and the
-banks' 98,784 at 613.9 ps. At FF the banks' registers arrive 7.7 ps after the strip's (379.7 and 372.0 ps). The flat
-hold miss of route 10 (-0.2 ps on ``rf_spill_data[1986]``) is gone: the worst flat hold is now an output at +3.5 ps.
+Flat timing's mean arrivals agree with the top alone: at SS the strip's 3,506 registers arrive at 616.6 ps and the
+banks' 98,784 at 613.9 ps on route 12 (616.2 and 613.7 ps on route 13). At FF the banks' registers arrive 7.7 ps
+after the strip's. The flat hold miss of route 10 (-0.2 ps on ``rf_spill_data[1986]``) is gone on both layouts.
 
-Clock insertion delay and skew of the registers, by partition, from the clock figures (ps):
+The flat setup miss of route 13 is an output of the scheduler link. ``core_reset_delay_q[1]`` drives the core reset
+through a chain of 16 buffers and inverters to ``sch_error_valid``. Flat timing takes the output's reference from
+the register whose midway arrival lies nearest the mean of all registers: ``u_bank1/u_fill.g_queue[5].data[237]``
+on route 13 and ``u_bank3/u_fill.g_queue[2].data[510]`` on route 12, both behind clock gates inside the banks. For
+setup the reference's early arrival counts, 569.1 ps at SS on route 13, 45 ps before the mean, with 11.5 ps of
+common path. The top alone takes its reference from the strip's registers and meets the same output by 61.7 ps on
+route 12. The two layouts have the same placement and trees, so most of the 24 ps between their flat figures lies in
+the choice of that one register; the rest was not separated.
+
+Clock insertion delay and skew of the registers, by partition, from the clock figures of route 12 (ps; route 13
+differs by 0.4 ps or less):
 
 ======  =====  ===========  ===================  ======  ==============================
 Corner  Clock  Registers    Insertion, mean      Skew    Worst register clock-pin slew
@@ -42,10 +64,10 @@ FF      clk    all          379.4 (361.0-405.3)  44.3    31.5
 FF      aclk   87           335.8                5.1     9.9
 ======  =====  ===========  ===================  ======  ==============================
 
-The check counts every pin of the clock networks of both levels, flat. It prints the worst pin and the count, not the
-list. The bank's B0 runs find its six SRAM clock pins at 82.1 to 83.1 ps at SS (bank_eco_b0_1), which would be 48 of
-the 49 in eight banks; that split was reasoned from the counts, not listed by the check. The top's worst,
-``clkbuf_12_1_0_clk/A`` at 84.9 ps, is on a two-load net of 211 um of routed wire behind a BUFx8.
+The clock check counts every pin of the clock networks of both levels, flat. It prints the worst pin and the count,
+not the list. The bank's B0 runs find its six SRAM clock pins at 82.1 to 83.1 ps at SS (bank_eco_b0_1), which would
+be 48 of the 49 in eight banks; that split was reasoned from the counts, not listed by the check. The top's worst,
+``clkbuf_12_1_0_clk/A``, is on a two-load net of 211 um of routed wire behind a BUFx8.
 
 B0
 --

@@ -66,3 +66,5 @@ bank_abstract_2,2026-12-22,578dfbb,bank abstract with the north strip's metal as
 bank_route_6,2026-12-22,578dfbb,bank rebuilt with BUFx6f SRAM clock pairs and with a band of 0.40 too (views' port arcs move by up to 200 ps; not taken),0.060,0.000,0.012,,,9830.7
 top_route_12,2026-12-22,578dfbb,top routed with the drawn abstract; clock tree bounded to 90 um; routing from M2; routed repair with any gain (sign-off slack and electrical pass: setup +10.5 ps and worst slew 97.9 ps at SS),0.0105,0.000,0.0104,,0,
 top_eco_b0_3,2026-12-22,53d771c,B0 dry run and first ECO round on route 12 (sign-off slack and frozen met: setup +3.5 ps and hold +3.8 ps at 10 ps; 181 pins over 80 ps at SS),0.0035,0.000,0.0038,,0,
+top_signoff_7,2026-12-22,bcf371c,whole sign-off of route 12 (28 passed; DRC FAIL: 5 V4.S.1-2-3 markers at the banks' north pins),0.0105,,0.0089,,5,6892.3
+own_checks_4,2026-12-22,720e871,own checks on route 4 with route 12 and route 13 (scan PASS; flat PASS on route 12 and -22.9 ps setup at one output on route 13; 49 clock pins over 80 ps; targets 5 of 7),-0.0229,,0.0066,,,
