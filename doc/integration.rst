@@ -4,8 +4,8 @@ Clarkia-SPC integration notes
 Clarkia-SPC is delivered as one hardened top (``spc_top``) that contains eight copies of the bank partition
 (``spc_bank``) in one row. You place it in the shader core with its register-file links facing the register file, and
 you connect its clocks, resets, scan ports and supplies as described here. The ports and their transfer rules are
-specified in "Clarkia-SPC interface". The layouts described here are the bank's route 4 and the top's route 10. The A0
-bank is signed off (bank_signoff_6), but the A0 top and both levels of the B0 stepping are not. The items still open are
+specified in "Clarkia-SPC interface". The layouts described here are the bank's route 4 and the top's route 13. Both A0
+levels are signed off (bank_signoff_6, top_signoff_8); what stays open, the B0 stepping included, is listed in section Open items. The items still open are
 listed in section Open items.
 
 Outline and pins
@@ -43,12 +43,16 @@ pin in the middle of the south edge of each partition through a balanced tree in
 partition is delayed until the registers inside it take their edge together with the registers of the strip. The mean
 arrival at the registers, given below, is the reference for the port delays in section Port timing.
 
-.. csv-table:: Mean clk arrival at the registers, from the clk pin (own_checks_3)
+.. csv-table:: Mean clk arrival at the registers, from the clk pin (own_checks_4)
    :header: Corner, Strip registers, Bank registers
    :widths: 20, 40, 40
 
-   SS, 566.6 ps, 565.2 ps
-   FF, 358.8 ps, 356.8 ps
+   SS, 616.6 ps, 613.9 ps
+   TT, 460.6 ps, 464.6 ps
+   FF, 372.0 ps, 379.7 ps
+
+The tree has at most about 95 um of wire between a tree cell and each of its loads, so that no clock pin of the top sees
+more than 84.9 ps at SS (own_checks_4).
 
 ``aclk`` clocks the AXI4-Lite slave only and enters at the west edge. Your clock controller makes it by dividing ``clk``
 by two, with the rising edges of ``aclk`` aligned with rising edges of ``clk``. The ``aclk`` tree is delayed at its root
@@ -138,8 +142,8 @@ rail for the whole block. Because the drops of the two levels add, the share is 
    :widths: 16, 12, 14, 14, 44
 
    bank, 1 %, 0.30 %, 0.28 %, bank_signoff_6
-   top, 2 %, 0.95 %, 0.90 %, top_signoff_6
-   both added, 3 %, 1.25 %, 1.18 %, own_checks_3
+   top, 2 %, 0.95 %, 0.90 %, top_signoff_7
+   both added, 3 %, 1.25 %, 1.18 %, own_checks_4
 
 The drop analysis takes each ``fakeram_256x128`` at 4 mW and each ``fakeram_256x64`` at 2.5 mW, which is 21 mW for the
 six SRAMs of a partition and 168 mW for the block. Sign-off of the bank gives 53.4 mW for one partition with the
@@ -162,7 +166,7 @@ through that bank to the ``scan_out`` pin of the same number.
    ``scan_in[132]``, "the AXI slave, 1 chain", ``aclk``
 
 ``scan_out`` is numbered as ``scan_in`` and is not specified while ``scan_en`` is 0. In the current layouts the 16
-chains of a bank hold 768 to 772 flops each, and the 133 chains of the top hold 85 to 876 flops (own_checks_3).
+chains of a bank hold 768 to 772 flops each, and the 133 chains of the top hold 85 to 876 flops (own_checks_4).
 ``scan_en`` also drives the test enable of each clock gate, which lets gated registers shift while it is 1.
 
 For shift, set ``scan_en`` to 1, hold both resets high, and run ``clk`` and ``aclk`` as separate 10 ns clocks with
@@ -203,8 +207,9 @@ Liberty view of its own. You take its outline and pins from its DEF, and you tim
 bank's Liberty views.
 
 The LEF of the bank carries the outline, the pins with their layers, the supply pins on M6, and obstructions on M1 to
-M6. It leaves the reserved band and the north pin strip open on M6 for the wires of the top, and inside the north pin
-strip it has finer M3 and M5 obstructions, which leave each ``rf_`` pin reachable on its layer. The Liberty views of the
+M6. It leaves the reserved band and the north pin strip open on M6 for the wires of the top. Inside the north pin strip it
+carries the partition's M3 and M5 metal and its V2 to V5 cuts as drawn, as obstructions, and leaves out a pin's own wire for 0.1 um under
+the pin, where the top's wire onto the pin ends. The Liberty views of the
 bank are written from the routed database at each corner with the functional constraints, less the driving cell on the
 clock port (``final/views.sdc``). Each has a ``.clock`` file beside it with the mean clock arrival at the registers of
 the bank, which the tree of the top is balanced against.
@@ -227,9 +232,8 @@ The following open items affect integration. Each stands in ``signoff/pending`` 
    :header: Item, State, Run
    :widths: 20, 60, 20
 
-   top clock pins, "Four clock buffer inputs on the trunks to the far banks reach up to 115.3 ps at SS against the 110 ps limit.", top_signoff_5
-   bank north pins, "The routing check finds 2,656 M5 end-of-line markers, 332 at each bank, between the abstract of the bank and the ``rf_`` wires of the top. DRC of the merged GDS has not been run to tell which are faults of the metal.", top_signoff_6
-   A0 top, "DRC, LVS and the function checks have not been run on route 10, and the top is not signed off.", "top_signoff_5, top_signoff_6"
-   flat hold, "Flat timing misses hold by 0.2 ps at FF on ``rf_spill_data[1986]`` into bank 3, which the top alone meets by 12.4 ps.", own_checks_3
-   M6 band, "The band keeps 1,753 free tracks against 1,775.", own_checks_3
-   B0, "Neither level is signed off. The bank keeps six SRAM clock pins at up to 83.1 ps against 80 ps, and after its first ECO round the top reads -5.0 ps of setup and 362 pins over 80 ps by the layout tool's timer.", "bank_eco_b0_1, top_eco_b0_2"
+   A0 top, "The top signs off (top_signoff_8), but the project's own checks below do not all pass on it.", top_signoff_8
+   flat setup, "Flat timing misses setup by 22.9 ps at SS on ``sch_error_valid``, which the top alone meets; the flat port reference is a gated register inside a bank whose early arrival lies 45 ps before the mean.", own_checks_4
+   M6 band, "The band keeps 1,753 free tracks against 1,775.", own_checks_4
+   clock pins, "49 clock pins of both levels are over 80 ps at SS (worst 84.8 ps), which B0 may not change since the trees are frozen.", own_checks_4
+   B0, "Neither level is signed off. The bank keeps six SRAM clock pins at up to 83.1 ps against 80 ps. After its first round on route 13 the top meets hold at B0's margin and the freeze, misses setup by 3.9 ps at one endpoint, and 190 pins stay over 80 ps.", "bank_eco_b0_1, top_eco_b0_4"

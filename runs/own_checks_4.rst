@@ -27,8 +27,8 @@ clock figures              FAIL: 49 clk pins over 80 ps at     FAIL: 49, worst 8
                            ``clkbuf_12_1_0_clk/A``; none at
                            TT or FF; aclk 53.9 ps; register
                            clock pins 35.1 ps at TT
-targets                    5 of 7: SLVT 0 %; hold buffers      not run (needs the report of
-                           6.96 % (bank 6.94, top 7.29);       top_signoff_8)
+targets                    5 of 7: SLVT 0 %; hold buffers      5 of 7, the same figures: the
+                           6.96 % (bank 6.94, top 7.29);       same port net at 81.5 ps
                            utilization 51.9 %; channels 10.1
                            um; drop sum 1.25 % and 1.18 %;
                            missed: M6 band 1,753 of 1,775,

@@ -70,3 +70,4 @@ top_signoff_7,2026-12-22,bcf371c,whole sign-off of route 12 (28 passed; DRC FAIL
 own_checks_4,2026-12-22,720e871,own checks on route 4 with route 12 and route 13 (scan PASS; flat PASS on route 12 and -22.9 ps setup at one output on route 13; 49 clock pins over 80 ps; targets 5 of 7),-0.0229,,0.0066,,,
 top_route_13,2026-12-22,8505a61,route 12 routed again with the bank's V2 to V5 cuts in its abstract (placement tree and global route unchanged; tool setup +13.6 ps),0.0136,0.000,0.0111,,0,
 top_eco_b0_4,2026-12-22,f1059f9,first B0 round on route 13 (sign-off setup -3.9 ps at 1 endpoint; hold +5.2 ps at 10 ps; 190 pins over 80 ps at SS; frozen met),-0.0039,,0.0052,,0,
+top_signoff_8,2026-12-22,720e871,whole sign-off of route 13 (SIGNOFF PASS: 29 passed),0.0097,,0.0089,,0,6892.3

@@ -12,52 +12,56 @@ AXI4-Lite registers, 48 SRAM macros in all.
 ![The routed bank partition](doc/images/bank_routed.png)
 
 The picture shows the routed bank partition, drawn by `make picture-bank-routed` from the layout of route 4. The
-routed top of route 10 is in [doc/images/top_routed.png](doc/images/top_routed.png).
+routed top of route 13 is in [doc/images/top_routed.png](doc/images/top_routed.png).
 
 ## Status
 
-This is the A0 stepping. The bank partition is signed off, and the top, so the design, is not, nor is the B0 stepping.
-The RTL is frozen at commit 2e37934. The layouts are the bank's route 4 and the top's route 10, which the scripts of
-commit ef82595 rebuild file for file from a clean checkout at 4 threads (bank_rebuild_1, top_route_10). A whole
-`make signoff` has not been run. The figures below come from the runs named in each row, whose commits runs/runs.csv
-gives.
+This is the A0 stepping. Both levels are signed off on their own runs: the bank in bank_signoff_6 and the top in top_signoff_8, each SIGNOFF PASS. The project's own checks do not all pass on them (see below), so the A0 closure is not complete. The B0 stepping is not signed off at either level. The RTL is frozen at commit
+2e37934. The layouts are the bank's route 4 and the top's route 13, which the make flow of commit 8505a61 built in the
+shared build at 4 threads. Route 13 has the placement, clock trees and global route of route 12, file for file, and
+route 12's routed DEF was made twice from the committed scripts with the same result (top_route_12). A whole
+`make signoff` from a clean checkout has not been run. The figures below come from the runs named in each row, whose
+commits runs/runs.csv gives.
 
 | Level | Layout | Sign-off | Open |
 |---|---|---|---|
-| bank | route 4: routed, GDS without timestamps, LEF opened at the north pins, Liberty at SS, TT and FF | SIGNOFF PASS in `bank_signoff_6`, the whole run on this GDS (29 checks pass) | none of its own; for B0, its six SRAM clock pins at 83 ps |
-| top | route 10: routed to M7 with the eight bank abstracts, 0 router faults, merged GDS | every check but DRC, clocks, antenna, power and the constraint checks, in groups (top_signoff_5, top_signoff_6): setup +3.4 ps, hold +12.4 ps, drop 0.95 % and 0.90 %, gate simulation 24 of 24, equivalence, LVS and levels met | four clock pins at 115.3 ps against 110 ps; 2,656 end-of-line markers at the banks' north pins; DRC not run on route 10 |
-| bank B0 | ECO round 1 on route 4: 2 cells added, 3 resized, none moved | slack, electrical and frozen only (bank_eco_b0_1): setup +53.3 ps, hold +5.1 ps at 10 ps of margin, frozen met | six SRAM clock pins at 83 ps against 80 ps, kept by the frozen A0 tree |
-| top B0 | ECO round 1 on route 10: 600 cells resized (1.13 %), largest move 1.94 um | not run; the layout tool's timer reads setup -5.0 ps and 362 pins over 80 ps (top_eco_b0_2) | the slews driven by the banks' outputs, and the clock pins of the frozen tree |
+| bank | route 4: routed, GDS without timestamps, LEF with the north strip's metal and cuts as drawn, Liberty at SS, TT and FF | SIGNOFF PASS in `bank_signoff_6`, the whole run on this GDS (29 checks pass) | none of its own; for B0, its six SRAM clock pins at 83 ps |
+| top | route 13: the drawn bank abstract, a clock tree bounded to 90 um between cells, routed from M2 to M7, 0 router faults, merged GDS | SIGNOFF PASS in `top_signoff_8`, the whole run on this GDS (29 checks pass): setup +9.7 ps, hold +8.9 ps, worst slew 99.2 ps, 0 routing rules violations, DRC clean on the drawn windows, drop 0.95 % and 0.90 % | own checks: flat setup -22.9 ps at `sch_error_valid`; 49 clock pins over 80 ps; M6 band 22 tracks short; one port net at 81.5 ps |
+| bank B0 | ECO round 1 on route 4: 2 cells added, 3 resized, none moved | slack, electrical and frozen only (bank_eco_b0_1): setup +53.3 ps, hold +5.1 ps at 10 ps of margin, frozen met | six SRAM clock pins at 83.1 ps against 80 ps, kept by the frozen A0 tree |
+| top B0 | ECO round 1 on route 13: 520 cells resized (0.91 %), largest move 1.97 um | slack, electrical and frozen only (top_eco_b0_4): setup -3.9 ps at one endpoint, hold +5.2 ps at 10 ps, frozen met | setup at the L1 gather from bank 0; 190 pins over 80 ps at SS after the round |
 
-Every open item stands in [signoff/pending](signoff/pending) with its figure and cause. The own checks were run on
-route 4 and route 10 (own_checks_3): the scan shift and the four-state reset pass, flat timing meets setup (+2.8 ps at
-SS) and misses hold by 0.2 ps at one input at FF, the port reference of the flat and the top-alone runs agree within
-2 ps, and 58 clock pins of the top are over the 80 ps that B0 holds every net to.
+Every open item stands in [signoff/pending](signoff/pending) with its figure and cause. The own checks on route 4
+with route 12 and route 13 (own_checks_4): the scan shift and the four-state reset pass; flat timing passes on route
+12 and misses setup by 22.9 ps at one output of the scheduler link on route 13, where the top alone meets it; 49 clock
+pins are over the 80 ps that B0 holds every net to, the bank's SRAM clock pins among them; the M6 band and one port
+net miss their targets.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5 % OCV | 1.111 ns | bank +53.9 ps; top +3.4 ps; flat +2.8 ps | bank_signoff_6, top_signoff_5, own_checks_3 |
-| Hold at SS and FF, 5 ps uncertainty (A0) | met | bank +10.1 ps; top +12.4 ps; flat -0.2 ps at one input | bank_signoff_6, top_signoff_5, own_checks_3 |
-| Hold at SS and FF, 10 ps uncertainty (B0) | met | bank B0 +5.1 ps; top, before its ECO, +7.3 ps | bank_eco_b0_1, top_eco_b0_2 |
-| AXI4-Lite clock, scan shift clock | 450 MHz divided, 100 MHz | met in the func and shift modes at both levels | bank_signoff_6, top_signoff_5 |
-| Max data transition (A0) | 110 ps | bank 83.1 ps; top 115.3 ps at four clock pins, data nets within 110 ps | bank_signoff_6, top_signoff_5 |
-| Max data transition (B0) | 80 ps | bank B0: data nets met, 6 SRAM clock pins at 83.1 ps; top: 382 data nets and 14 clock pins over before its ECO | bank_eco_b0_1, top_eco_b0_2 |
-| B0 change budget, moves, hold buffers | 4 % of cells, 2 um, 10 % of area | bank 0.01 %, 0 um, 6.94 %; top 1.13 %, 1.94 um | bank_eco_b0_1, top_eco_b0_2 |
-| Port budgets | 445, 500, 610 and 1,100 ps | in the constraints of both levels, checked by `constrained` | bank_signoff_6, top_signoff_4 |
-| SLVT share of cells | at most 32 % | 0 % | own_checks_3 |
-| Hold buffers (A0) | under 8 % of cell area | 6.63 % (bank 6.94 %, top 2.82 %) | own_checks_3 |
-| Partition utilization | 50 % | 51.9 % | bank_signoff_6, own_checks_3 |
-| Channels between partitions | at most 12 um | 10.1 um | own_checks_3 |
-| Free M6 tracks in the reserved band | a third, 1,775 of 5,324 | 1,753 | own_checks_3 |
-| Static drop per rail, both levels added | at most 3 % (1 % bank, 2 % top) | 1.25 % VDD, 1.18 % VSS (bank 0.30 and 0.28 %, top 0.95 and 0.90 %) | bank_signoff_6, top_signoff_6 |
+| Core clock at SS, 0.63 V, 100 C, 5 % OCV | 1.111 ns | bank +53.9 ps; top +9.7 ps; flat -22.9 ps at one output (route 12: +1.2 ps) | bank_signoff_6, top_signoff_8, own_checks_4 |
+| Hold at SS and FF, 5 ps uncertainty (A0) | met | bank +10.1 ps; top +8.9 ps; flat +6.6 ps | bank_signoff_6, top_signoff_8, own_checks_4 |
+| Hold at SS and FF, 10 ps uncertainty (B0) | met | bank B0 +5.1 ps; top B0 +5.2 ps; flat -1.5 ps at the scheduler outputs (on route 12's round) | bank_eco_b0_1, top_eco_b0_4, own_checks_4 |
+| AXI4-Lite clock, scan shift clock | 450 MHz divided, 100 MHz | met in the func and shift modes at both levels | bank_signoff_6, top_signoff_8 |
+| Max data transition (A0) | 110 ps | bank 83.1 ps; top 99.2 ps | bank_signoff_6, top_signoff_8 |
+| Max data transition (B0) | 80 ps | bank B0: data nets met, 6 SRAM clock pins at 83.1 ps; top B0: 190 pins over at SS after its round, worst 136.8 ps | bank_eco_b0_1, top_eco_b0_4 |
+| B0 change budget, moves, hold buffers | 4 % of cells, 2 um, 10 % of area | bank 0.01 %, 0 um, 6.94 %; top 0.91 %, 1.97 um (route 13); hold buffers of the top 7.29 % (route 12) | own_checks_4, top_eco_b0_4 |
+| Port budgets | 445, 500, 610 and 1,100 ps | in the constraints of both levels, checked by `constrained` | bank_signoff_6, top_signoff_8 |
+| SLVT share of cells | at most 32 % | 0 % | own_checks_4 |
+| Hold buffers (A0) | under 8 % of cell area | 6.96 % (bank 6.94 %, top 7.29 %) | own_checks_4 |
+| Partition utilization | 50 % | 51.9 % | bank_signoff_6, own_checks_4 |
+| Channels between partitions | at most 12 um | 10.1 um | own_checks_4 |
+| Free M6 tracks in the reserved band | a third, 1,775 of 5,324 | 1,753 | own_checks_4 |
+| SRAM inputs and port nets | 80 ps, 10 ps of hold | 1 of 9,331 top port nets over: `l1_req_data[48]` at 81.5 ps | own_checks_4 |
+| Static drop per rail, both levels added | at most 3 % (1 % bank, 2 % top) | 1.25 % VDD, 1.18 % VSS (bank 0.30 and 0.28 %, top 0.95 and 0.90 %) | bank_signoff_6, top_signoff_8, own_checks_4 |
+| Clock pins (B0 holds every net to 80 ps) | 80 ps | 49 clk pins over at SS, worst 84.8 ps; none at TT or FF; aclk 53.9 ps | own_checks_4 |
 | Fill latency of a register held on chip | at most 8 cycles | 7 | bank_signoff_6 |
 | Bank operations per cycle | at least 1.0 | 1.012 | bank_signoff_6 |
-| Registers per cycle on resume and park | at least 8.0 | 8.0 and 8.0 | top_function_3 |
-| Mutants caught | 85 % of 30, 70 % of 20 in control | bank 30 and 20; top 28 and 20 | ci_2 |
-| Cells at 256 granule rows | 25,000 a bank, 15,000 top (planned) | 43,003 synthesized standard cells a bank and 16,770 in the top's logic (71,172 and 53,019 placed, without taps and fill, on route 4 and route 10) | bank_signoff_6, top_route_10 |
-| SRAM macros | 48 | 48 | top_route_10 |
+| Registers per cycle on resume and park | at least 8.0 | 8.0 and 8.0 | top_signoff_8 |
+| Mutants caught | 85 % of 30, 70 % of 20 in control | bank 30 and 20; top 28 and 20 | bank_signoff_6, top_signoff_8 |
+| Cells at 256 granule rows | 25,000 a bank, 15,000 top (planned) | 43,003 synthesized standard cells a bank and 16,770 in the top's logic (71,172 and 57,410 placed, without taps and fill, on route 4 and route 12) | bank_signoff_6, top_route_12 |
+| SRAM macros | 48 | 48 | top_signoff_8 |
 
 ## Using the repository
 
