@@ -2,6 +2,7 @@
 
 BANK_BUILD := build/bank
 BANK_SCRATCH := build/flow_bank
+BANK_PLAN := $(BANK_BUILD)/plan
 BANK_RTL = rtl/common/spc_pkg.sv $(filter-out rtl/common/spc_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
 	$(sort $(wildcard rtl/bank/*.sv))
 BANK_FUNC_SDC := constraints/bank_func.sdc
@@ -11,7 +12,7 @@ BANK_PLACE_STAGES := global_place scan_stitch timing_place reports
 BANK_CTS_STAGES := clock_tree
 BANK_GROUTE_STAGES := global_route
 BANK_ROUTE_STAGES := detail_route
-BANK_FINAL_STAGES := final
+BANK_FINAL_STAGES := clock_pins final
 BANK_CORNERS := SS FF
 BANK_LAYOUT_COMMON := flow/common.tcl flow/layout.tcl flow/bank/settings.tcl tools/tools.mk tools/layout_hooks.tcl
 
@@ -105,7 +106,7 @@ route-bank: $(BANK_BUILD)/final/spc_bank.def
 
 $(BANK_BUILD)/final/inputs.sum: FORCE $(BANK_BUILD)/route/spc_bank.def
 	$(call stamp,$@,$(BANK_FINAL_STAGES) $(BANK_CORNERS),$(BANK_BUILD)/route/spc_bank.odb $(BANK_FUNC_SDC) \
-		$(BANK_LAYOUT_COMMON) $(addprefix flow/bank/,$(addsuffix .tcl,$(BANK_FINAL_STAGES))))
+		$(BANK_LAYOUT_COMMON) flow/clock_pins.tcl $(addprefix flow/bank/,$(addsuffix .tcl,$(BANK_FINAL_STAGES))))
 
 $(BANK_BUILD)/final/spc_bank.def: $(BANK_BUILD)/final/inputs.sum $(BANK_BUILD)/route/spc_bank.def
 	@echo "final stage of spc_bank"
@@ -123,30 +124,50 @@ $(BANK_BUILD)/final/spc_bank.gds: $(BANK_BUILD)/final/spc_bank.def flow/merge_gd
 		--gds $(KIT_GDS) --empty 'fakeram_.*' --out $@ > $(@D)/merge.log 2>&1 || { tail -20 $(@D)/merge.log; exit 1; }
 	@tail -1 $(@D)/merge.log
 
-# Timing views, each corner in a session of its own, and the abstract
-BANK_VIEWS := $(addprefix $(BANK_BUILD)/final/spc_bank_,slow.lib typical.lib fast.lib) $(BANK_BUILD)/final/spc_bank.lef
+# Timing views, each corner in a session of its own, and the abstract, for a folder that holds a final layout
+# A driving cell on the clock port would be counted into every arc of the views, so the clock port is left
+# without one. The data ports keep theirs, which the views' tables index by input slew.
 BANK_VIEW_CORNER_slow := SS
 BANK_VIEW_CORNER_typical := TT
 BANK_VIEW_CORNER_fast := FF
+define bank_views
+$(1)/views.sdc: $$(BANK_FUNC_SDC) $(1)/spc_bank.def
+	sed 's/^\(set_driving_cell .*\)\[all_inputs\]$$$$/\1[all_inputs -no_clocks]/' $$< > $$@
+	@grep -q '^set_driving_cell .*\[all_inputs -no_clocks\]$$$$' $$@ || { echo "views: no driving cell line to keep off the clock in $$<"; exit 1; }
+
+$(1)/spc_bank_%.lib: $(1)/spc_bank.def $(1)/views.sdc flow/bank/views.tcl
+	@echo "$$* timing view of spc_bank in $(1)"
+	LAYOUT_DB=$(1)/spc_bank.odb LAYOUT_SDC=$(1)/views.sdc \
+		LAYOUT_CORNERS=$$(BANK_VIEW_CORNER_$$*) LAYOUT_CLOCK_TREE=1 $$(call layout,bank,views,$(1),views_$$*) \
+		|| { tail -30 $(1)/views_$$*.log; exit 1; }
+
+$(1)/spc_bank.lef: $(1)/spc_bank.def flow/bank/abstract.tcl
+	@echo "abstract of spc_bank in $(1)"
+	LAYOUT_DB=$(1)/spc_bank.odb LAYOUT_SDC=$$(BANK_FUNC_SDC) LAYOUT_CLOCK_TREE=1 \
+		$$(call layout,bank,abstract,$(1),abstract) || { tail -30 $(1)/abstract.log; exit 1; }
+endef
+$(eval $(call bank_views,$(BANK_BUILD)/final))
+$(eval $(call bank_views,$(BANK_PLAN)))
+BANK_VIEWS := $(addprefix $(BANK_BUILD)/final/spc_bank_,slow.lib typical.lib fast.lib) $(BANK_BUILD)/final/spc_bank.lef
 views-bank: $(BANK_VIEWS)
 
-# Constraints of the views
-# A driving cell on the clock port would be counted into every arc of the views, so the clock port is left
-# without one. The data ports keep theirs, which the views' tables index by input slew.
-$(BANK_BUILD)/final/views.sdc: $(BANK_FUNC_SDC) $(BANK_BUILD)/final/spc_bank.def
-	sed 's/^\(set_driving_cell .*\)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' $< > $@
-	@grep -q '^set_driving_cell .*\[all_inputs -no_clocks\]$$' $@ || { echo "views: no driving cell line to keep off the clock in $<"; exit 1; }
+# Planning views of the bank, for the top's placement, clock trees and routing
+# These are the views of the routed bank before its clock pin stage: the route stage's layout with fill only. The
+# clock pin stage resizes six SRAM clock buffers and moves the views' port arcs by at most 1.4 ps (bank route 7),
+# but the top's timing-driven placement reads every arc and starts from a different placement for any change,
+# so the top is placed and routed on these views and takes the final ones in its own clock pin stage and in
+# sign-off. The views of the slow and fast corners and the abstract are made; the top reads no typical view.
+BANK_PLAN_VIEWS := $(addprefix $(BANK_PLAN)/spc_bank_,slow.lib fast.lib) $(BANK_PLAN)/spc_bank.lef
 
-$(BANK_BUILD)/final/spc_bank_%.lib: $(BANK_BUILD)/final/spc_bank.def $(BANK_BUILD)/final/views.sdc flow/bank/views.tcl
-	@echo "$* timing view of spc_bank"
-	LAYOUT_DB=$(BANK_BUILD)/final/spc_bank.odb LAYOUT_SDC=$(BANK_BUILD)/final/views.sdc \
-		LAYOUT_CORNERS=$(BANK_VIEW_CORNER_$*) LAYOUT_CLOCK_TREE=1 $(call layout,bank,views,$(@D),views_$*) \
-		|| { tail -30 $(@D)/views_$*.log; exit 1; }
+$(BANK_PLAN)/inputs.sum: FORCE $(BANK_BUILD)/route/spc_bank.def
+	$(call stamp,$@,final $(BANK_CORNERS),$(BANK_BUILD)/route/spc_bank.odb $(BANK_FUNC_SDC) \
+		$(BANK_LAYOUT_COMMON) flow/bank/final.tcl)
 
-$(BANK_BUILD)/final/spc_bank.lef: $(BANK_BUILD)/final/spc_bank.def flow/bank/abstract.tcl
-	@echo "abstract of spc_bank"
-	LAYOUT_DB=$(BANK_BUILD)/final/spc_bank.odb LAYOUT_SDC=$(BANK_FUNC_SDC) LAYOUT_CLOCK_TREE=1 \
-		$(call layout,bank,abstract,$(@D),abstract) || { tail -30 $(@D)/abstract.log; exit 1; }
+$(BANK_PLAN)/spc_bank.def: $(BANK_PLAN)/inputs.sum $(BANK_BUILD)/route/spc_bank.def
+	@echo "planning layout of spc_bank"
+	LAYOUT_DB=$(BANK_BUILD)/route/spc_bank.odb LAYOUT_SDC=$(BANK_FUNC_SDC) LAYOUT_CORNERS='$(BANK_CORNERS)' \
+		LAYOUT_CLOCK_TREE=1 $(call layout,bank,final,$(@D),final) \
+		|| { tail -30 $(@D)/final.log; exit 1; }
 
 # Whole sign-off run of the routed partition
 # Runs of this size share the machine's memory, so each waits for the heavy-run lock.

@@ -1,0 +1,19 @@
+# Bank clock pin slews on the routed layout
+# The six SRAM clock pins saw 82.1 to 83.1 ps at SS on route 4, driven by the BUFx4f at each pin, over the 80 ps
+# that the later stepping holds every net to. Built with larger buffers in the tree stage, the whole bank was
+# legalized and repaired again and its ports' arcs moved by up to 200 ps (bank route 6). Resized here, on the
+# routed layout, only these cells and their nets change.
+source flow/clock_pins.tcl
+set clock_pin_aim 72
+set clock_pin_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_pin_max_move 2
+
+# Time the routed wires at both corners
+extract_for_timing $platform_dir/rcx_patterns.rules
+read_constraints
+
+# Resize, legalize and route again
+repair_clock_pin_slews $clock_pin_aim $clock_pin_buffers $clock_pin_max_move {} $out/clock_pins_drc.rpt
+set markers [llength [regexp -all -inline -line {^violation type} [read [open $out/clock_pins_drc.rpt]]]]
+puts "clock pins: $markers router markers left"
+if {$markers} { error "clock pins: the router left $markers markers" }
