@@ -96,18 +96,18 @@ B0_BANK_GDS := $(B0_BANK_BUILD)/final/spc_bank.gds
 
 eco-top: $(B0_TOP_BUILD)/final/spc_top.def $(B0_TOP_BUILD)/final/spc_top.gds
 
-$(B0_TOP_BUILD)/final/inputs.sum: FORCE $(TOP_BUILD)/route/spc_top.def $(B0_BANK_LEF) $(B0_BANK_LIB) \
+$(B0_TOP_BUILD)/final/inputs.sum: FORCE $(TOP_BUILD)/final/spc_top.def $(B0_BANK_LEF) $(B0_BANK_LIB) \
 	$(B0_BANK_FAST_LIB)
 	@test -f $(B0_TOP_PARASITICS)/SS.spef || { echo "eco: no A0 sign-off parasitics in $(B0_TOP_PARASITICS)"; exit 1; }
-	$(call stamp,$@,eco_b0 $(B0_CORNERS),$(TOP_BUILD)/route/spc_top.odb $(B0_TOP_PARASITICS)/SS.spef \
+	$(call stamp,$@,eco_b0 $(B0_CORNERS),$(TOP_BUILD)/final/spc_top.odb $(B0_TOP_PARASITICS)/SS.spef \
 		$(B0_TOP_SDC) $(TOP_FUNC_SDC) $(B0_BANK_LEF) $(B0_BANK_LIB) $(B0_BANK_FAST_LIB) $(TOP_LAYOUT_COMMON) \
 		flow/top/eco_b0.tcl)
 
-$(B0_TOP_BUILD)/final/spc_top.def: $(B0_TOP_BUILD)/final/inputs.sum $(TOP_BUILD)/route/spc_top.def \
+$(B0_TOP_BUILD)/final/spc_top.def: $(B0_TOP_BUILD)/final/inputs.sum $(TOP_BUILD)/final/spc_top.def \
 	$(B0_BANK_LEF) $(B0_BANK_LIB) $(B0_BANK_FAST_LIB)
 	@echo "B0 ECO round of spc_top"
 	BANK_LEF=$(B0_BANK_LEF) BANK_LIB=$(B0_BANK_LIB) BANK_FAST_LIB=$(B0_BANK_FAST_LIB) \
-		ECO_PARASITICS=$(B0_TOP_PARASITICS) LAYOUT_DB=$(TOP_BUILD)/route/spc_top.odb LAYOUT_SDC=$(B0_TOP_SDC) \
+		ECO_PARASITICS=$(B0_TOP_PARASITICS) LAYOUT_DB=$(TOP_BUILD)/final/spc_top.odb LAYOUT_SDC=$(B0_TOP_SDC) \
 		LAYOUT_CORNERS='$(B0_CORNERS)' $(call layout,top,eco_b0,$(@D),eco) \
 		|| { tail -30 $(@D)/eco.log; exit 1; }
 	@grep -h "^eco:" $(@D)/eco.log

@@ -15,11 +15,17 @@ TOP_CORNERS := SS FF
 TOP_LAYOUT_COMMON := flow/common.tcl flow/layout.tcl flow/top/settings.tcl tools/tools.mk tools/layout_hooks.tcl tools/top_hooks.tcl
 
 # Bank views from the bank flow; name others on the command line to try the top before they exist
+# The floorplan, placement, clock trees and routing read the bank's planning views, made before its clock pin
+# stage; the top's own clock pin stage, its GDS and sign-off read the final views.
 BANK_LEF ?= build/bank/final/spc_bank.lef
 BANK_LIB ?= build/bank/final/spc_bank_slow.lib
 BANK_FAST_LIB ?= build/bank/final/spc_bank_fast.lib
-TOP_BANK_VIEWS = $(BANK_LEF) $(wildcard $(BANK_LIB))
-TOP_BANK_CORNER_VIEWS = $(BANK_LEF) $(BANK_LIB) $(BANK_FAST_LIB)
+BANK_PLAN_LEF ?= build/bank/plan/spc_bank.lef
+BANK_PLAN_LIB ?= build/bank/plan/spc_bank_slow.lib
+BANK_PLAN_FAST_LIB ?= build/bank/plan/spc_bank_fast.lib
+TOP_BANK_VIEWS = $(BANK_PLAN_LEF) $(wildcard $(BANK_PLAN_LIB))
+TOP_BANK_CORNER_VIEWS = $(BANK_PLAN_LEF) $(BANK_PLAN_LIB) $(BANK_PLAN_FAST_LIB)
+TOP_BANK_FINAL_VIEWS = $(BANK_LEF) $(BANK_LIB) $(BANK_FAST_LIB)
 
 .PHONY: synth-top floorplan-top place-top cts-top groute-top route-top gds-top timing-top signoff-top early-top \
 	early-top-synth picture-top picture-top-routed flow-top-ci
@@ -48,7 +54,7 @@ $(TOP_BUILD)/floorplan/inputs.sum: FORCE
 
 $(TOP_BUILD)/floorplan/spc_top.odb: $(TOP_BUILD)/synth/spc_top.v $(TOP_BUILD)/floorplan/inputs.sum
 	@echo "floorplan of spc_top"
-	BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB) LAYOUT_NETLIST=$(TOP_BUILD)/synth/spc_top.v LAYOUT_SDC=$(TOP_FUNC_SDC) \
+	BANK_LEF=$(BANK_PLAN_LEF) BANK_LIB=$(BANK_PLAN_LIB) LAYOUT_NETLIST=$(TOP_BUILD)/synth/spc_top.v LAYOUT_SDC=$(TOP_FUNC_SDC) \
 		$(call layout,top,$(TOP_FLOOR_STAGES),$(@D),floorplan) \
 		|| { tail -30 $(@D)/floorplan.log; exit 1; }
 	@grep -h "^floorplan:\|^pins:\|^scan:" $(@D)/floorplan.log
@@ -62,7 +68,7 @@ $(TOP_BUILD)/place/inputs.sum: FORCE
 
 $(TOP_BUILD)/place/spc_top.def: $(TOP_BUILD)/floorplan/spc_top.odb $(TOP_BUILD)/place/inputs.sum
 	@echo "placement of spc_top"
-	BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB) LAYOUT_DB=$(TOP_BUILD)/floorplan/spc_top.odb LAYOUT_SDC=$(TOP_FUNC_SDC) \
+	BANK_LEF=$(BANK_PLAN_LEF) BANK_LIB=$(BANK_PLAN_LIB) LAYOUT_DB=$(TOP_BUILD)/floorplan/spc_top.odb LAYOUT_SDC=$(TOP_FUNC_SDC) \
 		$(call layout,top,$(TOP_PLACE_STAGES),$(@D),place) \
 		|| { tail -30 $(@D)/place.log; exit 1; }
 	@cat $(@D)/figures.txt
@@ -77,14 +83,14 @@ $(TOP_BUILD)/cts/inputs.sum: FORCE
 
 $(TOP_BUILD)/cts/spc_top.def: $(TOP_BUILD)/place/spc_top.def $(TOP_BUILD)/cts/inputs.sum
 	@echo "clock trees of spc_top"
-	BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) LAYOUT_DB=$(TOP_BUILD)/place/spc_top.odb \
+	BANK_LEF=$(BANK_PLAN_LEF) BANK_LIB=$(BANK_PLAN_LIB) BANK_FAST_LIB=$(BANK_PLAN_FAST_LIB) LAYOUT_DB=$(TOP_BUILD)/place/spc_top.odb \
 		LAYOUT_SDC=$(TOP_FUNC_SDC) LAYOUT_CORNERS='$(TOP_CORNERS)' \
 		$(call layout,top,$(TOP_CTS_STAGES),$(@D),cts) \
 		|| { tail -30 $(@D)/cts.log; exit 1; }
 	@grep -h "^cts:" $(@D)/cts.log
 	@cat $(@D)/figures.txt
 	@echo "hold repair of spc_top in the shift mode"
-	BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) LAYOUT_DB=$(@D)/spc_top.odb \
+	BANK_LEF=$(BANK_PLAN_LEF) BANK_LIB=$(BANK_PLAN_LIB) BANK_FAST_LIB=$(BANK_PLAN_FAST_LIB) LAYOUT_DB=$(@D)/spc_top.odb \
 		LAYOUT_SDC=$(TOP_SHIFT_SDC) LAYOUT_CORNERS='$(TOP_CORNERS)' \
 		$(call layout,top,shift_hold,$(@D),shift) \
 		|| { tail -30 $(@D)/shift.log; exit 1; }
@@ -100,14 +106,14 @@ $(TOP_BUILD)/groute/inputs.sum: FORCE
 
 $(TOP_BUILD)/groute/spc_top.def: $(TOP_BUILD)/cts/spc_top.def $(TOP_BUILD)/groute/inputs.sum
 	@echo "global route of spc_top"
-	BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) LAYOUT_DB=$(TOP_BUILD)/cts/spc_top.odb \
+	BANK_LEF=$(BANK_PLAN_LEF) BANK_LIB=$(BANK_PLAN_LIB) BANK_FAST_LIB=$(BANK_PLAN_FAST_LIB) LAYOUT_DB=$(TOP_BUILD)/cts/spc_top.odb \
 		LAYOUT_SDC=$(TOP_FUNC_SDC) LAYOUT_CORNERS='$(TOP_CORNERS)' \
 		$(call layout,top,$(TOP_GROUTE_STAGES),$(@D),groute) \
 		|| { tail -30 $(@D)/groute.log; exit 1; }
 	@cat $(@D)/figures.txt
 
 # Detailed route and fill
-route-top: $(TOP_BUILD)/route/spc_top.def
+route-top: $(TOP_BUILD)/final/spc_top.def
 
 $(TOP_BUILD)/route/inputs.sum: FORCE
 	$(call stamp,$@,$(TOP_ROUTE_STAGES) $(TOP_CORNERS) $(TOP_BANK_CORNER_VIEWS),$(TOP_BUILD)/groute/spc_top.odb $(TOP_FUNC_SDC) \
@@ -115,7 +121,7 @@ $(TOP_BUILD)/route/inputs.sum: FORCE
 
 $(TOP_BUILD)/route/spc_top.def: $(TOP_BUILD)/groute/spc_top.def $(TOP_BUILD)/route/inputs.sum
 	@echo "detailed route of spc_top"
-	BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) LAYOUT_DB=$(TOP_BUILD)/groute/spc_top.odb \
+	BANK_LEF=$(BANK_PLAN_LEF) BANK_LIB=$(BANK_PLAN_LIB) BANK_FAST_LIB=$(BANK_PLAN_FAST_LIB) LAYOUT_DB=$(TOP_BUILD)/groute/spc_top.odb \
 		LAYOUT_SDC=$(TOP_FUNC_SDC) LAYOUT_CORNERS='$(TOP_CORNERS)' \
 		$(call layout,top,$(TOP_ROUTE_STAGES),$(@D),route) \
 		|| { tail -30 $(@D)/route.log; exit 1; }
@@ -129,9 +135,21 @@ TOP_GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 TOP_CELL_GDS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,$(addsuffix _220121a.gds,R L SL))
 TOP_LEFS = $(shell echo 'source flow/common.tcl; puts "$$tech_lef $$cell_lefs"' | tclsh) $(BANK_LEF)
 
-$(TOP_BUILD)/final/spc_top.def: $(TOP_BUILD)/route/spc_top.def
-	mkdir -p $(@D)
-	cp $< $@
+# Clock pin stage on the routed top, with the bank's final views
+TOP_FINAL_STAGES := clock_pins
+
+$(TOP_BUILD)/final/inputs.sum: FORCE $(TOP_BUILD)/route/spc_top.def
+	$(call stamp,$@,$(TOP_FINAL_STAGES) $(TOP_CORNERS) $(TOP_BANK_FINAL_VIEWS),$(TOP_BUILD)/route/spc_top.odb \
+		$(TOP_FUNC_SDC) $(TOP_BANK_FINAL_VIEWS) $(TOP_LAYOUT_COMMON) flow/clock_pins.tcl \
+		$(addprefix flow/top/,$(addsuffix .tcl,$(TOP_FINAL_STAGES))))
+
+$(TOP_BUILD)/final/spc_top.def: $(TOP_BUILD)/final/inputs.sum $(TOP_BUILD)/route/spc_top.def $(TOP_BANK_FINAL_VIEWS)
+	@echo "clock pin stage of spc_top"
+	BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) LAYOUT_DB=$(TOP_BUILD)/route/spc_top.odb \
+		LAYOUT_SDC=$(TOP_FUNC_SDC) LAYOUT_CORNERS='$(TOP_CORNERS)' \
+		$(call layout,top,$(TOP_FINAL_STAGES),$(@D),final) \
+		|| { tail -30 $(@D)/final.log; exit 1; }
+	@grep -h "^clock pins:" $(@D)/final.log
 
 $(TOP_BUILD)/final/spc_top.gds: $(TOP_BUILD)/final/spc_top.def $(BANK_GDS) $(BANK_LEF) flow/top/gds.py
 	$(TOP_GDS_PYTHON) flow/top/gds.py --def $< --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --lef $(TOP_LEFS) \
