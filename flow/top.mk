@@ -23,7 +23,7 @@ BANK_FAST_LIB ?= build/bank/final/spc_bank_fast.lib
 BANK_PLAN_LEF ?= build/bank/plan/spc_bank.lef
 BANK_PLAN_LIB ?= build/bank/plan/spc_bank_slow.lib
 BANK_PLAN_FAST_LIB ?= build/bank/plan/spc_bank_fast.lib
-TOP_BANK_VIEWS = $(BANK_PLAN_LEF) $(wildcard $(BANK_PLAN_LIB))
+TOP_BANK_VIEWS = $(BANK_PLAN_LEF) $(BANK_PLAN_LIB)
 TOP_BANK_CORNER_VIEWS = $(BANK_PLAN_LEF) $(BANK_PLAN_LIB) $(BANK_PLAN_FAST_LIB)
 TOP_BANK_FINAL_VIEWS = $(BANK_LEF) $(BANK_LIB) $(BANK_FAST_LIB)
 
@@ -48,7 +48,7 @@ $(TOP_BUILD)/synth/spc_top.v: $(TOP_BUILD)/synth/inputs.sum
 # Floorplan, pins, grid, taps and scan swap
 floorplan-top: $(TOP_BUILD)/floorplan/spc_top.odb
 
-$(TOP_BUILD)/floorplan/inputs.sum: FORCE
+$(TOP_BUILD)/floorplan/inputs.sum: FORCE $(TOP_BANK_CORNER_VIEWS)
 	$(call stamp,$@,$(TOP_FLOOR_STAGES) $(TOP_BANK_VIEWS),$(TOP_BUILD)/synth/spc_top.v $(TOP_FUNC_SDC) \
 		$(TOP_BANK_VIEWS) $(TOP_LAYOUT_COMMON) $(addprefix flow/top/,$(addsuffix .tcl,$(TOP_FLOOR_STAGES))))
 
