@@ -71,3 +71,7 @@ own_checks_4,2026-12-22,720e871,own checks on route 4 with route 12 and route 13
 top_route_13,2026-12-22,8505a61,route 12 routed again with the bank's V2 to V5 cuts in its abstract (placement tree and global route unchanged; tool setup +13.6 ps),0.0136,0.000,0.0111,,0,
 top_eco_b0_4,2026-12-22,f1059f9,first B0 round on route 13 (sign-off setup -3.9 ps at 1 endpoint; hold +5.2 ps at 10 ps; 190 pins over 80 ps at SS; frozen met),-0.0039,,0.0052,,0,
 top_signoff_8,2026-12-22,720e871,whole sign-off of route 13 (SIGNOFF PASS: 29 passed),0.0097,,0.0089,,0,6892.3
+bank_route_7,2026-12-22,f37e28e,bank routed with its SRAM clock buffers resized in a clock pin stage (6 BUFx4f to BUFx6f; pins 82.0-83.2 to 57.2-58.2 ps at SS; 0 router markers),0.0554,0.000,0.0120,,0,9836.2
+bank_signoff_7,2026-12-22,f37e28e,whole sign-off of bank route 7 (SIGNOFF PASS: 28 passed),0.0539,,0.0101,0,0,9836.2
+top_route_14,2026-12-22,64dc2cc,route 13 rebuilt on the bank's planning views with a clock pin stage on the final views (clkbuf_11_0_0_clk to BUFx12f; sign-off slack electrical and clocks pass: setup +4.9 ps hold +7.4 ps),0.0049,,0.0074,,0,
+bank_eco_b0_2,2026-12-22,f37e28e,B0 round on bank route 7 (2 added 3 resized; sign-off slack electrical and frozen pass: setup +53.3 ps hold +5.1 ps at 10 ps),0.0533,,0.0051,,0,
