@@ -75,3 +75,4 @@ bank_route_7,2026-12-22,f37e28e,bank routed with its SRAM clock buffers resized 
 bank_signoff_7,2026-12-22,f37e28e,whole sign-off of bank route 7 (SIGNOFF PASS: 28 passed),0.0539,,0.0101,0,0,9836.2
 top_route_14,2026-12-22,64dc2cc,route 13 rebuilt on the bank's planning views with a clock pin stage on the final views (clkbuf_11_0_0_clk to BUFx12f; sign-off slack electrical and clocks pass: setup +4.9 ps hold +7.4 ps),0.0049,,0.0074,,0,
 bank_eco_b0_2,2026-12-22,f37e28e,B0 round on bank route 7 (2 added 3 resized; sign-off slack electrical and frozen pass: setup +53.3 ps hold +5.1 ps at 10 ps),0.0533,,0.0051,,0,
+top_signoff_9,2026-12-22,64dc2cc,whole sign-off of route 14 (SIGNOFF PASS: 29 passed),0.0049,,0.0074,,0,6894.8

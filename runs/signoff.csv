@@ -16,16 +16,16 @@ bank,wire_length_um,609877
 top,bench_cycles,2720
 top,bench_park_regs_per_cycle,8
 top,bench_resume_regs_per_cycle,8
-top,cell_area_um2,6894.71
+top,cell_area_um2,6894.79
 top,core_area_um2,329591
 top,die_area_um2,331437
 top,excepted_endpoints,536
 top,exceptions,12
-top,hold_slack_ns,0.008908
+top,hold_slack_ns,0.007401
 top,max_delays_ns,3.333
 top,period_ns,1.111
-top,power_mw,441.317
-top,setup_slack_ns,0.009686
+top,power_mw,441.371
+top,setup_slack_ns,0.004943
 top,synth_cells,16770
 top,timed_endpoints,36670
-top,wire_length_um,1.08877e+06
+top,wire_length_um,1.08882e+06

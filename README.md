@@ -20,9 +20,8 @@ This is the A0 stepping. The layouts are now the bank's route 7 and the top's ro
 64dc2cc built in a clean build folder at 4 threads. Route 7 is route 4 with the six SRAM clock buffers resized on
 the routed layout (bank_route_7); route 14 is route 13, rebuilt file for file up to its routed DEF on the bank's
 planning views (route 4's), with one clock buffer resized on the routed layout against the bank's final views
-(top_route_14). The bank signs off on route 7 (bank_signoff_7, SIGNOFF PASS). No whole sign-off of
-top route 14 is recorded; the top's last SIGNOFF PASS is top_signoff_8 on route 13, and route 14 has passed
-sign-off's slack, electrical and clocks items (setup +4.9 ps, hold +7.4 ps). The table of targets below still gives
+(top_route_14). The bank signs off on route 7 (bank_signoff_7, SIGNOFF PASS). The top signs off on
+route 14 (top_signoff_9, SIGNOFF PASS: setup +4.9 ps, hold +7.4 ps). The table of targets below still gives
 route 4's and route 13's figures, except where a row names a later run. The project's
 own checks were not run on route 7 and route 14, and do not all pass on route 4 with route 13 (see below), so the
 A0 closure is not complete. The B0 stepping is not signed off at either level. The RTL is frozen at commit
@@ -32,7 +31,7 @@ named in each row, whose commits runs/runs.csv gives.
 | Level | Layout | Sign-off | Open |
 |---|---|---|---|
 | bank | route 7: route 4 with its six SRAM clock buffers resized on the routed layout (BUFx4f to BUFx6f), GDS without timestamps, LEF, Liberty at SS, TT and FF | SIGNOFF PASS in `bank_signoff_7`, the whole run on this GDS (28 checks pass): setup +53.9 ps, hold +10.1 ps | none of its own |
-| top | route 14: route 13's placement, trees and routing, with clkbuf_11_0_0_clk resized to BUFx12f against the final bank views; 0 router faults | slack, electrical and clocks pass (top_route_14): setup +4.9 ps, hold +7.4 ps; no whole run recorded (route 13: SIGNOFF PASS in `top_signoff_8`) | own checks not run on it; on route 13: flat setup -22.9 ps at `sch_error_valid`, M6 band 22 tracks short, one port net at 81.5 ps |
+| top | route 14: route 13's placement, trees and routing, with clkbuf_11_0_0_clk resized to BUFx12f against the final bank views; 0 router faults | slack, electrical and clocks pass (top_route_14): SIGNOFF PASS in `top_signoff_9`, the whole run on this GDS (29 checks pass): setup +4.9 ps, hold +7.4 ps | own checks not run on it; on route 13: flat setup -22.9 ps at `sch_error_valid`, M6 band 22 tracks short, one port net at 81.5 ps |
 | bank B0 | ECO round on route 7: 2 cells added, 3 resized, none moved | slack, electrical and frozen pass (bank_eco_b0_2): setup +53.3 ps, hold +5.1 ps at 10 ps of margin | whole B0 run not made |
 | top B0 | ECO round 1 on route 13, not yet run on route 14: 520 cells resized (0.91 %), largest move 1.97 um | slack, electrical and frozen only (top_eco_b0_4): setup -3.9 ps at one endpoint, hold +5.2 ps at 10 ps, frozen met | setup at the L1 gather from bank 0; 190 pins over 80 ps at SS after the round |
 
