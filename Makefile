@@ -59,11 +59,12 @@ ci:
 	scripts/ci.sh
 
 # Every level from a clean checkout to GDS, the sign-off command on each, then the project's own checks
-# A failing step does not stop the others, so that one run shows every miss.
+# A0 and its own checks come first, since B0 starts from the A0 layouts and their sign-off outputs. A failing step
+# does not stop the others, so that one run shows every miss.
 .PHONY: signoff
 signoff:
 	@mkdir -p build; status=0; \
-	for target in signoff-bank signoff-top signoff-bank-b0 signoff-top-b0 scan-shift xcheck flat-timing clock-figures \
-		targets eco-checks-bank eco-checks-top flat-timing-b0; do \
+	for target in signoff-bank signoff-top scan-shift xcheck flat-timing clock-figures targets \
+		signoff-bank-b0 signoff-top-b0 eco-checks-bank eco-checks-top flat-timing-b0; do \
 		echo "== $$target"; $(MAKE) $$target || { status=1; echo "== $$target failed"; }; \
 	done; exit $$status
