@@ -59,6 +59,8 @@ top_eco_b0_2,2026-12-21,ba99d3b,B0 ECO round on route 10 (setup -5.0 ps and 362 
 bank_signoff_6,2026-12-21,1204454,whole sign-off of route 4 with the GDS written without timestamps (SIGNOFF PASS),0.054,0.000,0.010,0,0,9836.0
 ci_1,2026-12-21,fe60cd9,continuous integration in 60 minutes (7 passed; top mutants 28 of 30 and 19 of 20 control),,,,,,
 ci_2,2026-12-21,5335442,continuous integration in 25.9 minutes with the top's function checks beside the rest (7 passed; top mutants 28 of 30 and 20 of 20 control),,,,,,
+ci_3,2026-12-22,dfd266b,continuous integration of the landing in 26.3 minutes (1579 s; 7 passed),,,,,,
+ci_4,2026-12-22,0919d30,continuous integration of the landing in 19.3 minutes (1155 s; 7 passed),,,,,,
 own_checks_3,2026-12-21,5c3ba9c,own checks on route 4 and route 10 (scan shift and four-state PASS; flat hold -0.2 ps; 58 clock pins over 80 ps; targets 5 of 7),0.003,,-0.000,,,
 top_signoff_6,2026-12-21,5c3ba9c,sign-off routing ir levels gatesim logic placement macros grid and lvs of route 10 (routing FAIL: 2656 end-of-line markers at the bank north pins; the rest PASS),,,,,2656,
 top_route_11,2026-12-21,7c67824,clock nets over 80 um at double width from the tree on route 4's bank (GRT-0116 overflow at the north pins; not taken),,,,overflow,,
