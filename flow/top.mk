@@ -138,7 +138,7 @@ TOP_LEFS = $(shell echo 'source flow/common.tcl; puts "$$tech_lef $$cell_lefs"' 
 # Clock pin stage on the routed top, with the bank's final views
 TOP_FINAL_STAGES := clock_pins
 
-$(TOP_BUILD)/final/inputs.sum: FORCE $(TOP_BUILD)/route/spc_top.def
+$(TOP_BUILD)/final/inputs.sum: FORCE $(TOP_BUILD)/route/spc_top.def $(TOP_BANK_FINAL_VIEWS)
 	$(call stamp,$@,$(TOP_FINAL_STAGES) $(TOP_CORNERS) $(TOP_BANK_FINAL_VIEWS),$(TOP_BUILD)/route/spc_top.odb \
 		$(TOP_FUNC_SDC) $(TOP_BANK_FINAL_VIEWS) $(TOP_LAYOUT_COMMON) flow/clock_pins.tcl \
 		$(addprefix flow/top/,$(addsuffix .tcl,$(TOP_FINAL_STAGES))))
