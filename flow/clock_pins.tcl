@@ -17,8 +17,8 @@ proc clock_net_slew {net} {
 }
 
 # Resize the drivers of slow clock pins and route their nets again; return the names of the resized cells
-proc repair_clock_pin_slews {aim buffers max_move route_options drc_report} {
-    global block units
+proc repair_clock_pin_slews {aim buffers max_move route_options drc_report {clock_layers {}}} {
+    global block units signal_layers
 
     # Find the clock nets with a pin over the aim, and their drivers
     set drivers {}
@@ -102,7 +102,9 @@ proc repair_clock_pin_slews {aim buffers max_move route_options drc_report} {
     }
     puts "clock pins: [llength $resized] cells resized, wires of [dict size $touched] nets taken out"
 
-    # Route those nets again
+    # Route those nets again, on the given clock layers if any
+    # The layers bind only when set after the nets' wires are taken out.
+    if {[llength $clock_layers]} { set_routing_layers -signal $signal_layers -clock $clock_layers }
     global_route -end_incremental
     detailed_route -output_drc $drc_report {*}$route_options -verbose 1
     return $resized

@@ -136,20 +136,32 @@ TOP_CELL_GDS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,$(ad
 TOP_LEFS = $(shell echo 'source flow/common.tcl; puts "$$tech_lef $$cell_lefs"' | tclsh) $(BANK_LEF)
 
 # Clock pin stage on the routed top, with the bank's final views
-TOP_FINAL_STAGES := clock_pins
+$(TOP_BUILD)/clock_pins/inputs.sum: FORCE $(TOP_BUILD)/route/spc_top.def $(TOP_BANK_FINAL_VIEWS)
+	$(call stamp,$@,clock_pins $(TOP_CORNERS) $(TOP_BANK_FINAL_VIEWS),$(TOP_BUILD)/route/spc_top.odb \
+		$(TOP_FUNC_SDC) $(TOP_BANK_FINAL_VIEWS) $(TOP_LAYOUT_COMMON) flow/clock_pins.tcl flow/top/clock_pins.tcl)
 
-$(TOP_BUILD)/final/inputs.sum: FORCE $(TOP_BUILD)/route/spc_top.def $(TOP_BANK_FINAL_VIEWS)
-	$(call stamp,$@,$(TOP_FINAL_STAGES) $(TOP_CORNERS) $(TOP_BANK_FINAL_VIEWS),$(TOP_BUILD)/route/spc_top.odb \
-		$(TOP_FUNC_SDC) $(TOP_BANK_FINAL_VIEWS) $(TOP_LAYOUT_COMMON) flow/clock_pins.tcl \
-		$(addprefix flow/top/,$(addsuffix .tcl,$(TOP_FINAL_STAGES))))
-
-$(TOP_BUILD)/final/spc_top.def: $(TOP_BUILD)/final/inputs.sum $(TOP_BUILD)/route/spc_top.def $(TOP_BANK_FINAL_VIEWS)
+$(TOP_BUILD)/clock_pins/spc_top.def: $(TOP_BUILD)/clock_pins/inputs.sum $(TOP_BUILD)/route/spc_top.def \
+	$(TOP_BANK_FINAL_VIEWS)
 	@echo "clock pin stage of spc_top"
 	BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) LAYOUT_DB=$(TOP_BUILD)/route/spc_top.odb \
 		LAYOUT_SDC=$(TOP_FUNC_SDC) LAYOUT_CORNERS='$(TOP_CORNERS)' \
-		$(call layout,top,$(TOP_FINAL_STAGES),$(@D),final) \
+		$(call layout,top,clock_pins,$(@D),clock_pins) \
+		|| { tail -30 $(@D)/clock_pins.log; exit 1; }
+	@grep -h "^clock pins:" $(@D)/clock_pins.log
+
+# Output margin and hold on the routed top
+$(TOP_BUILD)/final/inputs.sum: FORCE $(TOP_BUILD)/clock_pins/spc_top.def $(TOP_BANK_FINAL_VIEWS)
+	$(call stamp,$@,closure $(TOP_CORNERS) $(TOP_BANK_FINAL_VIEWS),$(TOP_BUILD)/clock_pins/spc_top.odb \
+		$(TOP_FUNC_SDC) $(TOP_BANK_FINAL_VIEWS) $(TOP_LAYOUT_COMMON) flow/top/closure.tcl)
+
+$(TOP_BUILD)/final/spc_top.def: $(TOP_BUILD)/final/inputs.sum $(TOP_BUILD)/clock_pins/spc_top.def \
+	$(TOP_BANK_FINAL_VIEWS)
+	@echo "closure stage of spc_top"
+	BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) \
+		LAYOUT_DB=$(TOP_BUILD)/clock_pins/spc_top.odb LAYOUT_SDC=$(TOP_FUNC_SDC) LAYOUT_CORNERS='$(TOP_CORNERS)' \
+		$(call layout,top,closure,$(@D),final) \
 		|| { tail -30 $(@D)/final.log; exit 1; }
-	@grep -h "^clock pins:" $(@D)/final.log
+	@grep -h "^closure:" $(@D)/final.log
 
 $(TOP_BUILD)/final/spc_top.gds: $(TOP_BUILD)/final/spc_top.def $(BANK_GDS) $(BANK_LEF) flow/top/gds.py
 	$(TOP_GDS_PYTHON) flow/top/gds.py --def $< --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --lef $(TOP_LEFS) \

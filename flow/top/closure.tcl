@@ -1,0 +1,52 @@
+# Top level output margin and hold on the routed layout
+# Flat timing takes the output ports' reference from every register of the die, which is a gated register inside
+# a bank, whose early arrival lies about 45 ps before the mean and shares only the trunk with the strip's
+# registers. The top alone takes a strip register that shares most of the tree with the launching register. On top
+# route 14 the top alone met sch_error_valid by 27.5 ps, 48.4 ps of it clock reconvergence, where flat timing
+# missed it. The stage therefore repairs the top's outputs against their budgets plus flat_output_margin. It runs
+# on the routed layout, after the clock pin stage, so that the placement, trees and other wires stay as they are.
+# The same repair holds hold at repair_hold_margin again, since the clock pin stage moved one branch's latency.
+set flat_output_margin 60
+
+read_bank_views
+keep_port_buffers
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+constrain_propagated
+set route_options [list -bottom_routing_layer M2 -top_routing_layer $top_routing_layer]
+
+# Time the routed wires
+remove_fillers
+extract_for_timing $platform_dir/rcx_patterns.rules
+puts [format "closure: before the stage setup %.1f ps, hold %.1f ps, %d slew violations" \
+    [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count]]
+
+# Add the margin to the output budgets of the clk domain
+set core_clock [at_mean_arrival clk]
+foreach {prefix budget} {rf_ 445 sch_ 500 l1_ 610} {
+    set outputs [get_ports $prefix* -filter "direction == output"]
+    set_output_delay {*}$core_clock -max [expr {$budget + $flat_output_margin}] $outputs
+}
+puts [format "closure: with %d ps of output margin setup %.1f ps" $flat_output_margin [sta::worst_slack -max]]
+
+# Repair setup against the margin and hold, routing each round again
+repair_routed_thorough 0 $repair_hold_margin $platform_dir/rcx_patterns.rules $out/closure_drc.rpt
+puts [format "closure: after the repair setup %.1f ps, hold %.1f ps, %d slew violations" \
+    [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count]]
+
+# Route once more, since extraction drops the router's patches
+detailed_route -output_drc $out/closure_drc.rpt {*}$route_options -verbose 1
+set markers [llength [regexp -all -inline -line {^violation type} [read [open $out/closure_drc.rpt]]]]
+puts "closure: $markers router markers left"
+if {$markers} { error "closure: the router left $markers markers" }
+
+# Time the result against the budgets alone
+extract_for_timing $platform_dir/rcx_patterns.rules
+constrain_propagated
+puts [format "closure: against the budgets setup %.1f ps, hold %.1f ps, %d slew violations" \
+    [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count]]
+
+# Fill every gap in the rows again and join the fillers' supplies
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
