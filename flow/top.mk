@@ -172,7 +172,7 @@ timing-top: $(TOP_BUILD)/final/spc_top.def
 	signoff run signoff/top.toml --only slack,electrical,clocks --out $(TOP_SCRATCH)/signoff-timing -j $(TOOL_THREADS)
 
 # Whole sign-off run, one heavy run on the machine at a time
-signoff-top: $(TOP_BUILD)/final/spc_top.gds
+signoff-top: $(TOP_BUILD)/final/spc_top.gds $(BANK_VIEWS)
 	flock $(HEAVY_LOCK) signoff run signoff/top.toml --out $(TOP_BUILD)/signoff -j $(SIGNOFF_THREADS) \
 		> $(TOP_BUILD)/signoff.log 2>&1; status=$$?; tail -40 $(TOP_BUILD)/signoff.log; exit $$status
 
