@@ -43,6 +43,7 @@ include flow/bank.mk
 -include flow/top.mk
 include scripts/checks.mk
 include flow/b0.mk
+include flow/handoff.mk
 
 # Protocol models
 ifneq ($(wildcard model/murphi/model.mk),)
