@@ -48,7 +48,7 @@ handoff_needs_bank = $(call handoff_need,$(handoff_final_bank_$(1))/spc_bank.odb
 # The written SDC must give the slack of the constraints that it was written from to within 0.1 ps.
 handoff_same_slack = paste $(1) $(2) | awk '$$1 != $$3 { bad = 1; next } { gap = $$2 - $$4; \
 	printf "sdc check: worst %s slack %.4f ps written, %.4f ps read back\n", $$1, $$2, $$4; \
-	if (gap > 0.1 || gap < -0.1) bad = 1 } END { if (NR != 2) bad = 1; exit bad }'
+	if (gap > 0.1 || gap < -0.1) bad = 1 } END { if (NR != 3) bad = 1; exit bad }'
 
 .PHONY: handoff handoff-a0 handoff-b0 handoff-check-cases
 

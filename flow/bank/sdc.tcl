@@ -10,10 +10,12 @@ if {[info exists ::env(SDC_OUT)]} {
     puts "sdc: wrote $::env(SDC_OUT)"
 }
 
-# Write the worst slack of the loaded corner
+# Write the worst setup, hold and transition slack of the loaded corner
+# The transition slack shows a limit that the written file lost, which the path slacks would not.
 set slack [open $::env(SDC_SLACK) w]
 puts $slack [format "setup %.4f" [sta::worst_slack -max]]
 puts $slack [format "hold %.4f" [sta::worst_slack -min]]
+puts $slack [format "transition %.4f" [sta::max_slew_check_slack]]
 close $slack
 set saved 1
-puts [format "sdc: worst setup slack %.4f ps, hold %.4f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+puts "sdc: worst slack [join [split [string trim [read [open $::env(SDC_SLACK)]]] \n] {, }] ps"
