@@ -3,36 +3,53 @@
 HANDOFF_BUILD := build/handoff
 HANDOFF_WORK := $(HANDOFF_BUILD)/work
 HANDOFF_STEPPINGS := a0 b0
-HANDOFF_LEVELS := bank
+HANDOFF_LEVELS := bank top
 HANDOFF_MODES := func shift
 HANDOFF_VIEWS := slow typical fast
 HANDOFF_SPEF_CORNERS := SS TT FF
 
 # Layouts and sign-off outputs of each stepping
 handoff_final_bank_a0 := $(BANK_BUILD)/final
+handoff_final_top_a0 := $(TOP_BUILD)/final
 handoff_signoff_bank_a0 := $(BANK_BUILD)/signoff
+handoff_signoff_top_a0 := $(TOP_BUILD)/signoff
 handoff_final_bank_b0 := $(B0_BANK_BUILD)/final
+handoff_final_top_b0 := $(B0_TOP_BUILD)/final
 handoff_signoff_bank_b0 := $(B0_BANK_BUILD)/signoff
+handoff_signoff_top_b0 := $(B0_TOP_BUILD)/signoff
 
 # Targets that make them, for the message when one is missing
 handoff_layout_target_bank_a0 := route-bank
+handoff_layout_target_top_a0 := route-top
 handoff_gds_target_bank_a0 := gds-bank
+handoff_gds_target_top_a0 := gds-top
 handoff_views_target_a0 := views-bank
 handoff_signoff_target_bank_a0 := signoff-bank
+handoff_signoff_target_top_a0 := signoff-top
 handoff_layout_target_bank_b0 := eco-bank
+handoff_layout_target_top_b0 := eco-top
 handoff_gds_target_bank_b0 := eco-bank
+handoff_gds_target_top_b0 := eco-top
 handoff_views_target_b0 := eco-bank
 handoff_signoff_target_bank_b0 := signoff-bank-b0
+handoff_signoff_target_top_b0 := signoff-top-b0
 
 # Constraints of each mode
 # The B0 files source the A0 ones and add the B0 margins.
 handoff_sdc_bank_func_a0 := $(BANK_FUNC_SDC)
 handoff_sdc_bank_shift_a0 := $(BANK_SHIFT_SDC)
+handoff_sdc_top_func_a0 := $(TOP_FUNC_SDC)
+handoff_sdc_top_shift_a0 := $(TOP_SHIFT_SDC)
 handoff_sdc_bank_func_b0 := $(B0_BANK_SDC)
 handoff_sdc_bank_shift_b0 := $(B0_BANK_SHIFT_SDC)
+handoff_sdc_top_func_b0 := $(B0_TOP_SDC)
+handoff_sdc_top_shift_b0 := $(B0_TOP_SHIFT_SDC)
+handoff_sdc_sources_a0 := $(TOP_FUNC_SDC)
+handoff_sdc_sources_b0 := $(TOP_FUNC_SDC) $(B0_TOP_SDC)
 
-# Layout scripts that the sessions read
+# Layout scripts that each level's sessions read
 handoff_common_bank := $(BANK_LAYOUT_COMMON)
+handoff_common_top := $(TOP_LAYOUT_COMMON)
 
 # Stop unless a file exists: $(call handoff_need,file,target)
 # Hand-off takes the layouts, views and sign-off exports as their own rules left them and makes none of them, so a
@@ -41,8 +58,15 @@ handoff_need = test -f $(1) || { echo "handoff: $(1) is missing, made by make $(
 
 # Session of a level on the routed layout of a stepping: $(call handoff_session_LEVEL,stepping)
 handoff_session_bank = LAYOUT_DB=$(handoff_final_bank_$(1))/spc_bank.odb LAYOUT_CLOCK_TREE=1
+handoff_session_top = BANK_LEF=$(handoff_final_bank_$(1))/spc_bank.lef \
+	BANK_LIB=$(handoff_final_bank_$(1))/spc_bank_slow.lib LAYOUT_DB=$(handoff_final_top_$(1))/spc_top.odb
 handoff_inputs_bank = $(handoff_final_bank_$(1))/spc_bank.odb
+handoff_inputs_top = $(handoff_final_top_$(1))/spc_top.odb $(handoff_final_bank_$(1))/spc_bank.lef \
+	$(handoff_final_bank_$(1))/spc_bank_slow.lib
 handoff_needs_bank = $(call handoff_need,$(handoff_final_bank_$(1))/spc_bank.odb,$(handoff_layout_target_bank_$(1)))
+handoff_needs_top = $(call handoff_need,$(handoff_final_top_$(1))/spc_top.odb,$(handoff_layout_target_top_$(1))) \
+	&& $(call handoff_need,$(handoff_final_bank_$(1))/spc_bank.lef,$(handoff_views_target_$(1))) \
+	&& $(call handoff_need,$(handoff_final_bank_$(1))/spc_bank_slow.lib,$(handoff_views_target_$(1)))
 
 # Compare the worst slacks of two sessions: $(call handoff_same_slack,written,read back)
 # The written SDC must give the slack of the constraints that it was written from to within 0.1 ps.
@@ -91,6 +115,32 @@ $(HANDOFF_BUILD)/$(1)/spc_$(2)_$(3).sdc: $(HANDOFF_WORK)/$(1)/spc_$(2)_$(3).sdc.
 HANDOFF_FILES_$(1) += $(HANDOFF_BUILD)/$(1)/spc_$(2)_$(3).sdc
 endef
 
+# Timing view of the top at one corner, with the banks' view of the same corner: $(call handoff_top_view,stepping,view)
+define handoff_top_view
+$(HANDOFF_WORK)/$(1)/spc_top_$(2).lib.sum: FORCE $(HANDOFF_WORK)/$(1)/views.sdc
+	@$$(call handoff_need,$(handoff_final_top_$(1))/spc_top.odb,$(handoff_layout_target_top_$(1)))
+	@$$(call handoff_need,$(handoff_final_bank_$(1))/spc_bank.lef,$(handoff_views_target_$(1)))
+	@$$(call handoff_need,$(handoff_final_bank_$(1))/spc_bank_$(2).lib,$(handoff_views_target_$(1)))
+	$$(call stamp,$$@,views $(2),$(handoff_final_top_$(1))/spc_top.odb $(handoff_final_bank_$(1))/spc_bank.lef \
+		$(handoff_final_bank_$(1))/spc_bank_$(2).lib $(HANDOFF_WORK)/$(1)/views.sdc $$(TOP_LAYOUT_COMMON) \
+		flow/top/views.tcl flow/check_liberty.tcl)
+
+$(HANDOFF_BUILD)/$(1)/spc_top_$(2).lib: $(HANDOFF_WORK)/$(1)/spc_top_$(2).lib.sum
+	@echo "$(2) timing view of spc_top, $(1)"
+	@mkdir -p $$(@D)
+	BANK_LEF=$(handoff_final_bank_$(1))/spc_bank.lef BANK_LIB=$(handoff_final_bank_$(1))/spc_bank_$(2).lib \
+		LAYOUT_DB=$(handoff_final_top_$(1))/spc_top.odb LAYOUT_SDC=$(HANDOFF_WORK)/$(1)/views.sdc \
+		LAYOUT_CORNERS=$$(BANK_VIEW_CORNER_$(2)) $$(call layout,top,views,$(HANDOFF_WORK)/$(1),views_$(2)) \
+		|| { tail -30 $(HANDOFF_WORK)/$(1)/views_$(2).log; exit 1; }
+	CHECK_LIBERTY=$(HANDOFF_WORK)/$(1)/spc_top_$(2).lib CHECK_CELL=spc_top \
+		$$(call layout_script,flow/check_liberty.tcl,$(HANDOFF_WORK)/$(1)/check_$(2).log) \
+		|| { tail -10 $(HANDOFF_WORK)/$(1)/check_$(2).log; exit 1; }
+	@grep -h "^liberty:" $(HANDOFF_WORK)/$(1)/check_$(2).log
+	mv $(HANDOFF_WORK)/$(1)/spc_top_$(2).lib $$@
+
+HANDOFF_FILES_$(1) += $(HANDOFF_BUILD)/$(1)/spc_top_$(2).lib
+endef
+
 # Every view of one stepping: $(call handoff_stepping,stepping)
 define handoff_stepping
 # Bank GDS, abstract and timing views, as the bank's rules made them
@@ -98,6 +148,9 @@ $$(eval $$(call handoff_copy,$(1),spc_bank.gds,$(handoff_final_bank_$(1))/spc_ba
 $$(eval $$(call handoff_copy,$(1),spc_bank.lef,$(handoff_final_bank_$(1))/spc_bank.lef,$(handoff_views_target_$(1))))
 $$(foreach view,$(HANDOFF_VIEWS),$$(eval $$(call handoff_copy,$(1),spc_bank_$$(view).lib,\
 	$(handoff_final_bank_$(1))/spc_bank_$$(view).lib,$(handoff_views_target_$(1)))))
+
+# Top GDS, merged with the bank's own
+$$(eval $$(call handoff_copy,$(1),spc_top.gds,$(handoff_final_top_$(1))/spc_top.gds,$(handoff_gds_target_top_$(1))))
 
 # Netlists and parasitics that sign-off judged
 $$(foreach level,$(HANDOFF_LEVELS),\
@@ -111,6 +164,41 @@ $$(foreach level,$(HANDOFF_LEVELS),\
 
 # Constraints of each mode
 $$(foreach level,$(HANDOFF_LEVELS),$$(foreach mode,$(HANDOFF_MODES),$$(eval $$(call handoff_sdc,$(1),$$(level),$$(mode)))))
+
+# Constraints of the top's views
+# A driving cell on a clock port would be counted into every arc of the views, so the clock ports are left without
+# one, as for the bank's views.
+$(HANDOFF_WORK)/$(1)/views.sdc: $(handoff_sdc_sources_$(1))
+	@mkdir -p $$(@D)
+	for sdc in $$^; do grep -v '^source constraints/' $$$$sdc; done \
+		| sed 's/^\(set_driving_cell .*\)\[all_inputs\]$$$$/\1[all_inputs -no_clocks]/' > $$@
+	@grep -q '^set_driving_cell .*\[all_inputs -no_clocks\]$$$$' $$@ || { echo "handoff: no driving cell line in $$^"; exit 1; }
+
+# Top timing views, each corner in a session of its own
+$$(foreach view,$(HANDOFF_VIEWS),$$(eval $$(call handoff_top_view,$(1),$$(view))))
+
+# Top abstract, with as many pins as the routed top
+$(HANDOFF_WORK)/$(1)/spc_top.lef.sum: FORCE
+	@$$(call handoff_need,$(handoff_final_top_$(1))/spc_top.odb,$(handoff_layout_target_top_$(1)))
+	@$$(call handoff_need,$(handoff_final_top_$(1))/spc_top.def,$(handoff_layout_target_top_$(1)))
+	@$$(call handoff_need,$(handoff_final_bank_$(1))/spc_bank.lef,$(handoff_views_target_$(1)))
+	$$(call stamp,$$@,abstract,$(handoff_final_top_$(1))/spc_top.odb $(handoff_final_top_$(1))/spc_top.def \
+		$(handoff_final_bank_$(1))/spc_bank.lef $(handoff_sdc_top_func_$(1)) $$(TOP_FUNC_SDC) $$(TOP_LAYOUT_COMMON) \
+		flow/top/abstract.tcl)
+
+$(HANDOFF_BUILD)/$(1)/spc_top.lef: $(HANDOFF_WORK)/$(1)/spc_top.lef.sum
+	@echo "abstract of spc_top, $(1)"
+	@mkdir -p $$(@D)
+	BANK_LEF=$(handoff_final_bank_$(1))/spc_bank.lef LAYOUT_DB=$(handoff_final_top_$(1))/spc_top.odb \
+		LAYOUT_SDC=$(handoff_sdc_top_func_$(1)) $$(call layout,top,abstract,$(HANDOFF_WORK)/$(1),abstract) \
+		|| { tail -30 $(HANDOFF_WORK)/$(1)/abstract.log; exit 1; }
+	@def_pins=$$$$(awk '$$$$1 == "PINS" { print $$$$2; exit }' $(handoff_final_top_$(1))/spc_top.def); \
+		lef_pins=$$$$(grep -c '^ *PIN ' $(HANDOFF_WORK)/$(1)/spc_top.lef); \
+		echo "abstract: $$$$lef_pins pins in the abstract, $$$$def_pins in the routed top"; \
+		test "$$$$lef_pins" = "$$$$def_pins" || { echo "abstract: pin counts differ"; exit 1; }
+	mv $(HANDOFF_WORK)/$(1)/spc_top.lef $$@
+
+HANDOFF_FILES_$(1) += $(HANDOFF_BUILD)/$(1)/spc_top.lef
 
 # Every view of the stepping, with their sizes
 handoff-$(1): $$(HANDOFF_FILES_$(1))
