@@ -175,53 +175,73 @@ aligned edges. Each port then has a budget of 2.0 ns against the clock of its ch
 Views
 -----
 
-The tables give the file of each view and what makes it. The bank's paths are under ``build/bank`` (A0) and
-``build/bank_b0`` (B0), and the top's under ``build/top`` and ``build/top_b0``.
+The views that you integrate are collected into one folder for each stepping, ``build/handoff/a0`` and
+``build/handoff/b0``. ``make handoff-a0`` fills the first, ``make handoff-b0`` the second and ``make handoff`` both.
+Each folder holds the same files for the two levels.
 
-.. csv-table:: Views of A0
+.. csv-table:: Files of a hand-off folder
    :header: View, spc_bank, spc_top
    :widths: 12, 44, 44
 
-   GDS, "``final/spc_bank.gds``, by ``make gds-bank``", "``final/spc_top.gds``, by ``make gds-top``, merged with the bank's GDS"
-   LEF, "``final/spc_bank.lef``, by ``make views-bank``", none
-   Liberty, "``final/spc_bank_slow.lib``, ``spc_bank_typical.lib`` and ``spc_bank_fast.lib`` (SS, TT and FF), by ``make views-bank``", none
-   netlist, "``signoff/layout/final.v``, exported by ``make signoff-bank``", "``signoff/layout/final.v``, exported by ``make signoff-top``"
-   SPEF, "``signoff/parasitics/SS.spef``, ``TT.spef`` and ``FF.spef``, exported by ``make signoff-bank``", "the same files, exported by ``make signoff-top``"
-   SDC, "``constraints/bank_func.sdc`` and ``constraints/bank_shift.sdc``", "``constraints/top_func.sdc`` and ``constraints/top_shift.sdc``"
+   GDS, ``spc_bank.gds``, "``spc_top.gds``, with the bank's GDS merged in"
+   LEF, ``spc_bank.lef``, ``spc_top.lef``
+   Liberty, "``spc_bank_slow.lib``, ``spc_bank_typical.lib`` and ``spc_bank_fast.lib`` (SS, TT and FF)", "``spc_top_slow.lib``, ``spc_top_typical.lib`` and ``spc_top_fast.lib``"
+   netlist, "``spc_bank.v``, and ``spc_bank.pg.v`` with supply connections", "``spc_top.v`` and ``spc_top.pg.v``"
+   SPEF, "``spc_bank_SS.spef``, ``spc_bank_TT.spef`` and ``spc_bank_FF.spef``", "``spc_top_SS.spef``, ``spc_top_TT.spef`` and ``spc_top_FF.spef``"
+   SDC, "``spc_bank_func.sdc`` and ``spc_bank_shift.sdc``", "``spc_top_func.sdc`` and ``spc_top_shift.sdc``"
 
-.. csv-table:: Views of B0
-   :header: View, spc_bank, spc_top
-   :widths: 12, 44, 44
+The hand-off targets copy or write each view from a layout or a sign-off run that another target has made. They run no
+layout stage and no sign-off run themselves. A missing input stops them with its path and the target that makes it, so
+you run that target first. The table gives the input of each view and its target. The bank's paths are under
+``build/bank`` (A0) and ``build/bank_b0`` (B0), and the top's under ``build/top`` and ``build/top_b0``.
 
-   GDS, "``final/spc_bank.gds``, by ``make eco-bank``", "``final/spc_top.gds``, by ``make eco-top``, merged with the B0 bank's GDS"
-   LEF, "``final/spc_bank.lef``, by ``make eco-bank``", none
-   Liberty, "the three corners as in A0, by ``make eco-bank``", none
-   netlist, "``signoff/layout/final.v``, exported by ``make signoff-bank-b0``", "``signoff/layout/final.v``, exported by ``make signoff-top-b0``"
-   SPEF, "the three corners as in A0, exported by ``make signoff-bank-b0``", "the three corners as in A0, exported by ``make signoff-top-b0``"
-   SDC, "``constraints/bank_b0_func.sdc`` and ``constraints/bank_b0_shift.sdc``", "``constraints/top_b0_func.sdc`` and ``constraints/top_b0_shift.sdc``"
+.. csv-table:: Inputs of the hand-off views
+   :header: View, Input, A0 target, B0 target
+   :widths: 22, 38, 20, 20
 
-No make target writes the netlist or the SPEF. The sign-off command exports them into its output folder of the level
-(``signoff`` under the build path of the level) when it runs, with ``final.pg.v`` beside ``final.v`` for the netlist
-with supply connections. Hand off these exports, because they are the files that sign-off judged. The top has no LEF or
-Liberty view of its own. You take its outline and pins from its DEF, and you time it from its netlist and SPEF with the
-bank's Liberty views.
+   bank GDS, ``final/spc_bank.gds``, ``make gds-bank``, ``make eco-bank``
+   "bank LEF, Liberty", "``final/spc_bank.lef`` and the three ``final/spc_bank_*.lib``", ``make views-bank``, ``make eco-bank``
+   top GDS, ``final/spc_top.gds``, ``make gds-top``, ``make eco-top``
+   "top LEF, Liberty", "``final/spc_top.odb``, written by the hand-off target with the bank's views of the same stepping", ``make route-top``, ``make eco-top``
+   SDC, "``final/spc_bank.odb`` and ``final/spc_top.odb``, written by the hand-off target", "``make route-bank``, ``make route-top``", "``make eco-bank``, ``make eco-top``"
+   "netlist, SPEF", "``signoff/layout/final.v``, ``final.pg.v`` and ``signoff/parasitics/SS.spef``, ``TT.spef``, ``FF.spef``", "``make signoff-bank``, ``make signoff-top``", "``make signoff-bank-b0``, ``make signoff-top-b0``"
+
+The netlists and SPEF are the exports of the sign-off run of each level, because these are the files that sign-off
+judged. Until that run has been made, the hand-off target of its stepping stops at them.
 
 The LEF of the bank carries the outline, the pins with their layers, the supply pins on M6, and obstructions on M1 to
 M6. It leaves the reserved band and the north pin strip open on M6 for the wires of the top. Inside the north pin strip it
 carries the partition's M3 and M5 metal and its V2 to V5 cuts as drawn, as obstructions, and leaves out a pin's own wire for 0.1 um under
 the pin, where the top's wire onto the pin ends. The Liberty views of the
 bank are written from the routed database at each corner with the functional constraints, less the driving cell on the
-clock port (``final/views.sdc``). Each has a ``.clock`` file beside it with the mean clock arrival at the registers of
-the bank, which the tree of the top is balanced against.
+clock port (``final/views.sdc``). Each has a ``.clock`` file beside it in the bank's ``final`` folder with the mean clock
+arrival at the registers of the bank, which the tree of the top is balanced against.
+
+The LEF of the top is written from the routed top and closes M1 to M8, the layers that the top uses, over its whole
+outline. You can route over the block on M9 only. The pins keep their shapes at the edge of the outline, inside these
+obstructions, and the supply pins are the M8 straps. The hand-off target checks that the LEF has as many pins as the
+routed top's DEF. The Liberty views of the top are written the same way as the bank's, one corner in a session of its
+own, from the routed top with the bank's view of the same corner and the functional constraints less the driving cell
+on ``clk`` and ``aclk``. Each is then read in a fresh session, and the target stops if it does not read. The views
+leave out the exceptions that end at an output, which in func are only the bounds on ``scan_out``.
+
+The SDC of each mode is written out of a timing session of the routed level at SS, after extraction and with the clock
+tree propagated. The project's constraints count the port delays from the mean clock arrival at the registers through
+the SDC helper of the sign-off command. In the written file that choice is resolved into a ``-reference_pin`` on the
+clock pin of the register whose arrival lies nearest the mean, so the file reads without the sign-off command. The
+hand-off target reads each written SDC back in a fresh session of the same layout, and stops unless the worst setup,
+hold and transition slack at SS agree with those of the session that wrote it to within 0.1 ps.
+``make handoff-check-cases`` gives that check a file with one port delay changed (``tests/cases/handoff``), which it
+must refuse. The reference pin is chosen at SS and serves the TT and FF corners too, where its arrival can lie off
+the mean of that corner.
 
 The SRAMs have typical Liberty views only, which the constraints derate by 10 % in both directions. Timing figures that
 depend on them are estimates until characterized SRAM views are available. The kit has no layout for the SRAM macros,
-and they are empty cells in the GDS of both levels. The constraints read the SDC helper of the sign-off command to count
-the port delays from the mean register arrival, and can be read only where that command is installed.
+and they are empty cells in the GDS of both levels.
 
 The B0 views are not final, because B0 is not signed off. ``make eco-bank`` and ``make eco-top`` start from the routed
 A0 layouts and read the parasitics of the A0 sign-off of their level. The A0 sign-off of a level must therefore run
-before its ECO. No whole B0 sign-off run has been made yet, and B0 has no exported netlist or SPEF.
+before its ECO, and the B0 sign-off of a level before ``make handoff-b0`` can copy its netlist and SPEF.
 
 Open items
 ----------

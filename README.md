@@ -86,10 +86,11 @@ and 32 GB, run beside the rest. The time of the last run is in signoff/pending a
 | `make dry-run-b0` | the B0 constraints on the A0 layouts and their sign-off parasitics: hold ends, slews and room for each fix |
 | `make eco-bank`, `make eco-top` | the B0 ECO round on each routed A0 level, with GDS, and for the bank its views and abstract |
 | `make signoff-bank-b0`, `make signoff-top-b0` | a whole B0 sign-off run of a level |
+| `make handoff-a0`, `make handoff-b0`, `make handoff` | the hand-off views of a stepping in `build/handoff/a0` or `build/handoff/b0`, or of both: GDS, LEF, Liberty at SS, TT and FF, the netlists and SPEF that sign-off exported, and a plain SDC of each mode for each level (see the integration notes, section Views) |
 | `make signoff` | every level from a clean checkout to GDS, both steppings included, the sign-off command on the four configurations, then the own checks |
 | `make scan-shift`, `make xcheck`, `make flat-timing`, `make clock-figures`, `make targets` | the project's own checks of A0 that the sign-off command does not make |
 | `make eco-checks-bank`, `make eco-checks-top`, `make flat-timing-b0` | the own checks of B0: change budget, moves, hold buffers, transition of every net, flat timing |
-| `make own-check-cases`, `make eco-check-cases` | the known bad inputs that each own check must refuse |
+| `make own-check-cases`, `make eco-check-cases`, `make handoff-check-cases` | the known bad inputs that each own check, and the hand-off SDC check, must refuse |
 | `make unit-cells-bank` | a synthesis that keeps every module, for the cells of each bank unit |
 | `make model` | the Murphi protocol models (Debian package rumur), outside CI |
 
