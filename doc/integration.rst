@@ -217,10 +217,12 @@ bank are written from the routed database at each corner with the functional con
 clock port (``final/views.sdc``). Each has a ``.clock`` file beside it in the bank's ``final`` folder with the mean clock
 arrival at the registers of the bank, which the tree of the top is balanced against.
 
-The LEF of the top is written from the routed top and closes M1 to M8, the layers that the top uses, over its whole
-outline. You can route over the block on M9 only. The pins keep their shapes at the edge of the outline, inside these
-obstructions, and the supply pins are the M8 straps. The hand-off target checks that the LEF has as many pins as the
-routed top's DEF. The Liberty views of the top are written the same way as the bank's, one corner in a session of its
+The LEF of the top is written from the routed top. Along the north, south and west sides, which carry the signal
+pins, a band from the edge to the core (1.08 um at the north, 0.54 um at the others) holds the top's metal and cuts as
+drawn, as obstructions, so that your router can reach each pin from outside the outline. A pin's own net is left out
+there on the pin's layer and width up to 0.1 um beyond the pin. Inside the bands M1 to M7 are closed. M8 carries only
+the supply straps, which are the supply pins, so you can route over the block on M8 between the straps and on M9. The
+hand-off target checks that the LEF has as many pins as the routed top's DEF. The Liberty views of the top are written the same way as the bank's, one corner in a session of its
 own, from the routed top with the bank's view of the same corner and the functional constraints less the driving cell
 on ``clk`` and ``aclk``. Each is then read in a fresh session, and the target stops if it does not read. The views
 leave out the exceptions that end at an output, which in func are only the bounds on ``scan_out``.
@@ -233,7 +235,8 @@ hand-off target reads each written SDC back in a fresh session of the same layou
 hold and transition slack at SS agree with those of the session that wrote it to within 0.1 ps.
 ``make handoff-check-cases`` gives that check a file with one port delay changed (``tests/cases/handoff``), which it
 must refuse. The reference pin is chosen at SS and serves the TT and FF corners too, where its arrival can lie off
-the mean of that corner.
+the mean of that corner. Sign-off chooses it again at each corner, and on the A0 top the written SDC gives 1.1 ps more
+hold slack at FF than sign-off does.
 
 The SRAMs have typical Liberty views only, which the constraints derate by 10 % in both directions. Timing figures that
 depend on them are estimates until characterized SRAM views are available. The kit has no layout for the SRAM macros,
