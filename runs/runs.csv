@@ -78,3 +78,9 @@ bank_signoff_7,2026-12-22,f37e28e,whole sign-off of bank route 7 (SIGNOFF PASS: 
 top_route_14,2026-12-22,64dc2cc,route 13 rebuilt on the bank's planning views with a clock pin stage on the final views (clkbuf_11_0_0_clk to BUFx12f; sign-off slack electrical and clocks pass: setup +4.9 ps hold +7.4 ps),0.0049,,0.0074,,0,
 bank_eco_b0_2,2026-12-22,f37e28e,B0 round on bank route 7 (2 added 3 resized; sign-off slack electrical and frozen pass: setup +53.3 ps hold +5.1 ps at 10 ps),0.0533,,0.0051,,0,
 top_signoff_9,2026-12-22,64dc2cc,whole sign-off of route 14 (SIGNOFF PASS: 29 passed),0.0049,,0.0074,,0,6894.8
+make_signoff_1,2026-12-22,25dc932,make signoff from a clean checkout: A0 of both levels and the own checks (flat -15.2 ps; clock pin 94.3 ps; targets 5 of 7); B0 stopped,,,,,,
+bank_signoff_8,2026-12-22,25dc932,whole sign-off of bank route 7 in make_signoff_1 (SIGNOFF PASS: 29 passed),0.0539,,0.0101,0,0,9836.2
+top_signoff_10,2026-12-22,25dc932,whole sign-off of top route 14 in make_signoff_1 (SIGNOFF PASS: 30 passed),0.0049,,0.0074,,0,6894.8
+top_route_15,2026-12-22,ab13165,route 14's routed layout with the clock pin net rerouted on M6 and M7 (BUFx10) and a routed closure stage with 60 ps of output margin (flow's timer: setup +6.1 ps hold +9.2 ps),0.0061,,0.0092,,0,
+top_signoff_11,2026-12-22,402d87c,whole sign-off of route 15 (SIGNOFF PASS: 30 passed),0.0023,,0.0092,,0,6895.7
+own_checks_5,2026-12-22,402d87c,own checks on bank route 7 and top route 15 (scan shift; four-state reset; flat timing +5.5 ps and +4.1 ps; clock pins 76.2 ps; targets 5 of 7),0.0055,,0.0041,,,
