@@ -4,9 +4,9 @@ Clarkia-SPC integration notes
 Clarkia-SPC is delivered as one hardened top (``spc_top``) that contains eight copies of the bank partition
 (``spc_bank``) in one row. You place it in the shader core with its register-file links facing the register file, and
 you connect its clocks, resets, scan ports and supplies as described here. The ports and their transfer rules are
-specified in "Clarkia-SPC interface". The layouts described here are the bank's route 4 and the top's route 13. Both A0
-levels are signed off (bank_signoff_6, top_signoff_8); what stays open, the B0 stepping included, is listed in section Open items. The items still open are
-listed in section Open items.
+specified in "Clarkia-SPC interface". The layouts described here are the bank's route 7 and the top's route 15. Both A0
+levels are signed off (bank_signoff_8, top_signoff_11). The items still open, the B0 stepping included, are listed in
+section Open items.
 
 Outline and pins
 ----------------
@@ -32,7 +32,7 @@ on each of the two layers at a pitch of 185 nm. The exact pin positions are in t
 
 Over the south 0.39 of the height of each partition (133.38 um) the top runs its east-west buses on M6, and the
 partitions keep that band free of their signals on M6. The band keeps 1,753 free M6 tracks against the 1,775 that the
-specification asks for (own_checks_3), which is an open item. A strip of 2.16 um along the north edge of each partition
+specification asks for (own_checks_5), which is an open item. A strip of 2.16 um along the north edge of each partition
 is also free of partition signals on M6, where the wires of the top drop onto the ``rf_`` pins of the partition.
 
 Clocks
@@ -43,16 +43,16 @@ pin in the middle of the south edge of each partition through a balanced tree in
 partition is delayed until the registers inside it take their edge together with the registers of the strip. The mean
 arrival at the registers, given below, is the reference for the port delays in section Port timing.
 
-.. csv-table:: Mean clk arrival at the registers, from the clk pin (own_checks_4)
+.. csv-table:: Mean clk arrival at the registers, from the clk pin (own_checks_5)
    :header: Corner, Strip registers, Bank registers
    :widths: 20, 40, 40
 
-   SS, 616.6 ps, 613.9 ps
-   TT, 460.6 ps, 464.6 ps
-   FF, 372.0 ps, 379.7 ps
+   SS, 608.5 ps, 613.7 ps
+   TT, 455.6 ps, 464.5 ps
+   FF, 368.5 ps, 379.6 ps
 
-The tree has at most about 95 um of wire between a tree cell and each of its loads, so that no clock pin of the top sees
-more than 84.9 ps at SS (own_checks_4).
+The tree has at most about 95 um of wire between a tree cell and each of its loads. No clock pin of either level sees
+more than 76.2 ps at SS (own_checks_5), within the 80 ps that the B0 stepping holds every net to.
 
 ``aclk`` clocks the AXI4-Lite slave only and enters at the west edge. Your clock controller makes it by dividing ``clk``
 by two, with the rising edges of ``aclk`` aligned with rising edges of ``clk``. The ``aclk`` tree is delayed at its root
@@ -141,14 +141,15 @@ rail for the whole block. Because the drops of the two levels add, the share is 
    :header: Level, Share, VDD, VSS, Run
    :widths: 16, 12, 14, 14, 44
 
-   bank, 1 %, 0.30 %, 0.28 %, bank_signoff_6
-   top, 2 %, 0.95 %, 0.90 %, top_signoff_7
-   both added, 3 %, 1.25 %, 1.18 %, own_checks_4
+   bank, 1 %, 0.30 %, 0.28 %, bank_signoff_8
+   top, 2 %, 0.95 %, 0.90 %, top_signoff_11
+   both added, 3 %, 1.25 %, 1.18 %, own_checks_5
 
 The drop analysis takes each ``fakeram_256x128`` at 4 mW and each ``fakeram_256x64`` at 2.5 mW, which is 21 mW for the
 six SRAMs of a partition and 168 mW for the block. Sign-off of the bank gives 53.4 mW for one partition with the
-activity of its workload run (bank_signoff_6). This is an estimate, because the SRAMs have typical views only. The power
-of the top has not been measured.
+activity of its workload run (bank_signoff_8). Sign-off of the top gives 441.4 mW for the whole block, with each
+partition counted at its own 53.4 mW (top_signoff_11). Both are estimates, because the SRAMs have typical views only
+and the activity comes from runs without cell delays.
 
 Scan
 ----
@@ -166,7 +167,7 @@ through that bank to the ``scan_out`` pin of the same number.
    ``scan_in[132]``, "the AXI slave, 1 chain", ``aclk``
 
 ``scan_out`` is numbered as ``scan_in`` and is not specified while ``scan_en`` is 0. In the current layouts the 16
-chains of a bank hold 768 to 772 flops each, and the 133 chains of the top hold 85 to 876 flops (own_checks_4).
+chains of a bank hold 768 to 772 flops each, and the 133 chains of the top hold 85 to 876 flops (own_checks_5).
 ``scan_en`` also drives the test enable of each clock gate, which lets gated registers shift while it is 1.
 
 For shift, set ``scan_en`` to 1, hold both resets high, and run ``clk`` and ``aclk`` as separate 10 ns clocks with
@@ -255,8 +256,7 @@ The following open items affect integration. Each stands in ``signoff/pending`` 
    :header: Item, State, Run
    :widths: 20, 60, 20
 
-   A0 top, "The top signs off (top_signoff_8), but the project's own checks below do not all pass on it.", top_signoff_8
-   flat setup, "Flat timing misses setup by 22.9 ps at SS on ``sch_error_valid``, which the top alone meets; the flat port reference is a gated register inside a bank whose early arrival lies 45 ps before the mean.", own_checks_4
-   M6 band, "The band keeps 1,753 free tracks against 1,775.", own_checks_4
-   clock pins, "49 clock pins of both levels are over 80 ps at SS (worst 84.8 ps), which B0 may not change since the trees are frozen.", own_checks_4
-   B0, "Neither level is signed off. The bank keeps six SRAM clock pins at up to 83.1 ps against 80 ps. After its first round on route 13 the top meets hold at B0's margin and the freeze, misses setup by 3.9 ps at one endpoint, and 190 pins stay over 80 ps.", "bank_eco_b0_1, top_eco_b0_4"
+   A0 top, "The top signs off (top_signoff_11). Flat timing and the clock figures pass on it (own_checks_5), but two targets below miss.", "top_signoff_11, own_checks_5"
+   M6 band, "The band keeps 1,753 free tracks against 1,775.", own_checks_5
+   port nets, "``l1_req_data[48]`` reaches 81.5 ps at SS against 80 ps, and 25 ``rf_spill_data`` inputs of bank 2 keep 9.6 to 10.0 ps of hold against the 10 ps that the A0 flow aims at.", own_checks_5
+   B0, "Neither level is signed off; the figures and causes stand in ``signoff/pending``.", "bank_eco_b0_2, top_eco_b0_5"

@@ -16,57 +16,55 @@ routed top of route 13 is in [doc/images/top_routed.png](doc/images/top_routed.p
 
 ## Status
 
-This is the A0 stepping. The layouts are now the bank's route 7 and the top's route 14, which the make flow of commit
-64dc2cc built in a clean build folder at 4 threads. Route 7 is route 4 with the six SRAM clock buffers resized on
-the routed layout (bank_route_7); route 14 is route 13, rebuilt file for file up to its routed DEF on the bank's
-planning views (route 4's), with one clock buffer resized on the routed layout against the bank's final views
-(top_route_14). The bank signs off on route 7 (bank_signoff_7, SIGNOFF PASS). The top signs off on
-route 14 (top_signoff_9, SIGNOFF PASS: setup +4.9 ps, hold +7.4 ps). The table of targets below still gives
-route 4's and route 13's figures, except where a row names a later run. The project's
-own checks were not run on route 7 and route 14, and do not all pass on route 4 with route 13 (see below), so the
-A0 closure is not complete. The B0 stepping is not signed off at either level. The RTL is frozen at commit
-2e37934. A whole `make signoff` from a clean checkout has not been run. The figures below come from the runs
-named in each row, whose commits runs/runs.csv gives.
+This is the A0 stepping, with the B0 stepping by ECO not yet signed off. The layouts are the bank's route 7 and the
+top's route 15. Route 15 is route 14 with two stages on the routed layout: the clock pin stage now routes the resized
+driver's net again on M6 and M7 and checks it on the new wires, and a closure stage repairs the top's outputs
+against a margin for flat timing (top_route_15). Both levels sign off on their whole runs: the bank in
+bank_signoff_8 and the top in top_signoff_11 (SIGNOFF PASS, setup +2.3 ps, hold +9.2 ps). On these layouts the own
+checks pass for scan shift, four-state reset, flat timing (+5.5 ps and +4.1 ps) and the clock figures (worst clock
+pin 76.2 ps); two targets miss (own_checks_5): the M6 band is 22 tracks short, and 26 top port nets miss 80 ps or
+10 ps of hold by up to 1.5 ps and 0.4 ps. So A0 closure is not complete. The RTL is frozen at commit 2e37934.
+
+One `make signoff` from a clean checkout ran at 25dc932 (make_signoff_1): it built both levels and signed off A0 in
+1 h 27 min, on route 14, whose clock pin and flat timing the own checks failed. It was stopped at the B0 sign-off
+runs, so no make signoff has yet judged all four configurations. The figures below come from the runs named in each
+row, whose commits runs/runs.csv gives.
 
 | Level | Layout | Sign-off | Open |
 |---|---|---|---|
-| bank | route 7: route 4 with its six SRAM clock buffers resized on the routed layout (BUFx4f to BUFx6f), GDS without timestamps, LEF, Liberty at SS, TT and FF | SIGNOFF PASS in `bank_signoff_7`, the whole run on this GDS (28 checks pass): setup +53.9 ps, hold +10.1 ps | none of its own |
-| top | route 14: route 13's placement, trees and routing, with clkbuf_11_0_0_clk resized to BUFx12f against the final bank views; 0 router faults | slack, electrical and clocks pass (top_route_14): SIGNOFF PASS in `top_signoff_9`, the whole run on this GDS (29 checks pass): setup +4.9 ps, hold +7.4 ps | own checks not run on it; on route 13: flat setup -22.9 ps at `sch_error_valid`, M6 band 22 tracks short, one port net at 81.5 ps |
-| bank B0 | ECO round on route 7: 2 cells added, 3 resized, none moved | slack, electrical and frozen pass (bank_eco_b0_2): setup +53.3 ps, hold +5.1 ps at 10 ps of margin | whole B0 run not made |
-| top B0 | ECO round 1 on route 13, not yet run on route 14: 520 cells resized (0.91 %), largest move 1.97 um | slack, electrical and frozen only (top_eco_b0_4): setup -3.9 ps at one endpoint, hold +5.2 ps at 10 ps, frozen met | setup at the L1 gather from bank 0; 190 pins over 80 ps at SS after the round |
+| bank | route 7: route 4 with its six SRAM clock buffers resized on the routed layout (BUFx4f to BUFx6f) | SIGNOFF PASS in `bank_signoff_8` (and `bank_signoff_7`), 29 checks: setup +53.9 ps, hold +10.1 ps | none of its own |
+| top | route 15: route 14's placement, trees and routing, `clkbuf_11_0_0_clk` resized to BUFx10 with its net on M6 and M7, and a routed closure stage; 0 router faults | SIGNOFF PASS in `top_signoff_11`, 30 checks: setup +2.3 ps, hold +9.2 ps | M6 band 22 tracks short; 26 port nets (own_checks_5) |
+| bank B0 | ECO round on route 7: 2 cells added, 3 resized, none moved | slack, electrical and frozen pass (bank_eco_b0_2): setup +53.3 ps, hold +5.1 ps at 10 ps of margin | whole B0 run: see signoff/pending |
+| top B0 | ECO round on route 15 | see signoff/pending | setup and slews after the round |
 
-Every open item stands in [signoff/pending](signoff/pending) with its figure and cause. The own checks on route 4
-with route 12 and route 13 (own_checks_4): the scan shift and the four-state reset pass; flat timing passes on route
-12 and misses setup by 22.9 ps at one output of the scheduler link on route 13, where the top alone meets it; 49 clock
-pins are over the 80 ps that B0 holds every net to, the bank's SRAM clock pins among them; the M6 band and one port
-net miss their targets.
+Every open item stands in [signoff/pending](signoff/pending) with its figure and cause.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5 % OCV | 1.111 ns | bank +53.9 ps; top +9.7 ps; flat -22.9 ps at one output (route 12: +1.2 ps) | bank_signoff_6, top_signoff_8, own_checks_4 |
-| Hold at SS and FF, 5 ps uncertainty (A0) | met | bank +10.1 ps; top +8.9 ps; flat +6.6 ps | bank_signoff_6, top_signoff_8, own_checks_4 |
+| Core clock at SS, 0.63 V, 100 C, 5 % OCV | 1.111 ns | bank +53.9 ps; top +2.3 ps; flat +5.5 ps | bank_signoff_8, top_signoff_11, own_checks_5 |
+| Hold at SS and FF, 5 ps uncertainty (A0) | met | bank +10.1 ps; top +9.2 ps; flat +4.1 ps | bank_signoff_8, top_signoff_11, own_checks_5 |
 | Hold at SS and FF, 10 ps uncertainty (B0) | met | bank B0 +5.1 ps; top B0 +5.2 ps; flat -1.5 ps at the scheduler outputs (on route 12's round) | bank_eco_b0_1, top_eco_b0_4, own_checks_4 |
-| AXI4-Lite clock, scan shift clock | 450 MHz divided, 100 MHz | met in the func and shift modes at both levels | bank_signoff_6, top_signoff_8 |
-| Max data transition (A0) | 110 ps | bank 83.1 ps; top 99.2 ps | bank_signoff_6, top_signoff_8 |
+| AXI4-Lite clock, scan shift clock | 450 MHz divided, 100 MHz | met in the func and shift modes at both levels | bank_signoff_8, top_signoff_11 |
+| Max data transition (A0) | 110 ps | bank 80.6 ps; top 99.2 ps | bank_signoff_8, top_signoff_11 |
 | Max data transition (B0) | 80 ps | bank B0: data nets met, 6 SRAM clock pins at 83.1 ps; top B0: 190 pins over at SS after its round, worst 136.8 ps | bank_eco_b0_1, top_eco_b0_4 |
 | B0 change budget, moves, hold buffers | 4 % of cells, 2 um, 10 % of area | bank 0.01 %, 0 um, 6.94 %; top 0.91 %, 1.97 um (route 13); hold buffers of the top 7.29 % (route 12) | own_checks_4, top_eco_b0_4 |
-| Port budgets | 445, 500, 610 and 1,100 ps | in the constraints of both levels, checked by `constrained` | bank_signoff_6, top_signoff_8 |
-| SLVT share of cells | at most 32 % | 0 % | own_checks_4 |
-| Hold buffers (A0) | under 8 % of cell area | 6.96 % (bank 6.94 %, top 7.29 %) | own_checks_4 |
-| Partition utilization | 50 % | 51.9 % | bank_signoff_6, own_checks_4 |
-| Channels between partitions | at most 12 um | 10.1 um | own_checks_4 |
-| Free M6 tracks in the reserved band | a third, 1,775 of 5,324 | 1,753 | own_checks_4 |
-| SRAM inputs and port nets | 80 ps, 10 ps of hold | 1 of 9,331 top port nets over: `l1_req_data[48]` at 81.5 ps | own_checks_4 |
-| Static drop per rail, both levels added | at most 3 % (1 % bank, 2 % top) | 1.25 % VDD, 1.18 % VSS (bank 0.30 and 0.28 %, top 0.95 and 0.90 %) | bank_signoff_6, top_signoff_8, own_checks_4 |
-| Clock pins (B0 holds every net to 80 ps) | 80 ps | 49 clk pins over at SS, worst 84.8 ps; none at TT or FF; aclk 53.9 ps | own_checks_4 |
-| Fill latency of a register held on chip | at most 8 cycles | 7 | bank_signoff_6 |
-| Bank operations per cycle | at least 1.0 | 1.012 | bank_signoff_6 |
-| Registers per cycle on resume and park | at least 8.0 | 8.0 and 8.0 | top_signoff_8 |
-| Mutants caught | 85 % of 30, 70 % of 20 in control | bank 30 and 20; top 28 and 20 | bank_signoff_6, top_signoff_8 |
+| Port budgets | 445, 500, 610 and 1,100 ps | in the constraints of both levels, checked by `constrained` | bank_signoff_8, top_signoff_11 |
+| SLVT share of cells | at most 32 % | 0 % | own_checks_5 |
+| Hold buffers (A0) | under 8 % of cell area | 6.96 % (bank 6.94 %, top 7.29 %) | own_checks_5 |
+| Partition utilization | 50 % | 51.9 % | own_checks_5 |
+| Channels between partitions | at most 12 um | 10.1 um | own_checks_5 |
+| Free M6 tracks in the reserved band | a third, 1,775 of 5,324 | 1,753 (missed) | own_checks_5 |
+| SRAM inputs and port nets | 80 ps, 10 ps of hold | missed on 26 of 9,331 top port nets: `l1_req_data[48]` at 81.5 ps, 25 inputs with 9.6 to 10.0 ps of hold; the bank's all met | own_checks_5 |
+| Static drop per rail, both levels added | at most 3 % (1 % bank, 2 % top) | 1.25 % VDD, 1.18 % VSS (bank 0.30 and 0.28 %, top 0.95 and 0.90 %) | own_checks_5 |
+| Clock pins (B0 holds every net to 80 ps) | 80 ps | met: worst 76.2 ps at SS, 65.0 at TT, 60.9 at FF; aclk 53.9 ps | own_checks_5 |
+| Fill latency of a register held on chip | at most 8 cycles | 7 | bank_signoff_8 |
+| Bank operations per cycle | at least 1.0 | 1.012 | bank_signoff_8 |
+| Registers per cycle on resume and park | at least 8.0 | 8.0 and 8.0 | top_signoff_11 |
+| Mutants caught | 85 % of 30, 70 % of 20 in control | bank 30 and 20; top 28 and 20 (one equivalence proof of the top's survivors was stopped for memory) | bank_signoff_8, top_signoff_11 |
 | Cells at 256 granule rows | 25,000 a bank, 15,000 top (planned) | 43,003 synthesized standard cells a bank and 16,770 in the top's logic (71,172 and 57,410 placed, without taps and fill, on route 4 and route 12) | bank_signoff_6, top_route_12 |
-| SRAM macros | 48 | 48 | top_signoff_8 |
+| SRAM macros | 48 | 48 | top_signoff_11 |
 
 ## Using the repository
 
@@ -82,7 +80,7 @@ and 32 GB, run beside the rest. The landing of 0919d30 ran it in 19.3 minutes (c
 | `make place-bank`, `make place-top` | synthesis, floorplan, scan, grid and placement of a level |
 | `make route-bank`, `make gds-bank`, `make views-bank` | the bank's clock tree, routing, GDS, and its LEF and Liberty views with the mean register clock arrival of each corner |
 | `make route-top`, `make gds-top` | the top's clock trees, routing and merged GDS |
-| `make signoff-bank`, `make signoff-top` | a whole A0 sign-off run of a level (40 minutes to 2.5 hours, up to 45 GB) |
+| `make signoff-bank`, `make signoff-top` | a whole A0 sign-off run of a level (23 and 47 minutes at 10 threads in make_signoff_1; a top run peaks near 40 GB) |
 | `make dry-run-b0` | the B0 constraints on the A0 layouts and their sign-off parasitics: hold ends, slews and room for each fix |
 | `make eco-bank`, `make eco-top` | the B0 ECO round on each routed A0 level, with GDS, and for the bank its views and abstract |
 | `make signoff-bank-b0`, `make signoff-top-b0` | a whole B0 sign-off run of a level |
