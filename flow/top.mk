@@ -194,7 +194,7 @@ doc/images/top_placed.png: $(TOP_BUILD)/place/spc_top.def flow/top/picture.tcl
 picture-top-routed: doc/images/top_routed.png
 
 doc/images/top_routed.png: $(TOP_BUILD)/final/spc_top.def flow/top/picture.tcl
-	mkdir -p $(@D)
+	mkdir -p $(@D) $(TOP_SCRATCH)
 	QT_QPA_PLATFORM=offscreen BANK_LEF=$(BANK_LEF) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_ROUTED=1 \
 		openroad -no_splash -exit flow/top/picture.tcl > $(TOP_SCRATCH)/picture_routed.log 2>&1
 

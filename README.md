@@ -11,8 +11,8 @@ AXI4-Lite registers, 48 SRAM macros in all.
 
 ![The routed bank partition](doc/images/bank_routed.png)
 
-The picture shows the routed bank partition, drawn by `make picture-bank-routed` from the layout of route 4, which differs from route 7 only in six clock buffers and their wires. The
-routed top of route 13 is in [doc/images/top_routed.png](doc/images/top_routed.png).
+The picture shows the routed bank partition of route 7, drawn by `make picture-bank-routed`. The routed top of
+route 15 is in [doc/images/top_routed.png](doc/images/top_routed.png), drawn by `make picture-top-routed`.
 
 ## Status
 
