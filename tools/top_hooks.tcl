@@ -14,3 +14,8 @@ proc repair_routed_thorough {setup_margin hold_margin rules drc_report} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -all_gains -more_rounds \
         -extract_args "-ext_model_file $rules" -route_args "-output_drc $drc_report"
 }
+
+# Bound the routed length of one net, in um, for the routers that follow
+proc bound_net_length {net length} {
+    set_net_routing -max_length $length $net
+}
