@@ -84,3 +84,5 @@ top_signoff_10,2026-12-22,25dc932,whole sign-off of top route 14 in make_signoff
 top_route_15,2026-12-22,ab13165,route 14's routed layout with the clock pin net rerouted on M6 and M7 (BUFx10) and a routed closure stage with 60 ps of output margin (flow's timer: setup +6.1 ps hold +9.2 ps),0.0061,,0.0092,,0,
 top_signoff_11,2026-12-22,402d87c,whole sign-off of route 15 (SIGNOFF PASS: 30 passed),0.0023,,0.0092,,0,6895.7
 own_checks_5,2026-12-22,402d87c,own checks on bank route 7 and top route 15 (scan shift; four-state reset; flat timing +5.5 ps and +4.1 ps; clock pins 76.2 ps; targets 5 of 7),0.0055,,0.0041,,,
+bank_b0_signoff_1,2026-12-22,402d87c,whole sign-off of the B0 bank (29 passed; record failed: no row in runs/signoff.csv yet),0.0533,,0.0051,,0,9836.3
+bank_b0_signoff_2,2026-12-22,402d87c,whole sign-off of the B0 bank with --record (SIGNOFF PASS: 29 passed),0.0533,,0.0051,,0,9836.3

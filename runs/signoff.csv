@@ -13,6 +13,20 @@ bank,setup_slack_ns,0.053867
 bank,synth_cells,43003
 bank,timed_endpoints,52504
 bank,wire_length_um,609877
+bank_b0,bench_fill_latency_cycles,7
+bank_b0,bench_ops_per_cycle,1.012
+bank_b0,cell_area_um2,9836.25
+bank_b0,core_area_um2,32708.9
+bank_b0,die_area_um2,33653.5
+bank_b0,excepted_endpoints,0
+bank_b0,exceptions,3
+bank_b0,hold_slack_ns,0.005117
+bank_b0,period_ns,1.111
+bank_b0,power_mw,53.3737
+bank_b0,setup_slack_ns,0.053273
+bank_b0,synth_cells,43003
+bank_b0,timed_endpoints,52504
+bank_b0,wire_length_um,609883
 top,bench_cycles,2720
 top,bench_park_regs_per_cycle,8
 top,bench_resume_regs_per_cycle,8
