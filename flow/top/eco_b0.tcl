@@ -8,8 +8,18 @@ set eco_max_move 2
 set eco_hold_batches 8
 set eco_setup_margin 20
 set eco_insert_buffers 0
+set eco_length_growth 1.2
+set eco_length_slack 5
 
 # Read the banks' views and the constraints with the trees built, the scan enable free for hold repair
+# The SLVT cells are read as well. A change of threshold flavour keeps a cell's footprint and pins, so it mends a
+# slow driver without moving a cell or routing a wire again; the A0 layouts hold no SLVT cell, against the
+# specification's bar of 32 %.
+foreach corner $corners {
+    foreach lib [lsearch -all -inline -not -glob [corner_libs $corner SL] *fakeram*] { read_liberty -corner $corner $lib }
+}
+# Gaps beside SLVT cells take SLVT fillers, since the fill must match its neighbours' implant.
+lappend filler_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 read_bank_views
 keep_port_buffers
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -89,41 +99,53 @@ proc net_slew {net} {
     return $worst
 }
 
-# Upsize the drivers of slow data nets first
+# Upsize the drivers of slow data nets
 # Most of these nets start in the crowded strip, where a larger driver fits more often than a new buffer.
-# Each driver takes the smallest equivalent cell that brings its net under the aim, or stays as it is.
-set slew_aim [expr {80.0 * (100 - $eco_slew_margin) / 100}]
-set upsized 0
-foreach net [slow_data_nets $slew_aim] {
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1} continue
-    set inst [get_property $driver instance]
-    set original [lindex [get_lib_cells */[get_property $inst ref_name]] 0]
-    set original_area [get_property $original area]
-
-    # List the equivalents of at least its area that the flow may use, smallest first
-    set candidates {}
-    foreach cell [sta::find_equiv_cells $original] {
-        set name [get_name $cell]
-        set area [get_property $cell area]
-        if {$name eq [get_name $original] || $area < $original_area} continue
-        set barred 0
-        foreach pattern $dont_use_cells { if {[string match $pattern $name]} { set barred 1 } }
-        if {$barred} continue
-        lappend candidates [list $area $cell]
-    }
-
-    # Take the first that brings the net under the aim
-    set fixed 0
-    foreach candidate [lsort -real -index 0 $candidates] {
-        if {[catch {replace_cell $inst [lindex $candidate 1]}]} break
-        if {[net_slew $net] <= $slew_aim} {
-            set fixed 1
-            break
+# Each driver takes the smallest equivalent cell that brings its net under the aim without taking its own input
+# nets over the aim or past their slew before, or stays as it is. Returns the layout names of the upsized cells.
+proc upsize_slow_drivers {aim} {
+    global dont_use_cells
+    set upsized {}
+    foreach net [slow_data_nets $aim] {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set inst [get_property $driver instance]
+        set original [lindex [get_lib_cells */[get_property $inst ref_name]] 0]
+        set original_area [get_property $original area]
+        set inputs {}
+        foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+            set input_net [get_nets -quiet -of_objects $pin]
+            if {[llength $input_net]} { lappend inputs $input_net [expr {max($aim, [net_slew $input_net])}] }
         }
+
+        # List the equivalents of at least its area that the flow may use, smallest first
+        set candidates {}
+        foreach cell [sta::find_equiv_cells $original] {
+            set name [get_name $cell]
+            set area [get_property $cell area]
+            if {$name eq [get_name $original] || $area < $original_area} continue
+            set barred 0
+            foreach pattern $dont_use_cells { if {[string match $pattern $name]} { set barred 1 } }
+            if {$barred} continue
+            set flavour [lsearch -exact {R L SL} [regsub {^.*_ASAP7_75t_} $name {}]]
+            lappend candidates [list $area $flavour $cell]
+        }
+
+        # Take the first that brings the net under the aim, a change of flavour before a larger cell
+        set fixed 0
+        foreach candidate [lsort -real -index 0 [lsort -integer -index 1 $candidates]] {
+            if {[catch {replace_cell $inst [lindex $candidate 2]}]} break
+            if {[net_slew $net] > $aim} continue
+            set fixed 1
+            foreach {input_net bound} $inputs { if {[net_slew $input_net] > $bound} { set fixed 0 } }
+            if {$fixed} break
+        }
+        if {$fixed} { lappend upsized [[sta::sta_to_db_inst $inst] getName] } else { replace_cell $inst $original }
     }
-    if {$fixed} { incr upsized } else { replace_cell $inst $original }
+    return $upsized
 }
+set slew_aim [expr {80.0 * (100 - $eco_slew_margin) / 100}]
+set upsized [llength [upsize_slow_drivers $slew_aim]]
 puts "eco: $upsized drivers upsized"
 report_eco_timing "after upsizing"
 
@@ -239,10 +261,19 @@ foreach inst [concat $moved $reshaped] {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
     }
 }
+# Each net taken out keeps a bound on its new length. Routed again without one, in a top whose global routes overflow in
+# places, nets came back up to three times as long (net29784 from 33 to 104 um, 156.8 ps at load_slew43641/A
+# by sign-off, top_eco_b0_5).
+set bounded 0
 dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {[$net getWire] eq "NULL"} continue
+    set length [expr {[[$net getWire] getLength] / double($units)}]
+    odb::dbWire_destroy [$net getWire]
+    if {[$net getSigType] in {CLOCK RESET SCAN}} continue
+    bound_net_length [sta::db_net_to_sta $net] [expr {$eco_length_growth * $length + $eco_length_slack}]
+    incr bounded
 }
-puts "eco: wires of [dict size $touched] nets taken out"
+puts "eco: wires of [dict size $touched] nets taken out, $bounded of them bounded in length"
 
 # Route the touched nets again
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
@@ -262,6 +293,34 @@ write_verilog $out/$design.v
 set saved 1
 puts "== saved $out/$design.odb"
 
+# Time the routed result at both corners on extracted wires
+extract_for_timing $platform_dir/rcx_patterns.rules
+constrain_propagated 0
+report_eco_timing "after the round"
+
+# Count the changes and moves against the A0 layout
+set changes {}
+set largest_move 0.0
+set moved {}
+dict for {name record} $start {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        dict set changes $name removed
+        continue
+    }
+    lassign $record master x y
+    if {[[$inst getMaster] getName] ne $master} { dict set changes $name resized }
+    lassign [$inst getLocation] new_x new_y
+    set move [expr {hypot($new_x - $x, $new_y - $y) / $units}]
+    if {$move > 0} { lappend moved $inst }
+    set largest_move [expr {max($largest_move, $move)}]
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER" && ![dict exists $start [$inst getName]]} {
+        dict set changes [$inst getName] added
+    }
+}
+
 # Write the changes, one cell a line
 set counts {added 0 resized 0 removed 0}
 set listing [open $out/changes.txt w]
@@ -274,10 +333,6 @@ dict for {name kind} $changes {
 }
 close $listing
 
-# Time the routed result at both corners on extracted wires
-extract_for_timing $platform_dir/rcx_patterns.rules
-constrain_propagated 0
-report_eco_timing "after the round"
 foreach corner $corners {
     report_checks -scenes $corner -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 \
         > $out/setup_$corner.rpt
