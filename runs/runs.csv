@@ -86,5 +86,5 @@ top_signoff_11,2026-12-22,402d87c,whole sign-off of route 15 (SIGNOFF PASS: 30 p
 own_checks_5,2026-12-22,402d87c,own checks on bank route 7 and top route 15 (scan shift; four-state reset; flat timing +5.5 ps and +4.1 ps; clock pins 76.2 ps; targets 5 of 7),0.0055,,0.0041,,,
 bank_b0_signoff_1,2026-12-22,402d87c,whole sign-off of the B0 bank (29 passed; record failed: no row in runs/signoff.csv yet),0.0533,,0.0051,,0,9836.3
 bank_b0_signoff_2,2026-12-22,402d87c,whole sign-off of the B0 bank with --record (SIGNOFF PASS: 29 passed),0.0533,,0.0051,,0,9836.3
-top_eco_b0_5,2026-12-22,97985bb,B0 round on route 15 with SLVT swaps (770 resized 1.34 %; sign-off slack electrical frozen: setup +8.3 ps hold +4.2 ps at 10 ps; 108 pins over 80 ps at SS; worst 156.8 ps),0.0083,,0.0042,,0,
+top_eco_b0_5,2026-12-22,402d87c,B0 round on route 15 with SLVT swaps (770 resized 1.34 %; sign-off slack electrical frozen: setup +8.3 ps hold +4.2 ps at 10 ps; 108 pins over 80 ps at SS; worst 156.8 ps),0.0083,,0.0042,,0,
 top_eco_b0_6,2026-12-22,97985bb,B0 round on route 15 with rerouted nets bounded in length (770 resized 1.34 %; sign-off slack electrical frozen: setup +4.1 ps hold +4.1 ps at 10 ps; 101 pins over 80 ps at SS; worst 105.3 ps),0.0041,,0.0041,,0,

@@ -28,7 +28,8 @@ change of flavour keeps a cell's footprint, pins and wires. The passes were drop
 by the memory guard beside a sign-off run, and two later ones stopped on a placement check, a taken-back cell
 overlapping its neighbour, whose cause was not found.
 
-The round that was judged (``make eco-top`` in the build of 402d87c, with the parasitics of top_signoff_11) reads
+The round that was judged (``make eco-top`` in the build of 402d87c with the round script of 97985bb less its bound on
+rerouted lengths, and the parasitics of top_signoff_11) reads
 the SLVT Liberty as well, tries a change of flavour before a larger cell, keeps a driver only where its input nets
 stay under the aim or under their slew before, and puts SLVT fillers beside SLVT cells::
 
