@@ -13,7 +13,8 @@ since the top's hook file changed; every stage's DEF came out the same as before
     eco: wires of 334 nets taken out, 334 of them bounded in length
     eco: after the round, SS setup -6.2 ps hold 34.6 ps, FF setup 212.1 ps hold 4.0 ps, 305 pins over their slew limits
 
-``net29784`` now comes back at 33.4 um. Sign-off's slack, electrical and frozen items (6 threads,
+Of the 770 resized cells, 437 became SLVT cells (0.76 % of the top's 57,418, against the bar of 32 %), counted from
+the round's list of changes. ``net29784`` now comes back at 33.4 um. Sign-off's slack, electrical and frozen items (6 threads,
 ``runs/excerpts/top_eco_b0_6.txt``)::
 
     PASS  frozen       6 of 6 items passed, 152 s

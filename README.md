@@ -16,7 +16,7 @@ route 15 is in [doc/images/top_routed.png](doc/images/top_routed.png), drawn by 
 
 ## Status
 
-This is the A0 stepping, with the B0 stepping by ECO not yet signed off. The layouts are the bank's route 7 and the
+This is the A0 stepping and the B0 stepping by ECO. The B0 bank signs off (bank_b0_signoff_2); the B0 top does not. The layouts are the bank's route 7 and the
 top's route 15. Route 15 is route 14 with two stages on the routed layout: the clock pin stage now routes the resized
 driver's net again on M6 and M7 and checks it on the new wires, and a closure stage repairs the top's outputs
 against a margin for flat timing (top_route_15). Both levels sign off on their whole runs: the bank in
@@ -34,8 +34,8 @@ row, whose commits runs/runs.csv gives.
 |---|---|---|---|
 | bank | route 7: route 4 with its six SRAM clock buffers resized on the routed layout (BUFx4f to BUFx6f) | SIGNOFF PASS in `bank_signoff_8` (and `bank_signoff_7`), 29 checks: setup +53.9 ps, hold +10.1 ps | none of its own |
 | top | route 15: route 14's placement, trees and routing, `clkbuf_11_0_0_clk` resized to BUFx10 with its net on M6 and M7, and a routed closure stage; 0 router faults | SIGNOFF PASS in `top_signoff_11`, 30 checks: setup +2.3 ps, hold +9.2 ps | M6 band 22 tracks short; 26 port nets (own_checks_5) |
-| bank B0 | ECO round on route 7: 2 cells added, 3 resized, none moved | slack, electrical and frozen pass (bank_eco_b0_2): setup +53.3 ps, hold +5.1 ps at 10 ps of margin | whole B0 run: see signoff/pending |
-| top B0 | ECO round on route 15 | see signoff/pending | setup and slews after the round |
+| bank B0 | ECO round on route 7: 2 cells added, 3 resized, none moved | SIGNOFF PASS in `bank_b0_signoff_2`, 29 checks: setup +53.3 ps, hold +5.1 ps at 10 ps, worst slew 75.5 ps, frozen met | none |
+| top B0 | ECO round on route 15: 770 cells resized (1.34 %), largest move 1.94 um, SLVT swaps, rerouted nets bounded in length | slack, electrical and frozen only (top_eco_b0_6): setup +4.1 ps, hold +4.1 ps at 10 ps, frozen met | 101 pins over 80 ps at SS, worst 105.3 ps; no whole top_b0 run |
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure and cause.
 
@@ -45,13 +45,13 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure and
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5 % OCV | 1.111 ns | bank +53.9 ps; top +2.3 ps; flat +5.5 ps | bank_signoff_8, top_signoff_11, own_checks_5 |
 | Hold at SS and FF, 5 ps uncertainty (A0) | met | bank +10.1 ps; top +9.2 ps; flat +4.1 ps | bank_signoff_8, top_signoff_11, own_checks_5 |
-| Hold at SS and FF, 10 ps uncertainty (B0) | met | bank B0 +5.1 ps; top B0 +5.2 ps; flat -1.5 ps at the scheduler outputs (on route 12's round) | bank_eco_b0_1, top_eco_b0_4, own_checks_4 |
+| Hold at SS and FF, 10 ps uncertainty (B0) | met | bank B0 +5.1 ps; top B0 +4.1 ps; flat timing of B0 not run on these rounds | bank_b0_signoff_2, top_eco_b0_6 |
 | AXI4-Lite clock, scan shift clock | 450 MHz divided, 100 MHz | met in the func and shift modes at both levels | bank_signoff_8, top_signoff_11 |
 | Max data transition (A0) | 110 ps | bank 80.6 ps; top 99.2 ps | bank_signoff_8, top_signoff_11 |
-| Max data transition (B0) | 80 ps | bank B0: data nets met, 6 SRAM clock pins at 83.1 ps; top B0: 190 pins over at SS after its round, worst 136.8 ps | bank_eco_b0_1, top_eco_b0_4 |
-| B0 change budget, moves, hold buffers | 4 % of cells, 2 um, 10 % of area | bank 0.01 %, 0 um, 6.94 %; top 0.91 %, 1.97 um (route 13); hold buffers of the top 7.29 % (route 12) | own_checks_4, top_eco_b0_4 |
+| Max data transition (B0) | 80 ps | bank B0 75.5 ps; top B0: 101 pins over at SS (9 at TT, 7 at FF), worst 105.3 ps | bank_b0_signoff_2, top_eco_b0_6 |
+| B0 change budget, moves, hold buffers | 4 % of cells, 2 um, 10 % of area | bank 0.01 %, 0 um, 6.94 % (own check); top 1.34 %, 1.94 um by the round's own count, its own checks not run | bank_b0_signoff_2, top_eco_b0_6 |
 | Port budgets | 445, 500, 610 and 1,100 ps | in the constraints of both levels, checked by `constrained` | bank_signoff_8, top_signoff_11 |
-| SLVT share of cells | at most 32 % | 0 % | own_checks_5 |
+| SLVT share of cells | at most 32 % | A0 0 %; B0 top 437 of 57,418 cells (0.76 %), the bank none | own_checks_5, top_eco_b0_6 |
 | Hold buffers (A0) | under 8 % of cell area | 6.96 % (bank 6.94 %, top 7.29 %) | own_checks_5 |
 | Partition utilization | 50 % | 51.9 % | own_checks_5 |
 | Channels between partitions | at most 12 um | 10.1 um | own_checks_5 |
