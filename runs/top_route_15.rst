@@ -51,5 +51,12 @@ The repair resized 12 cells for setup (6 endpoints) and 14 for hold in two round
 of ab13165 gave the same final DEF as the trial (MD5 ``d74f0693530f2808bcbeea1d603d4b1d``; clock pin stage
 ``c32a218030cb56049ed06f7f18cc54d7``). Floorplan to detailed route are route 14's, file for file.
 
-The margin of 60 ps is the gap that route 14 showed between the top alone and flat timing on this output (27.5 ps
-against -15.2 ps, 42.7 ps), with room for the closure's own changes.
+The margin of 60 ps covers the gap that route 14 showed between the top alone and flat timing on this output, 27.5
+ps by the flow's timer against -15.2 ps flat on sign-off's parasitics (about 43 ps), with room for the closure's own
+changes.
+
+Results. The whole sign-off of route 15, top_signoff_11, gives SIGNOFF PASS: setup +2.3 ps, hold +9.2 ps; its
+output_setup item now reads +96.8 ps at ``sch_error_valid``. The own checks on it (own_checks_5): flat timing passes
+(setup +5.5 ps, hold +4.1 ps), and so do the clock figures (worst clock pin 76.2 ps at SS). The closure's hold repair
+left 25 ``rf_spill_data`` inputs of bank 2 at 9.6 to 10.0 ps of hold by sign-off, under the port nets' 10 ps aim, which
+route 14 met.
