@@ -7,7 +7,7 @@ with the parasitics of bank_signoff_8: 2 cells added, 3 resized, none moved) was
 
 The first whole run (bank_b0_signoff_1, ``make signoff-bank-b0``, 19:46 to 20:02 UTC) passed 29 checks and failed
 the record item alone: ``runs/signoff.csv has no row for bank_b0: run once with --record, and commit it``. The
-second, the same command with ``--record`` (20:04 to 20:27), wrote the configuration's figures to
+second, the same command with ``--record`` (20:04 to 20:23), wrote the configuration's figures to
 ``runs/signoff.csv`` (``runs/excerpts/bank_b0_signoff_2.txt``)::
 
     PASS  frozen       6 of 6 items passed, 196 s
