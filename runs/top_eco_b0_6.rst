@@ -41,5 +41,17 @@ The A0 column counts nets, from the scratch timing session of route 14 described
 A0's +9.2 ps less the 5 ps by which B0 raises the uncertainty. The pending row for setup was taken out, since
 setup now meets. The B0 top stays open on 101 pins over 80 ps at SS. Most of them are on wires that are long for
 their driver, and the round adds no buffer, because buffers that the legalizer placed in the crowded strip landed up
-to 21 um from their nets in earlier rounds (top_eco_b0_2). The own B0 checks of the top (budget, moves, hold
-buffers, transition of every net, flat timing at 10 ps) and a whole top_b0 run were not made on this round.
+to 21 um from their nets in earlier rounds (top_eco_b0_2). No whole top_b0 run was made on this round.
+
+The own B0 checks ran on the netlist and parasitics that the partial sign-off run exported (``make eco-checks-top
+flat-timing-b0 TOP_B0_SIGNOFF_OUT=build/b0/top_check``), with the B0 bank of bank_b0_signoff_2:
+
+- budget: 0 added and 770 resized of 57,418 A0 logic cells, 1.34 %, limit 4 %: met.
+- moves: largest 1.939 um (``load_slew36184``), limit 2 um: met.
+- hold buffers: 7.29 % of the top's cell area, as at A0, limit 10 %: met.
+- transition, flat: 98 of 2,155,564 pins over 80 ps at SS or FF, worst 105.28 ps at ``load_slew43730/A``: FAIL.
+- flat timing at 10 ps of hold uncertainty: FAIL, 4 of 6 sessions. Setup +4.0 ps at SS. Hold -4.4 ps at FF in func and
+  shift on 10 outputs of the scheduler link (``sch_error_valid`` -4.36 ps, the ``sch_error_wave`` bits, ``sch_error_resume``,
+  ``sch_resume_done_valid``, ``sch_park_done_wave[1]``). The top alone meets these outputs' hold by over 100 ps. Flat
+  timing takes their reference from a bank register that shares only the trunk with the strip's registers, the
+  mirror of the setup gap that the closure stage of route 15 allows for; that stage adds no margin for hold.
