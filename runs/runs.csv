@@ -90,3 +90,4 @@ top_eco_b0_5,2026-12-22,402d87c,B0 round on route 15 with SLVT swaps (770 resize
 top_eco_b0_6,2026-12-22,97985bb,B0 round on route 15 with rerouted nets bounded in length (770 resized 1.34 %; sign-off slack electrical frozen: setup +4.1 ps hold +4.1 ps at 10 ps; 101 pins over 80 ps at SS; worst 105.3 ps),0.0041,,0.0041,,0,
 ci_5,2026-12-22,97985bb,continuous integration in a clean clone with an empty home in 19.3 minutes (1155 s; 7 passed; function-top 1153 s beside the rest),,,,,,
 handoff_a0_1,2026-12-22,1d1c02e,make handoff-a0 on bank route 7 and top route 15 (24 views; SDC read-back agrees; 9333 abstract pins),,,,,,
+top_b0_signoff_1,2026-12-22,97985bb,whole sign-off of the B0 top round 6 stopped by the out-of-memory killer after 20 checks passed and electrical open (101 pins over 80 ps),0.0041,,0.0041,,,

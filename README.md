@@ -35,7 +35,7 @@ row, whose commits runs/runs.csv gives.
 | bank | route 7: route 4 with its six SRAM clock buffers resized on the routed layout (BUFx4f to BUFx6f) | SIGNOFF PASS in `bank_signoff_8` (and `bank_signoff_7`), 29 checks: setup +53.9 ps, hold +10.1 ps | none of its own |
 | top | route 15: route 14's placement, trees and routing, `clkbuf_11_0_0_clk` resized to BUFx10 with its net on M6 and M7, and a routed closure stage; 0 router faults | SIGNOFF PASS in `top_signoff_11`, 30 checks: setup +2.3 ps, hold +9.2 ps | M6 band 22 tracks short; 26 port nets (own_checks_5) |
 | bank B0 | ECO round on route 7: 2 cells added, 3 resized, none moved | SIGNOFF PASS in `bank_b0_signoff_2`, 29 checks: setup +53.3 ps, hold +5.1 ps at 10 ps, worst slew 75.5 ps, frozen met | none |
-| top B0 | ECO round on route 15: 770 cells resized (1.34 %), largest move 1.94 um, SLVT swaps, rerouted nets bounded in length | slack, electrical and frozen only (top_eco_b0_6): setup +4.1 ps, hold +4.1 ps at 10 ps, frozen met | 101 pins over 80 ps at SS, worst 105.3 ps; no whole top_b0 run |
+| top B0 | ECO round on route 15: 770 cells resized (1.34 %), largest move 1.94 um, SLVT swaps, rerouted nets bounded in length | slack, electrical and frozen only (top_eco_b0_6): setup +4.1 ps, hold +4.1 ps at 10 ps, frozen met | 101 pins over 80 ps at SS, worst 105.3 ps; its whole run (top_b0_signoff_1) ran out of memory after 20 checks passed |
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure and cause.
 
