@@ -80,7 +80,7 @@ and 32 GB, run beside the rest. The landing of 0919d30 and a clean clone of 9798
 | `make place-bank`, `make place-top` | synthesis, floorplan, scan, grid and placement of a level |
 | `make route-bank`, `make gds-bank`, `make views-bank` | the bank's clock tree, routing, GDS, and its LEF and Liberty views with the mean register clock arrival of each corner |
 | `make route-top`, `make gds-top` | the top's clock trees, routing and merged GDS |
-| `make signoff-bank`, `make signoff-top` | a whole A0 sign-off run of a level (23 and 47 minutes at 10 threads in make_signoff_1; a top run peaks near 40 GB) |
+| `make signoff-bank`, `make signoff-top` | a whole A0 sign-off run of a level (23 and 47 minutes at 10 threads in make_signoff_1; a top run can fill the machine's 47 GB, see top_b0_signoff_1) |
 | `make dry-run-b0` | the B0 constraints on the A0 layouts and their sign-off parasitics: hold ends, slews and room for each fix |
 | `make eco-bank`, `make eco-top` | the B0 ECO round on each routed A0 level, with GDS, and for the bank its views and abstract |
 | `make signoff-bank-b0`, `make signoff-top-b0` | a whole B0 sign-off run of a level |
