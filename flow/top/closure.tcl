@@ -5,8 +5,21 @@
 # route 14 the top alone met sch_error_valid by 27.5 ps, 48.4 ps of it clock reconvergence, where flat timing
 # missed it. The stage therefore repairs the top's outputs against their budgets plus flat_output_margin. It runs
 # on the routed layout, after the clock pin stage, so that the placement, trees and other wires stay as they are.
-# The same repair holds hold at repair_hold_margin again, since the clock pin stage moved one branch's latency.
+# The same reference costs the outputs' hold: in the flat run of the B0 round on route 15 the reference register
+# of sch_error_valid had its clock about 66 ps after the launching strip register at FF, and shared only the trunk
+# with it, so the output missed hold by 4.4 ps at 10 ps of uncertainty, where sign-off of the top alone met it by
+# 51.5 ps (top_eco_b0_6): flat timing asks about 56 ps more of the outputs' hold. The stage therefore also repairs
+# the outputs' hold against flat_output_hold_margin. A margin of 110 ps, tried first, took 2,983 hold buffers.
+# The same repair holds hold at closure_hold_margin, 2 ps over the flow's repair_hold_margin, since this session's
+# timer read port nets about 0.4 ps higher than sign-off on route 15.
+# The outputs' own nets are repaired against closure_slew_aim, below the 80 ps that the specification asks of port
+# nets, since l1_req_data[48] reached 81.5 ps at sign-off on route 15. The aim holds in this session alone. It is
+# not set on all data nets: on route 15 that aim (72 ps) had the repair insert 1,598 buffers and resize 1,559
+# cells, which put a chain of buffers on a crossing path into the AXI registers and left setup at -386 ps.
 set flat_output_margin 60
+set flat_output_hold_margin 60
+set closure_hold_margin 12
+set closure_slew_aim 76
 
 read_bank_views
 keep_port_buffers
@@ -21,16 +34,22 @@ extract_for_timing $platform_dir/rcx_patterns.rules
 puts [format "closure: before the stage setup %.1f ps, hold %.1f ps, %d slew violations" \
     [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count]]
 
-# Add the margin to the output budgets of the clk domain
+# Add the margins to the output budgets of the clk domain
 set core_clock [at_mean_arrival clk]
 foreach {prefix budget} {rf_ 445 sch_ 500 l1_ 610} {
     set outputs [get_ports $prefix* -filter "direction == output"]
     set_output_delay {*}$core_clock -max [expr {$budget + $flat_output_margin}] $outputs
+    set_output_delay {*}$core_clock -min [expr {-$flat_output_hold_margin}] $outputs
 }
-puts [format "closure: with %d ps of output margin setup %.1f ps" $flat_output_margin [sta::worst_slack -max]]
+puts [format "closure: with %d ps of output margin setup %.1f ps, with %d ps of output hold margin hold %.1f ps" \
+    $flat_output_margin [sta::worst_slack -max] $flat_output_hold_margin [sta::worst_slack -min]]
+
+# Aim the outputs' nets below the port nets' limit
+set_max_transition $closure_slew_aim [all_outputs]
+puts [format "closure: %d pins over the aim of %d ps" [sta::max_slew_violation_count] $closure_slew_aim]
 
 # Repair setup against the margin and hold, routing each round again
-repair_routed_thorough 0 $repair_hold_margin $platform_dir/rcx_patterns.rules $out/closure_drc.rpt
+repair_routed_thorough 0 $closure_hold_margin $platform_dir/rcx_patterns.rules $out/closure_drc.rpt
 puts [format "closure: after the repair setup %.1f ps, hold %.1f ps, %d slew violations" \
     [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count]]
 
