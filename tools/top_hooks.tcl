@@ -19,3 +19,8 @@ proc repair_routed_thorough {setup_margin hold_margin rules drc_report} {
 proc bound_net_length {net length} {
     set_net_routing -max_length $length $net
 }
+
+# Keep one net's wires to a range of routing layers, such as M5-M7, for the routers that follow
+proc route_net_on_layers {net layers} {
+    set_net_routing -layers $layers $net
+}
