@@ -11,6 +11,28 @@ set eco_insert_buffers 0
 set eco_length_growth 1.2
 set eco_length_slack 5
 
+# Slow nets that upsizing leaves
+# Nets over buffer_aim (below) after the repairs, and those over it at the start whose driver's resize was taken
+# back, are the candidates of three further measures, each off. Tried on route 16 with its sign-off parasitics,
+# each judged by sign-off's slack and electrical checks against the round without them (99 pins over 80 ps at SS,
+# worst 118.0 ps, setup +6.3 ps): routed again on M5 to M7, 94 pins, worst 125.3 ps, setup -4.0 ps; routed again
+# within a bound on their length, 97 pins, worst 123.0 ps, setup +3.2 ps. Most of these nets were already two to
+# four times their pins' half perimeter in A0, and the bounds and layers only moved the detours. A buffer in a
+# free gap near the point halfway to the loads, tried on route 15, took setup to -40 ps by the round's own
+# extraction (244 buffers), since its wires were timed only after routing.
+# Each candidate needs eco_buffer_setup_room of setup slack at SS and eco_buffer_hold_room of hold slack at FF
+# at its driver.
+set eco_buffer_slow_nets 0
+set eco_buffer_cell BUFx4f_ASAP7_75t_R
+set eco_buffer_reach 4.0
+set eco_promote_slow_nets 0
+set eco_promote_layers M5-M7
+set eco_shorten_slow_nets 0
+set eco_shorten_growth 1.2
+set eco_shorten_slack 4
+set eco_buffer_setup_room 40
+set eco_buffer_hold_room 15
+
 # Read the banks' views and the constraints with the trees built, the scan enable free for hold repair
 # The SLVT cells are read as well. A change of threshold flavour keeps a cell's footprint and pins, so it mends a
 # slow driver without moving a cell or routing a wire again; the A0 layouts hold no SLVT cell, against the
@@ -80,6 +102,7 @@ remove_fillers
 global_route -start_incremental
 report_eco_timing "incremental route open"
 
+
 # Return the data nets that have a pin over a slew limit
 proc slow_data_nets {limit} {
     set nets {}
@@ -144,6 +167,34 @@ proc upsize_slow_drivers {aim} {
     }
     return $upsized
 }
+# Record the data nets over an aim with their driver and its setup slack at SS and hold slack at FF
+# Taken while the sign-off parasitics still stand, since a moved cell leaves its nets estimated again.
+proc slow_net_records {aim} {
+    set records {}
+    foreach net [slow_data_nets $aim] {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set setup [get_property $driver slack_max]
+        set hold [get_property $driver slack_min]
+        if {$setup eq "" || $hold eq ""} continue
+        dict set records [get_full_name $net] [list [get_full_name [get_property $driver instance]] $setup $hold]
+    }
+    return $records
+}
+# Candidates for the further measures on slow nets, with the room in setup and hold that they need
+proc slow_net_candidates {} {
+    global slow_after_repairs slow_at_start taken_back eco_buffer_setup_room eco_buffer_hold_room
+    set candidates {}
+    dict for {name record} $slow_at_start {
+        if {[lindex $record 0] in $taken_back} { dict set candidates $name $record }
+    }
+    set candidates [dict merge $candidates $slow_after_repairs]
+    dict filter $candidates script {name record} {
+        expr {[lindex $record 1] >= $eco_buffer_setup_room && [lindex $record 2] >= $eco_buffer_hold_room}
+    }
+}
+set buffer_aim [expr {80.0 * (100 - 1.5 * $eco_slew_margin) / 100}]
+set slow_at_start [slow_net_records $buffer_aim]
 set slew_aim [expr {80.0 * (100 - $eco_slew_margin) / 100}]
 set upsized [llength [upsize_slow_drivers $slew_aim]]
 puts "eco: $upsized drivers upsized"
@@ -176,6 +227,7 @@ for {set batch 1} {$batch <= $eco_hold_batches} {incr batch} {
     }
     report_eco_timing "after hold batch $batch"
 }
+set slow_after_repairs [slow_net_records $buffer_aim]
 unset_dont_touch $clock_nets
 unset_dont_touch $clock_cells
 
@@ -205,6 +257,7 @@ detailed_placement -max_displacement $eco_max_move
 
 # Take back each resize that found no room within reach, and legalize again until none is left
 # A resize taken back keeps its net's slew, which the report then counts.
+set taken_back {}
 for {set pass 1} {$pass <= 4} {incr pass} {
     set reverted 0
     dict for {name kind} $changes {
@@ -219,10 +272,133 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
         dict unset changes $name
+        lappend taken_back $name
         incr reverted
     }
     if {!$reverted} break
     puts "eco: $reverted resizes taken back"
+    detailed_placement -max_displacement $eco_max_move
+}
+# Free gaps of each row, from the placed cells and blocks, in database units
+# Fillers are out, so each gap between cells is free. Returns a dict from a row's y to its x start, x end, site
+# width and a sorted list of occupied intervals.
+proc row_occupancy {} {
+    global block
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict set rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth] [$box yMax] {}]
+    }
+    set ys [lsort -integer [dict keys $rows]]
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        set ylo [$box yMin]
+        set yhi [$box yMax]
+        set xlo [$box xMin]
+        set xhi [$box xMax]
+        foreach y $ys {
+            if {$y >= $yhi} break
+            set row [dict get $rows $y]
+            if {[lindex $row 3] <= $ylo} continue
+            dict set rows $y [lreplace $row 4 4 [concat [lindex $row 4] [list [list $xlo $xhi]]]]
+        }
+    }
+    dict for {y row} $rows { dict set rows $y [lreplace $row 4 4 [lsort -integer -index 0 [lindex $row 4]]] }
+    return $rows
+}
+
+# The nearest free place for a cell of the given width to a point, within reach, or an empty list
+proc nearest_free_place {rows_name tx ty width reach} {
+    upvar $rows_name rows
+    set best {}
+    set best_distance $reach
+    dict for {y row} $rows {
+        lassign $row x0 x1 site yhi used
+        set dy [expr {abs($y - $ty) > abs($yhi - $ty) ? abs($yhi - $ty) : abs($y - $ty)}]
+        if {$ty >= $y && $ty <= $yhi} { set dy 0 }
+        if {$dy >= $best_distance} continue
+        set start $x0
+        foreach interval [concat $used [list [list $x1 $x1]]] {
+            lassign $interval lo hi
+            if {$lo - $start >= $width} {
+                # Snap the nearest x in the gap to the sites
+                set x [expr {min(max($tx - $width / 2, $start), $lo - $width)}]
+                set x [expr {$x0 + int(ceil(double($x - $x0) / $site)) * $site}]
+                if {$x + $width <= $lo && $x >= $start} {
+                    set distance [expr {abs($x + $width / 2 - $tx) + $dy}]
+                    if {$distance < $best_distance} {
+                        set best_distance $distance
+                        set best [list $x $y]
+                    }
+                }
+            }
+            set start [expr {max($start, $hi)}]
+        }
+    }
+    return $best
+}
+
+# Buffer the data nets still over the aim
+# The candidates are the nets over the aim after the repairs, and those over it at the start whose driver's resize
+# was taken back. Each buffer takes all the loads of its net, and stands in the free gap nearest to the point
+# halfway from the driver to the loads' centre. Returns the layout names of the new buffers.
+proc buffer_slow_nets {candidates} {
+    global block units eco_buffer_cell eco_buffer_reach eco_buffer_setup_room eco_buffer_hold_room
+    set master [[ord::get_db] findMaster $eco_buffer_cell]
+    set width [$master getWidth]
+    set rows [row_occupancy]
+    set reach [expr {int($eco_buffer_reach * $units)}]
+    set added {}
+    set skipped {room 0 near 0}
+    dict for {name record} $candidates {
+        lassign $record driver_name setup hold
+        set db_net [$block findNet $name]
+        set sx 0
+        set sy 0
+        set loads 0
+        set dx 0
+        set dy 0
+        foreach iterm [$db_net getITerms] {
+            # A pin's own shapes, for the banks' pins, else its cell's centre
+            if {[catch {set box [$iterm getBBox]}] || [$box dx] > 10 * $reach} { set box [[$iterm getInst] getBBox] }
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {[$iterm isOutputSignal]} {
+                set dx $x
+                set dy $y
+            } else {
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+                incr loads
+            }
+        }
+        if {!$loads} continue
+        set cx [expr {$sx / $loads}]
+        set cy [expr {$sy / $loads}]
+        if {abs($cx - $dx) + abs($cy - $dy) < 4 * $reach} { dict incr skipped near; continue }
+        set tx [expr {($dx + $cx) / 2}]
+        set ty [expr {($dy + $cy) / 2}]
+        set place [nearest_free_place rows $tx $ty $width $reach]
+        if {![llength $place]} { dict incr skipped room; continue }
+        lassign $place x y
+        set buffer [insert_buffer -buffer_cell $eco_buffer_cell -net [get_nets $name] -buffer_name eco_slew \
+            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]]
+        set inst [$block findInst [get_full_name $buffer]]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        # Mark the place as taken
+        set row [dict get $rows $y]
+        dict set rows $y [lreplace $row 4 4 [lsort -integer -index 0 [concat [lindex $row 4] \
+            [list [list $x [expr {$x + $width}]]]]]]
+        lappend added [$inst getName]
+    }
+    puts "eco: buffers for [dict size $candidates] slow nets: [llength $added] added; skipped: $skipped"
+    return $added
+}
+if {$eco_buffer_slow_nets} {
+    set slew_buffers [buffer_slow_nets [slow_net_candidates]]
+    foreach name $slew_buffers { dict set changes $name added }
     detailed_placement -max_displacement $eco_max_move
 }
 foreach inst $locked { $inst setPlacementStatus PLACED }
@@ -255,6 +431,26 @@ dict for {name kind} $changes {
     set before [regsub {_ASAP7_75t_[A-Z]+$} [lindex [dict get $start $name] 0] {}]
     if {[regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {}] ne $before} { lappend reshaped $inst }
 }
+set promoted {}
+set shortened {}
+if {$eco_promote_slow_nets || $eco_shorten_slow_nets} {
+    dict for {name record} [slow_net_candidates] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+        if {$eco_promote_slow_nets} {
+            dict set touched $name $net
+            dict set promoted $name 1
+            continue
+        }
+        set box [$net getTermBBox]
+        set bound [expr {$eco_shorten_growth * ([$box dx] + [$box dy]) / double($units) + $eco_shorten_slack}]
+        if {[[$net getWire] getLength] / double($units) <= $bound} continue
+        dict set touched $name $net
+        dict set shortened $name $bound
+    }
+    puts "eco: [dict size $promoted] slow nets to route again on $eco_promote_layers,\
+        [dict size $shortened] that go round their pins to route again shorter"
+}
 foreach inst [concat $moved $reshaped] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -270,6 +466,15 @@ dict for {name net} $touched {
     set length [expr {[[$net getWire] getLength] / double($units)}]
     odb::dbWire_destroy [$net getWire]
     if {[$net getSigType] in {CLOCK RESET SCAN}} continue
+    if {[dict exists $promoted $name]} {
+        route_net_on_layers [sta::db_net_to_sta $net] $eco_promote_layers
+        continue
+    }
+    if {[dict exists $shortened $name]} {
+        bound_net_length [sta::db_net_to_sta $net] [dict get $shortened $name]
+        incr bounded
+        continue
+    }
     bound_net_length [sta::db_net_to_sta $net] [expr {$eco_length_growth * $length + $eco_length_slack}]
     incr bounded
 }
