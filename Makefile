@@ -29,8 +29,11 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # They take up to 8 threads and over 20 GB, so each waits for a lock that every heavy run on the machine takes.
 HEAVY_LOCK ?= $(abspath build)/heavy.lock
 SIGNOFF_THREADS ?= 8
-# Options added to each whole sign-off run, such as --record for a configuration's first run
+# Options added to each whole sign-off run, and the configurations whose run writes its figures to
+# runs/signoff.csv (--record), such as one that has no row yet: make signoff SIGNOFF_RECORD=top_b0
 SIGNOFF_FLAGS ?=
+SIGNOFF_RECORD ?=
+signoff_flags = $(SIGNOFF_FLAGS) $(if $(filter $(1),$(SIGNOFF_RECORD)),--record)
 
 # Write a content stamp: $(call stamp,file,words,files)
 # The stamp is rewritten only when the words or the files' contents change, so that rules which depend on

@@ -124,9 +124,9 @@ $(B0_TOP_BUILD)/final/spc_top.gds: $(B0_TOP_BUILD)/final/spc_top.def $(B0_BANK_G
 # Whole sign-off runs of the B0 levels, each waiting for the heavy-run lock
 # The top's configuration reads the bank's report from its output folder.
 signoff-bank-b0: eco-bank
-	flock $(HEAVY_LOCK) signoff run signoff/bank_b0.toml --out $(B0_BANK_BUILD)/signoff -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	flock $(HEAVY_LOCK) signoff run signoff/bank_b0.toml --out $(B0_BANK_BUILD)/signoff -j $(SIGNOFF_THREADS) $(call signoff_flags,bank_b0) \
 		> $(B0_BANK_BUILD)/signoff.log 2>&1; status=$$?; tail -40 $(B0_BANK_BUILD)/signoff.log; exit $$status
 
 signoff-top-b0: eco-top
-	flock $(HEAVY_LOCK) signoff run signoff/top_b0.toml --out $(B0_TOP_BUILD)/signoff -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	flock $(HEAVY_LOCK) signoff run signoff/top_b0.toml --out $(B0_TOP_BUILD)/signoff -j $(SIGNOFF_THREADS) $(call signoff_flags,top_b0) \
 		> $(B0_TOP_BUILD)/signoff.log 2>&1; status=$$?; tail -40 $(B0_TOP_BUILD)/signoff.log; exit $$status

@@ -172,7 +172,7 @@ $(BANK_PLAN)/spc_bank.def: $(BANK_PLAN)/inputs.sum $(BANK_BUILD)/route/spc_bank.
 # Whole sign-off run of the routed partition
 # Runs of this size share the machine's memory, so each waits for the heavy-run lock.
 signoff-bank: $(BANK_BUILD)/final/spc_bank.gds $(BANK_VIEWS)
-	flock $(HEAVY_LOCK) signoff run signoff/bank.toml --out $(BANK_BUILD)/signoff -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	flock $(HEAVY_LOCK) signoff run signoff/bank.toml --out $(BANK_BUILD)/signoff -j $(SIGNOFF_THREADS) $(call signoff_flags,bank) \
 		> $(BANK_BUILD)/signoff.log 2>&1; status=$$?; tail -40 $(BANK_BUILD)/signoff.log; exit $$status
 
 # Equivalence of the placed netlist with the RTL

@@ -173,7 +173,7 @@ timing-top: $(TOP_BUILD)/final/spc_top.def
 
 # Whole sign-off run, one heavy run on the machine at a time
 signoff-top: $(TOP_BUILD)/final/spc_top.gds $(BANK_VIEWS)
-	flock $(HEAVY_LOCK) signoff run signoff/top.toml --out $(TOP_BUILD)/signoff -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	flock $(HEAVY_LOCK) signoff run signoff/top.toml --out $(TOP_BUILD)/signoff -j $(SIGNOFF_THREADS) $(call signoff_flags,top) \
 		> $(TOP_BUILD)/signoff.log 2>&1; status=$$?; tail -40 $(TOP_BUILD)/signoff.log; exit $$status
 
 # Constraints on the synthesized netlist, and constraints and taps on the placed design
