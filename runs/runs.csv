@@ -91,3 +91,10 @@ top_eco_b0_6,2026-12-22,97985bb,B0 round on route 15 with rerouted nets bounded 
 ci_5,2026-12-22,97985bb,continuous integration in a clean clone with an empty home in 19.3 minutes (1155 s; 7 passed; function-top 1153 s beside the rest),,,,,,
 handoff_a0_1,2026-12-22,1d1c02e,make handoff-a0 on bank route 7 and top route 15 (24 views; SDC read-back agrees; 9333 abstract pins),,,,,,
 top_b0_signoff_1,2026-12-22,97985bb,whole sign-off of the B0 top round 6 stopped by the out-of-memory killer after 20 checks passed and electrical open (101 pins over 80 ps),0.0041,,0.0041,,,
+top_route_16,2026-12-22,aa3915e,closure stage with 60 ps output hold margin for the flat reference; 12 ps hold; outputs aimed at 76 ps (flow timer: setup +5.9 ps hold +11.1 ps; 57586 logic cells),0.0059,,0.0111,,0,
+top_signoff_12,2026-12-22,aa3915e,whole sign-off of top route 16 (SIGNOFF PASS: 30 passed; worst slew 99.2 ps; 50 min at 10 threads),0.0023,,0.0092,,0,6911.8
+own_checks_6,2026-12-22,aa3915e,own checks on bank route 7 and top route 16 (scan shift; four-state reset; flat timing +5.5 ps and +10.2 ps; clock pins 76.2 ps; targets 6 of 7),0.0055,,0.0102,,,
+top_eco_b0_7,2026-12-22,e988d8d,B0 trial on route 15 with a buffer in a free gap on 244 slow nets (round's own extraction: setup -40.0 ps; not judged by sign-off),-0.0400,,,,0,
+top_eco_b0_8,2026-12-22,e988d8d,B0 trial on route 16 with 324 slow nets routed again on M5 to M7 (sign-off slack electrical frozen: setup -4.0 ps; 94 pins over 80 ps at SS; worst 125.3 ps),-0.0040,,0.0041,,0,
+top_eco_b0_9,2026-12-22,e988d8d,B0 trial on route 16 with 306 slow nets routed again within a length bound (sign-off slack electrical frozen: setup +3.2 ps; 97 pins over 80 ps at SS; worst 123.0 ps),0.0032,,0.0042,,0,
+top_eco_b0_10,2026-12-22,e988d8d,B0 round on route 16 (768 resized 1.33 %; largest move 1.948 um; sign-off slack electrical frozen: setup +6.3 ps hold +4.2 ps at 10 ps; 99 pins over 80 ps at SS; worst 118.0 ps),0.0063,,0.0042,,0,
