@@ -55,3 +55,7 @@ flat-timing-b0 TOP_B0_SIGNOFF_OUT=build/b0/top_check``), with the B0 bank of ban
   ``sch_resume_done_valid``, ``sch_park_done_wave[1]``). The top alone meets these outputs' hold by over 100 ps. Flat
   timing takes their reference from a bank register that shares only the trunk with the strip's registers, the
   mirror of the setup gap that the closure stage of route 15 allows for; that stage adds no margin for hold.
+
+Correction, from top_route_16: the sentence "the top alone meets these outputs' hold by over 100 ps" above was not
+read from a report. Sign-off of the top alone, in the partial run behind this record, met ``sch_error_valid`` by
+51.5 ps at FF (``timing/func/FF/sta.tsv``), so flat timing asks about 56 ps more of these outputs' hold.
