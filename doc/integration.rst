@@ -243,7 +243,7 @@ The SRAMs have typical Liberty views only, which the constraints derate by 10 % 
 depend on them are estimates until characterized SRAM views are available. The kit has no layout for the SRAM macros,
 and they are empty cells in the GDS of both levels.
 
-The B0 bank signs off (bank_b0_signoff_2), but the B0 top does not, so the B0 views of the top are not final. ``make eco-bank`` and ``make eco-top`` start from the routed
+The B0 bank signs off (bank_b0_signoff_2, make_signoff_2), but the B0 top does not, so the B0 views of the top are not final; they build and pass the hand-off target's own checks (handoff_b0_1). ``make eco-bank`` and ``make eco-top`` start from the routed
 A0 layouts and read the parasitics of the A0 sign-off of their level. The A0 sign-off of a level must therefore run
 before its ECO, and the B0 sign-off of a level before ``make handoff-b0`` can copy its netlist and SPEF.
 
