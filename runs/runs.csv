@@ -100,3 +100,4 @@ top_eco_b0_9,2026-12-22,e988d8d,B0 trial on route 16 with 306 slow nets routed a
 top_eco_b0_10,2026-12-22,e988d8d,B0 round on route 16 (768 resized 1.33 %; largest move 1.948 um; sign-off slack electrical frozen: setup +6.3 ps hold +4.2 ps at 10 ps; 99 pins over 80 ps at SS; worst 118.0 ps),0.0063,,0.0042,,0,
 make_signoff_2,2026-12-23,33b0e56,make signoff from a clean worktree with an empty build folder (bank top bank_b0 SIGNOFF PASS; top_b0 SIGNOFF OPEN on 99 pending slews; own checks all pass but the M6 band and the B0 top's transition; 3 h 02 min),0.0023,,0.0092,,0,
 handoff_b0_1,2026-12-23,33b0e56,make handoff-b0 on the B0 rounds of bank route 7 and top route 16 after make_signoff_2 (24 views; SDC read-back agrees; top not signed off),,,,,,
+ci_6,2026-12-23,b7a3b07,continuous integration in a clean clone with an empty home in 18.9 minutes (1136 s; 7 passed; function-top 1135 s beside the rest),,,,,,
