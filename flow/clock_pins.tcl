@@ -32,7 +32,13 @@ proc repair_clock_pin_slews {aim buffers max_move route_options drc_report {cloc
         dict set drivers [get_full_name [get_property $driver instance]] [list $net [get_full_name $pin] $slew]
     }
     puts "clock pins: [dict size $drivers] clock nets with a pin over $aim ps at SS"
-    if {![dict size $drivers]} { return {} }
+    if {![dict size $drivers]} {
+        # Nothing is resized or routed again, so the router leaves no report: write an empty one
+        set handle [open $drc_report w]
+        puts $handle "# no clock net had a pin over $aim ps, so no net was routed again"
+        close $handle
+        return {}
+    }
 
     # Record every cell's place, and open the incremental global route
     set places {}
