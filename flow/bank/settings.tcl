@@ -21,10 +21,14 @@ set routing_layers M1-M6
 set signal_layers M2-M6
 
 # Reserved M6 band
-# The band must leave a third of the partition's M6 tracks free for the top's buses. Each 5.4 um pitch of
-# the grid's M6 straps takes about 12 of its 84 tracks, so the band is 0.39 of the height.
+# The band must leave a third of the partition's M6 tracks free for the top's buses. Each VDD and VSS pair of
+# the grid's M6 straps keeps 13 to 14 of the 84 tracks of its 5.4 um pitch from the top's wires, 13.25 on
+# average, since the pair's keep-out of 0.848 um is no whole number of 64 nm tracks: at 0.39 of the height and
+# a strap pair every 5.4 um the band kept 1,753 free tracks against 1,775. Inside the band only every second
+# pair stays, so that the straps still cross it at 10.8 um.
 set band_share 0.39
 set band_layer M6
+set band_strap_step 2
 
 # Strip along the north edge that the bank leaves free on M6 for the top's wires to its rf_ pins
 set north_pin_strip 2.16

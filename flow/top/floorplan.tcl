@@ -55,6 +55,7 @@ foreach instance $banks {
         odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [expr {[$box yMin] + $edge}] \
             [$box xMax] [expr {[$box yMax] - $edge}]
     }
-    set band_top [expr {[$box yMin] + round($band_share * [$box getDY])}]
+    set band_height [expr {ceil($band_share * [$box getDY] / double($units) / $band_step - 1e-9) * $band_step}]
+    set band_top [expr {[$box yMin] + round($band_height * $units)}]
     odb::dbObstruction_create $block $m6 [$box xMin] $band_top [$box xMax] [$box yMax]
 }

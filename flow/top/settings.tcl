@@ -60,8 +60,10 @@ set strip_height 30.0
 # the die's north edge so that no M5 strap ends under an rf_ pin.
 set north_gap 4.32
 set core_north_margin 1.08
-# The partition keeps M6 to itself above its reserved band, which takes 0.39 of its height.
+# The partition keeps M6 to itself above its reserved band, which takes 0.39 of its height, rounded up to a
+# whole number of row pairs (0.54 um) as the partition rounds it.
 set band_share 0.39
+set band_step 0.54
 set bank_layers {M2 M3 M4 M5}
 set bank_pin_reach 0.5
 set bank_halo {0.54 0.54 0.54 0.54}
@@ -76,9 +78,13 @@ set south_pin_step 0.192
 set west_pin_step 0.096
 
 # power grid
+# The strip's M6 straps stand 8.64 um apart, where route 16 had 4.32 um: each VDD and VSS pair keeps about 13 M6
+# tracks from the strip's horizontal wires, the strip is the most crowded part of the die, and the top's drop was
+# 0.95 % of its 2 % share. It was judged together with the thinned straps in the partitions' band (see the run
+# records): at global route the share of the die over what detailed routing can fill stayed at 3.4 to 3.8 %.
 set rail_width 0.018
 set strip_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 1.5}
-set strip_m6 {width 0.288 spacing 0.096 pitch 4.32 offset 1.0}
+set strip_m6 {width 0.288 spacing 0.096 pitch 8.64 offset 1.0}
 set top_m7 {width 0.544 spacing 0.384 pitch 10.8 offset 2.0}
 set top_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
 set m6_m7_cut_pitch {0.078 0.078}
