@@ -101,3 +101,5 @@ top_eco_b0_10,2026-12-22,e988d8d,B0 round on route 16 (768 resized 1.33 %; large
 make_signoff_2,2026-12-23,33b0e56,make signoff from a clean worktree with an empty build folder (bank top bank_b0 SIGNOFF PASS; top_b0 SIGNOFF OPEN on 99 pending slews; own checks all pass but the M6 band and the B0 top's transition; 3 h 02 min),0.0023,,0.0092,,0,
 handoff_b0_1,2026-12-23,33b0e56,make handoff-b0 on the B0 rounds of bank route 7 and top route 16 after make_signoff_2 (24 views; SDC read-back agrees; top not signed off),,,,,,
 ci_6,2026-12-23,b7a3b07,continuous integration in a clean clone with an empty home in 18.9 minutes (1136 s; 7 passed; function-top 1135 s beside the rest),,,,,,
+bank_route_8,2026-12-23,55af6a3,bank with every second M6 strap pair taken out of the reserved band (24 of 126 straps and 432 vias; 1912 free band tracks against 1775 on both grids; 0 router markers),0.0478,0.000,0.0114,,0,9838.4
+top_route_17,2026-12-23,55af6a3,top on bank route 8 with its M6 blockage at the band's edge and the strip's M6 straps at 8.64 um (flow timer: setup +4.3 ps hold +11.9 ps; with the band's edge alone the placement went astray at -1097 ps),0.0043,,0.0119,,0,
