@@ -32,6 +32,14 @@ proc repair_routed {setup_margin hold_margin rules drc_report} {
         -extract_args "-ext_model_file $rules" -route_args "-output_drc $drc_report"
 }
 
+# Repair slew and load on extracted wires, and setup against its margin, routing each round again, with no hold
+# repair: the routed repair pads every narrow hold endpoint, which took 1,331 hold buffers in the bank for 10 slew
+# violations
+proc repair_routed_slews {setup_margin rules drc_report} {
+    repair_routed_timing -setup_margin $setup_margin -skip_hold \
+        -extract_args "-ext_model_file $rules" -route_args "-output_drc $drc_report"
+}
+
 # Repair setup on failing paths alone
 # Sizing every cell for slack and area at once made thousands of short paths fast enough to miss hold, and their
 # hold buffers crowded the global routes.
