@@ -17,3 +17,16 @@ repair_clock_pin_slews $clock_pin_aim $clock_pin_buffers $clock_pin_max_move {} 
 set markers [llength [regexp -all -inline -line {^violation type} [read [open $out/clock_pins_drc.rpt]]]]
 puts "clock pins: $markers router markers left"
 if {$markers} { error "clock pins: the router left $markers markers" }
+
+# Hold every net under the specification's 80 ps for SRAM inputs and port nets, on the routed wires
+# The repair at global route aims at 110 ps less repair_slew_margin by its wire estimate, and the routed repair
+# reads the SDC's 110 ps. On route 8 the flow's extraction read 82.1 ps at rebuffer16727/A, on the address net of a
+# data SRAM, where sign-off read 81.2 ps, and 29 pins of the bank stood over 76 ps. The aim holds in this session
+# alone. The repair keeps setup to the flow's margin and leaves hold to the route stage's repair.
+set_max_transition $routed_slew_aim [current_design]
+puts [format "routed slews: %d pins over the aim of %d ps" [sta::max_slew_violation_count] $routed_slew_aim]
+repair_routed_slews $repair_setup_margin $platform_dir/rcx_patterns.rules $out/routed_slews_drc.rpt
+set markers [llength [regexp -all -inline -line {^violation type} [read [open $out/routed_slews_drc.rpt]]]]
+puts [format "routed slews: after the repair %d pins over the aim, setup %.1f ps, hold %.1f ps, %d router markers" \
+    [sta::max_slew_violation_count] [sta::worst_slack -max] [sta::worst_slack -min] $markers]
+if {$markers} { error "routed slews: the router left $markers markers" }

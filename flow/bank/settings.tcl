@@ -90,6 +90,8 @@ set sram_clock_delay 50
 set repair_slew_margin 28
 set repair_hold_margin 10
 set repair_setup_margin 10
+# Aim of every net on the routed wires, in the clock pin stage, 4 ps under the 80 ps of SRAM inputs and port nets
+set routed_slew_aim 76
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

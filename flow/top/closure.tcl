@@ -10,15 +10,16 @@
 # with it, so the output missed hold by 4.4 ps at 10 ps of uncertainty, where sign-off of the top alone met it by
 # 51.5 ps (top_eco_b0_6): flat timing asks about 56 ps more of the outputs' hold. The stage therefore also repairs
 # the outputs' hold against flat_output_hold_margin. A margin of 110 ps, tried first, took 2,983 hold buffers.
-# The same repair holds hold at closure_hold_margin, 2 ps over the flow's repair_hold_margin, since this session's
-# timer read port nets about 0.4 ps higher than sign-off on route 15.
+# The same repair holds hold at closure_hold_margin, 5 ps over the flow's repair_hold_margin, since this session's
+# timer read port nets higher than sign-off: about 0.4 ps on route 15, and on route 17, repaired to 12 ps, eight
+# rf_spill_data inputs kept 9.7 to 10.0 ps by the sign-off parasitics where the stage read at least 11.9 ps.
 # The outputs' own nets are repaired against closure_slew_aim, below the 80 ps that the specification asks of port
 # nets, since l1_req_data[48] reached 81.5 ps at sign-off on route 15. The aim holds in this session alone. It is
 # not set on all data nets: on route 15 that aim (72 ps) had the repair insert 1,598 buffers and resize 1,559
 # cells, which put a chain of buffers on a crossing path into the AXI registers and left setup at -386 ps.
 set flat_output_margin 60
 set flat_output_hold_margin 60
-set closure_hold_margin 12
+set closure_hold_margin 15
 set closure_slew_aim 76
 
 read_bank_views
