@@ -103,3 +103,5 @@ handoff_b0_1,2026-12-23,33b0e56,make handoff-b0 on the B0 rounds of bank route 7
 ci_6,2026-12-23,b7a3b07,continuous integration in a clean clone with an empty home in 18.9 minutes (1136 s; 7 passed; function-top 1135 s beside the rest),,,,,,
 bank_route_8,2026-12-23,55af6a3,bank with every second M6 strap pair taken out of the reserved band (24 of 126 straps and 432 vias; 1912 free band tracks against 1775 on both grids; 0 router markers),0.0478,0.000,0.0114,,0,9838.4
 top_route_17,2026-12-23,55af6a3,top on bank route 8 with its M6 blockage at the band's edge and the strip's M6 straps at 8.64 um (flow timer: setup +4.3 ps hold +11.9 ps; with the band's edge alone the placement went astray at -1097 ps),0.0043,,0.0119,,0,
+make_signoff_3,2026-12-23,55af6a3,make signoff from a clean worktree stopped in the bank's B0 sign-off (bank and top SIGNOFF PASS on route 8 and route 17; own A0 checks pass but targets 6 of 7 with 9 SRAM and port nets missing; band 1912 free tracks),0.0024,,0.0082,,0,
+bank_release_1,2026-12-23,55af6a3,signoff run --release of bank route 8 against the figures of make_signoff_3 (SIGNOFF PASS with 29 checks),0.0536,,0.0088,,0,
