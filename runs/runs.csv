@@ -105,3 +105,5 @@ bank_route_8,2026-12-23,55af6a3,bank with every second M6 strap pair taken out o
 top_route_17,2026-12-23,55af6a3,top on bank route 8 with its M6 blockage at the band's edge and the strip's M6 straps at 8.64 um (flow timer: setup +4.3 ps hold +11.9 ps; with the band's edge alone the placement went astray at -1097 ps),0.0043,,0.0119,,0,
 make_signoff_3,2026-12-23,55af6a3,make signoff from a clean worktree stopped in the bank's B0 sign-off (bank and top SIGNOFF PASS on route 8 and route 17; own A0 checks pass but targets 6 of 7 with 9 SRAM and port nets missing; band 1912 free tracks),0.0024,,0.0082,,0,
 bank_release_1,2026-12-23,55af6a3,signoff run --release of bank route 8 against the figures of make_signoff_3 (SIGNOFF PASS with 29 checks),0.0536,,0.0088,,0,
+bank_route_9,2026-12-23,206329f,bank route 8 with every net aimed at 76 ps on the routed wires in the clock pin stage (29 pins over the aim to 0; 8 buffers and 5 resized; planning views unchanged),0.0478,0.000,0.0114,,0,9838.9
+top_route_18,2026-12-23,206329f,top route 17 on bank route 9 with the closure stage repairing hold to 15 ps (flow timer: setup +4.3 ps hold +14.0 ps; 568 hold buffers in the stage),0.0043,,0.0140,,0,
