@@ -51,11 +51,12 @@ First review
      - With no partition M6 in the reserved band, one header SRAM alone dropped about 10 mV against the 6.3 mV share.
      - high
      - The partition's M6 straps cross the band, and the band grows to 0.39 of the partition's height (133.38 um of
-       the measured outline) to keep its free tracks at a third.
+       the measured outline) to keep its free tracks at a third. Inside the band every second strap pair is taken
+       out (bank route 8), since a pair keeps 13 or 14 tracks once the spacing beside wide straps is counted.
      - bank sign-off IR check with the drop map of the band, and the floorplan check of the free M6 tracks
-     - drop passed: 0.30 % on VDD and 0.28 % on VSS against its 1 % (bank_signoff_5). Open: the band keeps 1,753
-       free M6 tracks against 1,775 once the spacing beside wide straps is counted (own_checks_2); a band of 0.40
-       closed the gap but the top then missed setup (top_route_9)
+     - drop passed: 0.34 % on VDD and 0.32 % on VSS against its 1 %, worst at the header SRAMs in the band
+       (make_signoff_4; 0.30 and 0.28 % with every pair, bank_signoff_5). The band keeps 1,912 free M6 tracks
+       against 1,775 (make_signoff_4); with every pair it kept 1,753 (own_checks_2)
    * - R6
      - Spill, spill, spill, fill, fill on one header SRAM overflowed a two-entry header buffer.
      - medium

@@ -4,8 +4,8 @@ Clarkia-SPC integration notes
 Clarkia-SPC is delivered as one hardened top (``spc_top``) that contains eight copies of the bank partition
 (``spc_bank``) in one row. You place it in the shader core with its register-file links facing the register file, and
 you connect its clocks, resets, scan ports and supplies as described here. The ports and their transfer rules are
-specified in "Clarkia-SPC interface". The layouts described here are the bank's route 7 and the top's route 16. Both A0
-levels are signed off (bank_signoff_8, top_signoff_12, and again in make_signoff_2). The items still open, the B0 stepping included, are listed in
+specified in "Clarkia-SPC interface". The layouts described here are the bank's route 9 and the top's route 18. Both A0
+levels are signed off (make_signoff_4). The items still open, the B0 stepping included, are listed in
 section Open items.
 
 Outline and pins
@@ -31,8 +31,9 @@ on each of the two layers at a pitch of 185 nm. The exact pin positions are in t
 (``build/top/final/spc_top.def``).
 
 Over the south 0.39 of the height of each partition (133.38 um) the top runs its east-west buses on M6, and the
-partitions keep that band free of their signals on M6. The band keeps 1,753 free M6 tracks against the 1,775 that the
-specification asks for (own_checks_6, make_signoff_2), which is an open item. A strip of 2.16 um along the north edge of each partition
+partitions keep that band free of their signals on M6. Inside the band each partition keeps only every second pair of
+its M6 supply straps, 10.8 um apart, and the band keeps 1,912 free M6 tracks against the 1,775 that the specification
+asks for (make_signoff_4). A strip of 2.16 um along the north edge of each partition
 is also free of partition signals on M6, where the wires of the top drop onto the ``rf_`` pins of the partition.
 
 Clocks
@@ -43,16 +44,16 @@ pin in the middle of the south edge of each partition through a balanced tree in
 partition is delayed until the registers inside it take their edge together with the registers of the strip. The mean
 arrival at the registers, given below, is the reference for the port delays in section Port timing.
 
-.. csv-table:: Mean clk arrival at the registers, from the clk pin (make_signoff_2)
+.. csv-table:: Mean clk arrival at the registers, from the clk pin (make_signoff_4)
    :header: Corner, Strip registers, Bank registers
    :widths: 20, 40, 40
 
-   SS, 608.5 ps, 613.8 ps
-   TT, 455.6 ps, 464.5 ps
-   FF, 368.5 ps, 379.6 ps
+   SS, 600.1 ps, 600.4 ps
+   TT, 449.3 ps, 453.1 ps
+   FF, 364.1 ps, 369.7 ps
 
 The tree has at most about 95 um of wire between a tree cell and each of its loads. No clock pin of either level sees
-more than 76.2 ps at SS (make_signoff_2), within the 80 ps that the B0 stepping holds every net to.
+more than 75.8 ps at SS (make_signoff_4), within the 80 ps that the B0 stepping holds every net to.
 
 ``aclk`` clocks the AXI4-Lite slave only and enters at the west edge. Your clock controller makes it by dividing ``clk``
 by two, with the rising edges of ``aclk`` aligned with rising edges of ``clk``. The ``aclk`` tree is delayed at its root
@@ -141,14 +142,14 @@ rail for the whole block. Because the drops of the two levels add, the share is 
    :header: Level, Share, VDD, VSS, Run
    :widths: 16, 12, 14, 14, 44
 
-   bank, 1 %, 0.30 %, 0.28 %, bank_signoff_8
-   top, 2 %, 0.95 %, 0.90 %, top_signoff_12
-   both added, 3 %, 1.25 %, 1.18 %, own_checks_6
+   bank, 1 %, 0.34 %, 0.32 %, make_signoff_4
+   top, 2 %, 1.15 %, 1.11 %, make_signoff_4
+   both added, 3 %, 1.50 %, 1.44 %, make_signoff_4
 
 The drop analysis takes each ``fakeram_256x128`` at 4 mW and each ``fakeram_256x64`` at 2.5 mW, which is 21 mW for the
 six SRAMs of a partition and 168 mW for the block. Sign-off of the bank gives 53.4 mW for one partition with the
-activity of its workload run (bank_signoff_8). Sign-off of the top gives 441.4 mW for the whole block, with each
-partition counted at its own 53.4 mW (top_signoff_12). Both are estimates, because the SRAMs have typical views only
+activity of its workload run (make_signoff_4). Sign-off of the top gives 440.8 mW for the whole block, with each
+partition counted at its own 53.4 mW (make_signoff_4). Both are estimates, because the SRAMs have typical views only
 and the activity comes from runs without cell delays.
 
 Scan
@@ -167,7 +168,7 @@ through that bank to the ``scan_out`` pin of the same number.
    ``scan_in[132]``, "the AXI slave, 1 chain", ``aclk``
 
 ``scan_out`` is numbered as ``scan_in`` and is not specified while ``scan_en`` is 0. In the current layouts the 16
-chains of a bank hold 768 to 772 flops each, and the 133 chains of the top hold 85 to 876 flops (make_signoff_2).
+chains of a bank hold 768 to 772 flops each, and the 133 chains of the top hold 85 to 876 flops (make_signoff_4).
 ``scan_en`` also drives the test enable of each clock gate, which lets gated registers shift while it is 1.
 
 For shift, set ``scan_en`` to 1, hold both resets high, and run ``clk`` and ``aclk`` as separate 10 ns clocks with
@@ -256,6 +257,4 @@ The following open items affect integration. Each stands in ``signoff/pending`` 
    :header: Item, State, Run
    :widths: 20, 60, 20
 
-   A0, "Both levels sign off in one make signoff run, and every own check of A0 passes but the M6 band (make_signoff_2).", make_signoff_2
-   M6 band, "The band keeps 1,753 free tracks against 1,775.", "own_checks_6, make_signoff_2"
    B0 top, "99 pins over 80 ps at SS, on nets that the A0 route takes round the crowded strip; the B0 views of the top are therefore not final.", "top_eco_b0_10, make_signoff_2"

@@ -459,17 +459,20 @@ views of the bank's second route, 98.4 by 339.7 um, and their die is 881.28 by 3
 Reserved M6 band
 ~~~~~~~~~~~~~~~~
 
-The top reserves a third of the M6 tracks over each partition for its east-west buses (L1 request gather, L1 response
-broadcast, fill broadcast). The band lies along the south of the partition and carries no partition signal on M6.
-The partition's M6 supply straps cross the band to keep the IR drop in its share. M6 runs horizontally at a 64 nm
-pitch, so each 5.4 um pitch of the straps spans 84 tracks. A VDD and VSS pair of 0.288 um straps was taken to block
-12 of them, so the band takes (1/3) / (1 - 12/84) = 0.39 of the partition's height, 133.38 um of the 340.74 um outline
-once rounded up to a pair of rows. Counted with the 72 nm of spacing that the technology asks beside wires wider than
-33 nm, a pair blocks 13 tracks, and the band keeps 1,753 free tracks of 5,324, 22 short of a third (own_checks_2). A band
-of 0.40 made the bank's L1 and fill outputs 20 to 30 ps later and the top did not close (top_route_9), so the band
-stays at 0.39 and the shortfall is open. At any cut between partitions the buses carry about
-900 wires against these tracks, the strip's own M4 and M6, and the top's M7. The header SRAMs reach into the band,
-which they may, because their obstructions stop at M4.
+The top reserves a third of the M6 tracks over each partition for its east-west buses (L1 request gather, L1
+response broadcast, fill broadcast). The band lies along the south of the partition and carries no partition signal
+on M6. The partition's M6 supply straps cross the band to keep the IR drop in its share. M6 runs horizontally at a
+64 nm pitch, so each 5.4 um pitch of the straps spans 84 tracks. A VDD and VSS pair of 0.288 um straps was taken to
+block 12 of them, so the band takes (1/3) / (1 - 12/84) = 0.39 of the partition's height, 133.38 um of the 340.74 um
+outline once rounded up to a pair of rows. Counted with the 72 nm of spacing that the technology asks beside wires
+wider than 33 nm, a pair keeps a span of 0.848 um, 13 or 14 tracks, from the top's wires, and with a pair every 5.4
+um the band kept 1,753 free tracks of 5,324, 22 short of a third (own_checks_2). A band of 0.40 made the bank's L1
+and fill outputs 20 to 30 ps later and the top did not close (top_route_9), and a band of 0.40 alone stopped the
+bank's clock pin stage. Inside the band the partition therefore keeps only every second strap pair, so that the
+straps cross it every 10.8 um, and the band keeps 1,912 free tracks on the partition's grid and on the top's (bank
+route 8, make_signoff_4). The top's blockage over each partition starts where the band ends, at 133.38 um. At any cut
+between partitions the buses carry about 900 wires against these tracks, the strip's own M4 and M6, and the top's
+M7. The header SRAMs reach into the band, which they may, because their obstructions stop at M4.
 
 North-edge pins
 ~~~~~~~~~~~~~~~
@@ -539,8 +542,9 @@ Power grid
 ----------
 
 A partition has M1 and M2 rails, M5 straps that also cross the SRAMs' M4 supply pins, and M6 straps over its whole
-height, the reserved band included. Its supply pins are on M6. The top adds M7 and M8 straps and has its supply pins
-on M8. The 3 % static drop allowed on each rail is shared out as 1 % in a partition (6.3 mV at 0.63 V) and 2 % in
+height, the reserved band included, where only every second pair stays (10.8 um apart, 5.4 um elsewhere). Its supply
+pins are on M6. The top adds M7 and M8 straps and has its supply pins on M8; in the strip its M6 straps stand
+8.64 um apart (top route 17). The 3 % static drop allowed on each rail is shared out as 1 % in a partition (6.3 mV at 0.63 V) and 2 % in
 the top (12.6 mV), because the drops of the two levels add. The SRAMs of one partition draw 4 x 4 mW + 2 x 2.5 mW =
 21 mW. The power of the cells is taken from the activity of the bank workload run.
 
