@@ -107,3 +107,4 @@ make_signoff_3,2026-12-23,55af6a3,make signoff from a clean worktree stopped in 
 bank_release_1,2026-12-23,55af6a3,signoff run --release of bank route 8 against the figures of make_signoff_3 (SIGNOFF PASS with 29 checks),0.0536,,0.0088,,0,
 bank_route_9,2026-12-23,206329f,bank route 8 with every net aimed at 76 ps on the routed wires in the clock pin stage (29 pins over the aim to 0; 8 buffers and 5 resized; planning views unchanged),0.0478,0.000,0.0114,,0,9838.9
 top_route_18,2026-12-23,206329f,top route 17 on bank route 9 with the closure stage repairing hold to 15 ps (flow timer: setup +4.3 ps hold +14.0 ps; 568 hold buffers in the stage),0.0043,,0.0140,,0,
+bank_release_2,2026-12-23,206329f,signoff run --release of bank route 9 against the figures of make_signoff_4 (SIGNOFF PASS with 29 checks; 3 threads beside the top's sign-off; 46 minutes),0.0536,,0.0088,,0,
