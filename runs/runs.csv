@@ -108,3 +108,5 @@ bank_release_1,2026-12-23,55af6a3,signoff run --release of bank route 8 against 
 bank_route_9,2026-12-23,206329f,bank route 8 with every net aimed at 76 ps on the routed wires in the clock pin stage (29 pins over the aim to 0; 8 buffers and 5 resized; planning views unchanged),0.0478,0.000,0.0114,,0,9838.9
 top_route_18,2026-12-23,206329f,top route 17 on bank route 9 with the closure stage repairing hold to 15 ps (flow timer: setup +4.3 ps hold +14.0 ps; 568 hold buffers in the stage),0.0043,,0.0140,,0,
 bank_release_2,2026-12-23,206329f,signoff run --release of bank route 9 against the figures of make_signoff_4 (SIGNOFF PASS with 29 checks; 3 threads beside the top's sign-off; 46 minutes),0.0536,,0.0088,,0,
+make_signoff_4,2026-12-23,206329f,make signoff from a clean worktree (bank and top SIGNOFF PASS; every A0 own check passes with targets 7 of 7; bank_b0 passes all but frozen which cannot judge an unchanged layout; top_b0 round worse with setup -10.0 ps and 170 slews and its run stopped when the disk filled; 2 h 16 min to the B0 own checks),0.0024,,0.0082,,0,
+handoff_a0_2,2026-12-23,206329f,make handoff-a0 on bank route 9 and top route 18 after make_signoff_4 (24 views; SDC read-back agrees; abstract 9333 pins),,,,,,
