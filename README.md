@@ -11,40 +11,52 @@ AXI4-Lite registers, 48 SRAM macros in all.
 
 ![The routed bank partition](doc/images/bank_routed.png)
 
-The picture shows the routed bank partition of route 7, drawn by `make picture-bank-routed`. The routed top of
-route 16 is in [doc/images/top_routed.png](doc/images/top_routed.png), drawn by `make picture-top-routed`.
+The picture shows the routed bank partition of route 9, drawn by `make picture-bank-routed`. The routed top of
+route 18 is in [doc/images/top_routed.png](doc/images/top_routed.png), drawn by `make picture-top-routed`.
 
 ## Status
 
-This is the A0 stepping and the B0 stepping by ECO. A0 is signed off at both levels; B0 is signed off for the
-bank and not for the top. The RTL is frozen at commit 2e37934. The layouts are the bank's route 7 and the top's
-route 16, which is route 15 with a closure stage that also holds the outputs' hold for the flat reference and the
-port nets at 12 ps (top_route_16).
+This is the A0 stepping and the B0 stepping by ECO. A0 is signed off at both levels and every own check of A0
+passes. B0 is not signed off: the bank needs no change and passes every B0 check that sign-off could judge, but
+its freeze check cannot judge an unchanged layout (a `tool:` row), and the top misses setup and slews. The RTL is frozen at commit 2e37934. The layouts are the
+bank's route 9 and the top's route 18:
 
-One `make signoff` from a clean checkout of 33b0e56 with an empty build folder judged all four configurations in
-3 h 02 min (make_signoff_2). Every figure in this section and the tables below comes from that run unless a row
-names another. Each level rebuilt file for file.
+- Inside the reserved band the partition keeps only every second M6 strap pair, so that the band keeps a third of
+  its M6 tracks free for the top's buses (bank route 8).
+- Every net of the bank is held under 76 ps on the routed wires (bank route 9).
+- The top's M6 blockage starts where the partition's band ends, and the strip's M6 straps stand 8.64 um apart (top
+  route 17). Its closure stage repairs hold to 15 ps (top route 18).
 
-- bank, top and bank_b0: SIGNOFF PASS.
-- top_b0: SIGNOFF OPEN, so the B0 top is not signed off. Its electrical check fails only on the pending slews: 99
-  pins over 80 ps at SS, worst 118.0 ps. These nets are long for their drivers because the A0 route takes them two
-  to four times round their pins' box in the crowded strip. Five measures within B0's limits have missed
-  (top_eco_b0_2 to _10), and the cause needs an A0 route with fewer detours. The hand-off of B0 goes on from this
-  round.
-- Own checks of A0: scan shift, four-state reset, flat timing (+5.5 ps setup, +10.2 ps hold) and the clock
-  figures pass; the targets meet 6 of 7, the M6 band missing by 22 tracks.
-- Own checks of B0: the bank's pass; the top meets budget, moves and hold buffers, and fails transition on the
-  same nets as its sign-off; flat timing at 10 ps of hold uncertainty passes.
-- The lock item was not applicable in these four runs, because the clean worktree lay outside the project's
-  folder; the lock check passed in top_signoff_12. No release has been made, since top_b0 and the M6 band are
-  open.
+One `make signoff` from a clean checkout of 206329f with an empty build folder, in a worktree inside the project's
+folder, ran the sign-off of the four configurations and the own checks in 2 h 16 min, from 06:21 to 08:37 UTC
+(make_signoff_4). Every figure in this section and the tables below comes from that run unless a row names another.
+Each A0 level rebuilt its trial build file for file, and bank, top and bank_b0 wrote their figures to
+`runs/signoff.csv`, since they had new layouts.
+
+- bank and top: SIGNOFF PASS, the lock compared.
+- bank_b0: route 9 already meets B0, so the round changed nothing. Its sign-off passed 28 checks and stopped in
+  frozen, which cannot judge an unchanged layout. signoff/pending lists the item as a `tool:` row, and the own ECO
+  checks stand in.
+- top_b0: not signed off. Its round on route 18 misses setup by 10.0 ps at SS on 2 endpoints and leaves 170 pins
+  over 80 ps at SS, worst 190.8 ps. Those figures come from the first six minutes of its run, which was stopped
+  when the disk filled, so no whole top_b0 run has judged route 18. On route 16 the same round met setup and left
+  99 pins (make_signoff_2). Five measures for the slow nets have missed (top_eco_b0_2 to _10), and the hand-off of
+  B0 has not been rebuilt on route 18.
+- Own checks of A0, all pass: scan shift, four-state reset, flat timing (+5.8 ps setup at SS, +8.9 ps hold at FF),
+  the clock figures (worst clock pin 75.8 ps at SS), and the targets, 7 of 7. The band keeps 1,912 free M6 tracks
+  against 1,775.
+- Own checks of B0: the bank's pass (3 of 3, nothing changed); the top meets budget (1.14 %), moves (1.998 um) and hold
+  buffers (4.67 %) and fails transition (163 pins, worst 189.49 ps); flat timing at 10 ps of hold uncertainty misses
+  setup by 4.4 ps on the same broadcast bit as the top's sign-off.
+- `signoff run --release` passed on the bank (bank_release_2). The top's and the B0 levels' release runs have not
+  been made; bank_b0 and top_b0 cannot pass one while items are open. No release has been named.
 
 | Level | Layout | Sign-off | Open |
 |---|---|---|---|
-| bank | route 7: route 4 with its six SRAM clock buffers resized on the routed layout (BUFx4f to BUFx6f) | SIGNOFF PASS (make_signoff_2, and bank_signoff_8), setup +53.9 ps, hold +10.1 ps, worst slew 80.6 ps | none of its own |
-| top | route 16: route 15's placement, trees, routing and clock pin stage, and a closure stage with output margins for flat timing; 0 router faults | SIGNOFF PASS (make_signoff_2, and top_signoff_12), setup +2.3 ps, hold +9.2 ps, worst slew 99.2 ps | M6 band 22 tracks short |
-| bank B0 | ECO round on route 7: 2 cells added, 3 resized, none moved | SIGNOFF PASS (make_signoff_2, and bank_b0_signoff_2), setup +53.3 ps, hold +5.1 ps at 10 ps, worst slew 75.5 ps, frozen met | none |
-| top B0 | ECO round on route 16: 768 cells resized (1.33 %), 438 of them SLVT, largest move 1.948 um, rerouted nets bounded in length | SIGNOFF OPEN (make_signoff_2): setup +6.3 ps, hold +4.2 ps at 10 ps, frozen met | 99 pins over 80 ps at SS, worst 118.0 ps |
+| bank | route 9: route 7's flow, with every second M6 strap pair taken out of the band, and every net held under 76 ps on the routed wires | SIGNOFF PASS, setup +53.6 ps, hold +8.8 ps, worst slew 75.8 ps, at a clock pin | none |
+| top | route 18: placed and routed again on the partition's new views, strip M6 straps 8.64 um apart, closure repairing hold to 15 ps; 0 router faults | SIGNOFF PASS, setup +2.4 ps, hold +8.2 ps, worst slew 103.0 ps | none |
+| bank B0 | ECO round on route 9: nothing to mend, the A0 layout unchanged | 28 checks pass: setup +53.6 ps, hold +3.8 ps at 10 ps, worst slew 75.8 ps; frozen cannot judge an unchanged layout (`tool:` row) | frozen (tool) |
+| top B0 | ECO round on route 18: 3 cells added and 622 resized (1.14 %), 336 of them to SLVT, largest move 1.998 um | not signed off: setup -10.0 ps at SS, hold met, frozen met; run stopped when the disk filled | setup on bit 28 of the L1 response, 170 pins over 80 ps at SS, worst 190.8 ps |
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure and cause.
 
@@ -52,28 +64,29 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure and
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5 % OCV | 1.111 ns | bank +53.9 ps; top +2.3 ps; flat +5.5 ps | make_signoff_2 |
-| Hold at SS and FF, 5 ps uncertainty (A0) | met | bank +10.1 ps; top +9.2 ps; flat +10.2 ps | make_signoff_2 |
-| Hold at SS and FF, 10 ps uncertainty (B0) | met | bank B0 +5.1 ps; top B0 +4.2 ps; flat +5.2 ps | make_signoff_2 |
-| AXI4-Lite clock, scan shift clock | 450 MHz divided, 100 MHz | met in the func and shift modes at both levels | make_signoff_2 |
-| Max data transition (A0) | 110 ps | bank 80.6 ps; top 99.2 ps | make_signoff_2 |
-| Max data transition (B0) | 80 ps | bank B0 75.5 ps; top B0: 99 pins over at SS (8 at TT, 6 at FF), worst 118.0 ps (missed) | make_signoff_2 |
-| B0 change budget, moves, hold buffers | 4 % of cells, 2 um, 10 % of area | bank 0.01 %, 0 um, 6.94 %; top 1.33 %, 1.948 um, 7.45 % | make_signoff_2 |
-| Port budgets | 445, 500, 610 and 1,100 ps | in the constraints of both levels, checked by `constrained` | make_signoff_2 |
-| SLVT share of cells | at most 32 % | A0 0 %; B0 top 438 of 57,578 cells (0.76 %), the bank none | make_signoff_2, top_eco_b0_10 |
-| Hold buffers (A0) | under 8 % of cell area | 6.98 % (bank 6.94 %, top 7.45 %) | make_signoff_2 |
-| Partition utilization | 50 % | 51.9 % | make_signoff_2 |
-| Channels between partitions | at most 12 um | 10.1 um | make_signoff_2 |
-| Free M6 tracks in the reserved band | a third, 1,775 of 5,324 | 1,753 (missed) | make_signoff_2 |
-| SRAM inputs and port nets | 80 ps, 10 ps of hold | met: 0 of 9,331 top port nets and 0 of 2,352 bank SRAM and port nets miss | make_signoff_2 |
-| Static drop per rail, both levels added | at most 3 % (1 % bank, 2 % top) | 1.25 % VDD, 1.18 % VSS (bank 0.30 and 0.28 %, top 0.95 and 0.90 %) | make_signoff_2 |
-| Clock pins (B0 holds every net to 80 ps) | 80 ps | met: worst 76.2 ps at SS, 65.0 at TT, 61.0 at FF; aclk 53.9 ps | make_signoff_2 |
-| Fill latency of a register held on chip | at most 8 cycles | 7 | make_signoff_2 |
-| Bank operations per cycle | at least 1.0 | 1.012 | make_signoff_2 |
-| Registers per cycle on resume and park | at least 8.0 | 8.0 and 8.0 | make_signoff_2 |
-| Mutants caught | 85 % of 30, 70 % of 20 in control | bank 30 and 20; top 28 and 20 (in both top runs one equivalence proof of the top's survivors was stopped for memory) | make_signoff_2 |
+| Core clock at SS, 0.63 V, 100 C, 5 % OCV | 1.111 ns | bank +53.6 ps; top +2.4 ps; flat +5.8 ps | make_signoff_4 |
+| Hold at SS and FF, 5 ps uncertainty (A0) | met | bank +8.8 ps; top +8.2 ps; flat +8.9 ps | make_signoff_4 |
+| Hold at SS and FF, 10 ps uncertainty (B0) | met | bank B0 +3.8 ps; top B0 met; flat +3.9 ps | make_signoff_4 |
+| Setup at SS with 35 ps uncertainty (B0) | met at both levels and flat | bank B0 +53.6 ps; top B0 -10.0 ps (missed); flat -4.4 ps (missed) | make_signoff_4 |
+| AXI4-Lite clock, scan shift clock | 450 MHz divided, 100 MHz | met in the func and shift modes at both levels | make_signoff_4 |
+| Max data transition (A0) | 110 ps | bank 75.8 ps; top 103.0 ps | make_signoff_4 |
+| Max data transition (B0) | 80 ps | bank B0 75.8 ps; top B0: 170 pins over at SS (16 at TT, 6 at FF), worst 190.8 ps (missed) | make_signoff_4 |
+| B0 change budget, moves, hold buffers | 4 % of cells, 2 um, 10 % of area | bank 0.00 %, 0 um, 6.96 %; top 1.14 %, 1.998 um, 4.67 % | make_signoff_4 |
+| Port budgets | 445, 500, 610 and 1,100 ps | in the constraints of both levels, checked by `constrained` | make_signoff_4 |
+| SLVT share of cells | at most 32 % | A0 0 %; B0 top 336 of 54,627 cells (0.62 %), the bank none | make_signoff_4 |
+| Hold buffers (A0) | under 8 % of cell area | 6.79 % (bank 6.96 %, top 4.67 %) | make_signoff_4 |
+| Partition utilization | 50 % | 51.9 % | make_signoff_4 |
+| Channels between partitions | at most 12 um | 10.1 um | make_signoff_4 |
+| Free M6 tracks in the reserved band | a third, 1,775 of 5,324 | 1,912 on the partition's grid and on the top's | make_signoff_4 |
+| SRAM inputs and port nets | 80 ps, 10 ps of hold | met: 0 of 700 bank SRAM nets, 0 of 1,652 bank port nets and 0 of 9,331 top port nets miss | make_signoff_4 |
+| Static drop per rail, both levels added | at most 3 % (1 % bank, 2 % top) | 1.50 % VDD, 1.44 % VSS (bank 0.34 and 0.32 %, top 1.15 and 1.11 %) | make_signoff_4 |
+| Clock pins (B0 holds every net to 80 ps) | 80 ps | met: worst 75.8 ps at SS, 63.6 at TT, 58.7 at FF; aclk 71.8 ps | make_signoff_4 |
+| Fill latency of a register held on chip | at most 8 cycles | 7 | make_signoff_4 |
+| Bank operations per cycle | at least 1.0 | 1.012 | make_signoff_4 |
+| Registers per cycle on resume and park | at least 8.0 | 8.0 and 8.0 | make_signoff_4 |
+| Mutants caught | 85 % of 30, 70 % of 20 in control | bank 30 and 20; top 28 and 20 (in the top run the kernel stopped the equivalence proof of the top's survivors for memory) | make_signoff_4 |
 | Cells at 256 granule rows | 25,000 a bank, 15,000 top (planned) | 43,003 synthesized standard cells a bank and 16,770 in the top's logic (71,172 and 57,410 placed, without taps and fill, on route 4 and route 12) | bank_signoff_6, top_route_12 |
-| SRAM macros | 48 | 48 | make_signoff_2 |
+| SRAM macros | 48 | 48 | make_signoff_4 |
 
 ## Using the repository
 
@@ -104,7 +117,7 @@ and 32 GB, run beside the rest. A clean clone of b7a3b07 ran it in 18.9 minutes 
 The project needs the `signoff` command (version 1.6), which is its sign-off: only its verdict SIGNOFF PASS counts
 as signed off. The synthesis, layout, simulation and equivalence tools, their versions and the step each runs are
 listed in [tools/README.rst](tools/README.rst). The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`. Make
-`build/` a link to a folder with room for about 20 GB before you build.
+`build/` a link to a folder with room for about 35 GB before you build: one `make signoff` left about 30 GB there (make_signoff_4).
 
 ## Documents
 
