@@ -237,14 +237,18 @@ hand-off target reads each written SDC back in a fresh session of the same layou
 hold and transition slack at SS agree with those of the session that wrote it to within 0.1 ps.
 ``make handoff-check-cases`` gives that check a file with one port delay changed (``tests/cases/handoff``), which it
 must refuse. The reference pin is chosen at SS and serves the TT and FF corners too, where its arrival can lie off
-the mean of that corner. Sign-off chooses it again at each corner, and on the A0 top the written SDC gives 1.1 ps more
-hold slack at FF than sign-off does.
+the mean of that corner. Sign-off chooses it again at each corner, and on the A0 top of route 15 the written SDC gave 1.1 ps more hold slack at
+FF than sign-off did (handoff_a0_1); on route 18 this was not measured again.
 
 The SRAMs have typical Liberty views only, which the constraints derate by 10 % in both directions. Timing figures that
 depend on them are estimates until characterized SRAM views are available. The kit has no layout for the SRAM macros,
 and they are empty cells in the GDS of both levels.
 
-The B0 bank signs off (bank_b0_signoff_2, make_signoff_2), but the B0 top does not, so the B0 views of the top are not final; they build and pass the hand-off target's own checks (handoff_b0_1). ``make eco-bank`` and ``make eco-top`` start from the routed
+The B0 stepping is not signed off on these layouts (make_signoff_4). The bank needs no change: its round left the A0
+layout as it was, and its sign-off passed every check but the freeze, which cannot judge an unchanged layout. The
+B0 top misses setup by 10.0 ps at SS on bit 28 of the L1 response broadcast and leaves 170 pins over 80 ps at SS,
+so its B0 views are not final, and the B0 hand-off has not been rebuilt on route 18 (the last one, handoff_b0_1,
+is of route 16). ``make eco-bank`` and ``make eco-top`` start from the routed
 A0 layouts and read the parasitics of the A0 sign-off of their level. The A0 sign-off of a level must therefore run
 before its ECO, and the B0 sign-off of a level before ``make handoff-b0`` can copy its netlist and SPEF.
 
@@ -257,4 +261,5 @@ The following open items affect integration. Each stands in ``signoff/pending`` 
    :header: Item, State, Run
    :widths: 20, 60, 20
 
-   B0 top, "99 pins over 80 ps at SS, on nets that the A0 route takes round the crowded strip; the B0 views of the top are therefore not final.", "top_eco_b0_10, make_signoff_2"
+   B0 bank, "The round changes nothing, and sign-off's freeze check cannot judge an unchanged layout; it stands in signoff/pending as a tool: row, with the own ECO checks in its place.", make_signoff_4
+   B0 top, "Setup -10.0 ps at SS on bit 28 of the L1 response and 170 pins over 80 ps at SS after the round on route 18; the B0 views of the top are therefore not final.", make_signoff_4
