@@ -117,9 +117,11 @@ B0 own checks:
 - Flat timing at 10 ps of hold uncertainty: 5 of 6 sessions; func at SS misses setup by 4.4 ps
   (``u_l1_arbiter.rsp_data_q[28]`` to ``u_bank0/u_l1_queue.g_return[0].half[28]``), hold +3.9 ps at FF.
 
-So the A0 changes that closed the band and the SRAM and port nets left the B0 top worse than on route 16. Why the
-round leaves ``load_slew40905/A`` and ``u_bank2/l1_rsp_data[28]`` over 180 ps, and the setup miss on the same
-broadcast bit, was not traced in this session. signoff/pending carries the three items with their figures.
+So the B0 top is worse than on route 16. ``load_slew40905/A`` and ``u_bank2/l1_rsp_data[28]`` lie on one net,
+``net30219``, which the broadcast bit 28 reaches bank 2 by: the round took its wires out and routed it again, and by
+the DEFs of route 18 and of the round it grew from 79.9 um to 143.2 um. The round reports 319 of its 325 rerouted
+nets bounded in length; whether this net was among the six without a bound was not read. The setup misses of the
+top and of flat timing lie on the same bit. signoff/pending carries the items with their figures.
 
 Hand-off. ``make handoff-a0`` built the 24 A0 views of route 9 and route 18 (handoff_a0_2). The B0 hand-off was not
 built, since no whole top_b0 run exported its netlist and SPEF on route 18.
