@@ -110,3 +110,4 @@ top_route_18,2026-12-23,206329f,top route 17 on bank route 9 with the closure st
 bank_release_2,2026-12-23,206329f,signoff run --release of bank route 9 against the figures of make_signoff_4 (SIGNOFF PASS with 29 checks; 3 threads beside the top's sign-off; 46 minutes),0.0536,,0.0088,,0,
 make_signoff_4,2026-12-23,206329f,make signoff from a clean worktree (bank and top SIGNOFF PASS; every A0 own check passes with targets 7 of 7; bank_b0 passes all but frozen which cannot judge an unchanged layout; top_b0 round worse with setup -10.0 ps and 170 slews and its run stopped when the disk filled; 2 h 16 min to the B0 own checks),0.0024,,0.0082,,0,
 handoff_a0_2,2026-12-23,206329f,make handoff-a0 on bank route 9 and top route 18 after make_signoff_4 (24 views; SDC read-back agrees; abstract 9333 pins),,,,,,
+ci_7,2026-12-23,e3afa86,continuous integration in a clean clone with an empty home in 18.5 minutes (1111 s; 7 passed; function-top 1110 s beside the rest),,,,,,
