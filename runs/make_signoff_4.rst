@@ -119,8 +119,9 @@ B0 own checks:
 
 So the B0 top is worse than on route 16. ``load_slew40905/A`` and ``u_bank2/l1_rsp_data[28]`` lie on one net,
 ``net30219``, which the broadcast bit 28 reaches bank 2 by: the round took its wires out and routed it again, and by
-the DEFs of route 18 and of the round it grew from 79.9 um to 143.2 um. The round reports 319 of its 325 rerouted
-nets bounded in length; whether this net was among the six without a bound was not read. The setup misses of the
+the DEFs of route 18 and of the round it grew from 79.9 um to 143.2 um. It is a signal net, so the round set it a bound
+of 100.9 um (1.2 times its length plus 5 um, the settings in ``flow/top/eco_b0.tcl``), which the router did not
+hold. The setup misses of the
 top and of flat timing lie on the same bit. signoff/pending carries the items with their figures.
 
 Hand-off. ``make handoff-a0`` built the 24 A0 views of route 9 and route 18 (handoff_a0_2). The B0 hand-off was not
