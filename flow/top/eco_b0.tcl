@@ -10,6 +10,14 @@ set eco_setup_margin 20
 set eco_insert_buffers 0
 set eco_length_growth 1.2
 set eco_length_slack 5
+# With eco_flavour_only, the repairs change cells only in threshold flavour, which keeps each cell's footprint,
+# place and wires, and the batches of hold repair are left out. Only the nets of any hold buffers that the setup
+# repair adds are then routed again. On route 18 (top_eco_b0_11 to _15) the full round, larger cells after the
+# flavours, left 72 pins over their limits before routing, but routed 325 nets again, and the detailed router
+# then changed the length of 11,548 other nets and took 44 past their bounds; setup fell to -56.7 ps at SS by the
+# round's own extraction. The round of flavours alone left 192 pins before routing, routed 6 nets again and moved
+# 25 others, none past its bound, and kept setup at +8.7 ps by that extraction.
+set eco_flavour_only 1
 
 # Slow nets that upsizing leaves
 # Nets over buffer_aim (below) after the repairs, and those over it at the start whose driver's resize was taken
@@ -97,10 +105,16 @@ set_dont_touch $clock_nets
 set_dont_touch $clock_cells
 puts "eco: [llength $clock_nets] clock nets kept"
 
-# Take out the fill and open the incremental global route
+# Record the A0 length of each signal net's wires, against which the round's routes are measured
+set a0_lengths {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    dict set a0_lengths [$net getName] [expr {[[$net getWire] getLength] / double($units)}]
+}
+
+# Take out the fill
+# The incremental route opens only once the changes are decided and placed (below).
 remove_fillers
-global_route -start_incremental
-report_eco_timing "incremental route open"
 
 
 # Return the data nets that have a pin over a slew limit
@@ -125,8 +139,9 @@ proc net_slew {net} {
 # Upsize the drivers of slow data nets
 # Most of these nets start in the crowded strip, where a larger driver fits more often than a new buffer.
 # Each driver takes the smallest equivalent cell that brings its net under the aim without taking its own input
-# nets over the aim or past their slew before, or stays as it is. Returns the layout names of the upsized cells.
-proc upsize_slow_drivers {aim} {
+# nets over the aim or past their slew before, or stays as it is. With flavour_only, only a change of threshold
+# flavour is tried, which keeps the cell's footprint and the wires. Returns the layout names of the upsized cells.
+proc upsize_slow_drivers {aim flavour_only} {
     global dont_use_cells
     set upsized {}
     foreach net [slow_data_nets $aim] {
@@ -147,6 +162,8 @@ proc upsize_slow_drivers {aim} {
             set name [get_name $cell]
             set area [get_property $cell area]
             if {$name eq [get_name $original] || $area < $original_area} continue
+            if {$flavour_only && [regsub {_ASAP7_75t_[A-Z]+$} $name {}] ne [regsub {_ASAP7_75t_[A-Z]+$} \
+                [get_name $original] {}]} continue
             set barred 0
             foreach pattern $dont_use_cells { if {[string match $pattern $name]} { set barred 1 } }
             if {$barred} continue
@@ -196,8 +213,12 @@ proc slow_net_candidates {} {
 set buffer_aim [expr {80.0 * (100 - 1.5 * $eco_slew_margin) / 100}]
 set slow_at_start [slow_net_records $buffer_aim]
 set slew_aim [expr {80.0 * (100 - $eco_slew_margin) / 100}]
-set upsized [llength [upsize_slow_drivers $slew_aim]]
-puts "eco: $upsized drivers upsized"
+# Changes of flavour come first for every slow net, since a faster driver upstream also sharpens the slews
+# downstream, and larger cells only for the nets still over the aim.
+set swapped [llength [upsize_slow_drivers $slew_aim 1]]
+report_eco_timing "after the flavour swaps"
+set upsized [expr {$eco_flavour_only ? 0 : [llength [upsize_slow_drivers $slew_aim 0]]}]
+puts "eco: $swapped drivers swapped to a faster flavour, then $upsized upsized"
 report_eco_timing "after upsizing"
 
 # Repair the remaining data transitions with buffers where the strip has room for them
@@ -211,21 +232,44 @@ if {$eco_insert_buffers} {
 # Repair setup on the paths that miss it, by sizes and buffers alone
 # The new nets are estimated until they are routed, and routed they came out up to 45 ps slower, so the repair
 # aims past 0. Downsizing for area is left out, since every resized cell counts against the ECO's budget.
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin} {
+# Changes of flavour are tried first here too, and the other moves only if they leave the margin unmet.
+proc repair_eco_setup {} {
+    global eco_setup_margin eco_insert_buffers
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $eco_setup_margin} return
+    global eco_flavour_only
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap
+    if {$eco_flavour_only || [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $eco_setup_margin} return
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
         -skip_size_down {*}[expr {$eco_insert_buffers ? {} : {-skip_buffering}}]
-    report_eco_timing "after the setup repair"
 }
+repair_eco_setup
+report_eco_timing "after the setup repair"
 
-# Repair hold in batches, checking setup at 35 ps after each
-for {set batch 1} {$batch <= $eco_hold_batches} {incr batch} {
+# Repair hold in batches, checking setup at 35 ps after each, unless the round changes flavours alone
+for {set batch 1} {!$eco_flavour_only && $batch <= $eco_hold_batches} {incr batch} {
     if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $eco_hold_margin} break
     repair_timing -hold -hold_margin $eco_hold_margin -max_passes 1
-    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin} {
-        repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
-            -skip_size_down
-    }
+    repair_eco_setup
     report_eco_timing "after hold batch $batch"
+}
+# A threshold swap of the repair may also take a cell of the same outline but other pin shapes (BUFx4f and BUFx5):
+# with eco_flavour_only, such a cell keeps its A0 size in the new flavour.
+if {$eco_flavour_only} {
+    set kept 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start $name]} continue
+        set before [lindex [dict get $start $name] 0]
+        set after [[$inst getMaster] getName]
+        if {$after eq $before} continue
+        set flavour [regsub {^.*_ASAP7_75t_} $after {}]
+        set same_size [regsub {_ASAP7_75t_[A-Z]+$} $before {}]_ASAP7_75t_$flavour
+        if {$same_size eq $after} continue
+        replace_cell [sta::db_inst_to_sta $inst] [lindex [get_lib_cells */$same_size] 0]
+        incr kept
+    }
+    puts "eco: $kept threshold swaps kept to their A0 size"
+    report_eco_timing "after the sizes are kept"
 }
 set slow_after_repairs [slow_net_records $buffer_aim]
 unset_dont_touch $clock_nets
@@ -457,6 +501,23 @@ foreach inst [concat $moved $reshaped] {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
     }
 }
+# Open the incremental route only now, with every change made, and only if a net is to be routed again
+# A session takes out the wires of each net on a cell that changes master within it, a change of threshold flavour
+# too. On route 18 the round opened it before the repairs, so the wires of 1,068 nets on cells that had only
+# changed flavour were routed again with no bound, and net30219 grew from 79.9 to 143.2 um (make_signoff_4).
+# Changes made before the session keep their wires; the nets below are taken out within it.
+set rerouting [dict size $touched]
+if {$rerouting} { global_route -start_incremental }
+# The pins of the moved, added and reshaped cells are joined to their nets again inside the session, so that it
+# routes those nets anew; a pin joined again to the same net with the same shapes keeps its wires.
+foreach inst [concat $moved $reshaped] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
 # Each net taken out keeps a bound on its new length. Routed again without one, in a top whose global routes overflow in
 # places, nets came back up to three times as long (net29784 from 33 to 104 um, 156.8 ps at load_slew43641/A
 # by sign-off, top_eco_b0_5).
@@ -481,9 +542,54 @@ dict for {name net} $touched {
 puts "eco: wires of [dict size $touched] nets taken out, $bounded of them bounded in length"
 
 # Route the touched nets again
-global_route -end_incremental -congestion_report_file $out/congestion.rpt
-detailed_route -output_drc $out/route_drc.rpt {*}$route_options -verbose 1
-set markers [llength [regexp -all -inline -line {^violation type} [read [open $out/route_drc.rpt]]]]
+# The detailed router also moves the wires of nets that the round did not take out, to make way for those that
+# it routes. On route 18, routing 323 nets again changed the length of 11,548 others, and 44 of them grew past
+# 1.2 times their A0 length plus 5 um, among them net18356 on bit 94 of the L1 response broadcast (46.5 to 133.2 um,
+# setup -56.7 ps at SS by the round's own extraction, top_eco_b0_11); in a round that routed 174 nets again with the
+# 14,735 nets of least slack or most slew put first, 101 grew past it (top_eco_b0_13). Hence eco_flavour_only above.
+if {$rerouting} {
+    global_route -end_incremental -congestion_report_file $out/congestion.rpt
+    detailed_route -output_drc $out/route_drc.rpt {*}$route_options -verbose 1
+    set markers [llength [regexp -all -inline -line {^violation type} [read [open $out/route_drc.rpt]]]]
+} else {
+    close [open $out/route_drc.rpt w]
+    set markers 0
+    puts "eco: no net to route again"
+}
+
+# Measure each signal net's new wires against its A0 length
+# A net routed again counts as over its bound where it grew past the bound that the round sets; a net routed again
+# that the round did not take out counts apart, and a net of two pins or more left with no wires is unrouted.
+set rerouted 0
+set rerouted_untouched 0
+set over_bound 0
+set unrouted 0
+set listing [open $out/lengths.txt w]
+puts $listing "# net\ttaken_out\ta0_um\tafter_um\tbound_um"
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+            incr unrouted
+            puts $listing "$name\t[dict exists $touched $name]\t-\tunrouted\t-"
+        }
+        continue
+    }
+    set length [expr {[$wire getLength] / double($units)}]
+    set before [expr {[dict exists $a0_lengths $name] ? [dict get $a0_lengths $name] : 0.0}]
+    if {abs($length - $before) < 0.001} continue
+    incr rerouted
+    set taken [dict exists $touched $name]
+    if {!$taken} { incr rerouted_untouched }
+    set bound [expr {$eco_length_growth * $before + $eco_length_slack}]
+    if {[dict exists $a0_lengths $name] && $length > $bound} { incr over_bound }
+    puts $listing [format "%s\t%d\t%.3f\t%.3f\t%.3f" $name $taken $before $length $bound]
+}
+close $listing
+puts "eco: $rerouted nets routed again, $rerouted_untouched of them not taken out, $over_bound over their length\
+    bound, $unrouted unrouted"
 
 # Fill the rows and join the supplies
 # Decap cells are left out, since placed after routing they can break spacing to the wires.
@@ -555,6 +661,10 @@ puts $figures [format "changed_pct %.2f" [expr {100.0 * $changed / $logic_cells}
 puts $figures [format "largest_move_um %.3f" $largest_move]
 puts $figures "cells_moved [llength $moved]"
 puts $figures "route_markers $markers"
+puts $figures "nets_rerouted $rerouted"
+puts $figures "nets_rerouted_not_taken_out $rerouted_untouched"
+puts $figures "nets_over_length_bound $over_bound"
+puts $figures "nets_unrouted $unrouted"
 foreach corner $corners {
     set scene [sta::find_scene $corner]
     puts $figures [format "setup_slack_%s_ps %.1f" $corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
