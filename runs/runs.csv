@@ -111,3 +111,8 @@ bank_release_2,2026-12-23,206329f,signoff run --release of bank route 9 against 
 make_signoff_4,2026-12-23,206329f,make signoff from a clean worktree (bank and top SIGNOFF PASS; every A0 own check passes with targets 7 of 7; bank_b0 passes all but frozen which cannot judge an unchanged layout; top_b0 round worse with setup -10.0 ps and 170 slews and its run stopped when the disk filled; 2 h 16 min to the B0 own checks),0.0024,,0.0082,,0,
 handoff_a0_2,2026-12-23,206329f,make handoff-a0 on bank route 9 and top route 18 after make_signoff_4 (24 views; SDC read-back agrees; abstract 9333 pins),,,,,,
 ci_7,2026-12-23,e3afa86,continuous integration in a clean clone with an empty home in 18.5 minutes (1111 s; 7 passed; function-top 1110 s beside the rest),,,,,,
+top_eco_b0_11,2026-12-23,32985fa,B0 trial on route 18: full round with the incremental route opened after the changes (325 nets routed again; the router moved 11548 others; 44 past their bound; own extraction setup -56.7 ps),-0.0567,,,,0,
+top_eco_b0_12,2026-12-23,32985fa,B0 trial on route 18: as 11 with -allow_congestion at the session's end (same result),-0.0567,,,,0,
+top_eco_b0_13,2026-12-23,32985fa,B0 trial on route 18: flavours then larger cells with 14735 nets routed first (174 nets routed again; 101 past their bound; own extraction setup -59.8 ps),-0.0598,,,,0,
+top_eco_b0_14,2026-12-23,32985fa,B0 trial on route 18: threshold flavours alone (44 nets routed again; 10 past their bound; own extraction setup +5.3 ps),0.0053,,,,0,
+top_eco_b0_15,2026-12-23,32985fa,B0 round on route 18 of threshold flavours alone (594 changed 1.09 %; no move; sign-off slack electrical frozen: setup +19.4 ps hold +3.2 ps at 10 ps; 187 pins over 80 ps at SS; worst 102.9 ps),0.0194,,0.0032,,0,
