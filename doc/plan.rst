@@ -968,7 +968,15 @@ ends under the margin, the data nets and clock pins over 80 ps and the free site
 budget is known before it is spent. ``make eco-bank`` and ``make eco-top`` then run one round on the routed database
 of each level. A round sizes the drivers of slow nets up where a larger cell fits within 2 um, repairs hold with the
 10 ps margin by sizing first, keeps every other cell locked in place, takes out the wires of the nets it touched and
-routes them again, and reports setup and hold at SS and FF. The bank's round also writes the bank's B0 views and
+routes them again, and reports setup and hold at SS and FF. The top's round changes threshold flavours alone
+(``eco_flavour_only``): a change of flavour keeps a cell's outline, pins and wires, so nothing but the nets of the
+few hold buffers that the setup repair adds is routed again. Routing nets again in the crowded strip costs more
+than a larger driver gains, since the detailed router moves the wires of untouched nets to make way: on route 18
+the round with larger cells routed 325 nets again and changed the length of 11,548 others, 44 of them past 1.2 times
+their A0 length plus 5 um, and setup fell to -56.7 ps at SS (top_eco_b0_11). The round opens its incremental global
+route only after every change is made, because a session takes out the wires of each net whose cell changes
+master inside it, a change of flavour too (net30219 grew from 79.9 to 143.2 um that way in make_signoff_4), and it
+measures every net's new length against A0. The bank's round also writes the bank's B0 views and
 abstract, which the top's B0 round and sign-off read. Each level has its own sign-off configuration
 (``signoff/bank_b0.toml``, ``signoff/top_b0.toml``) with the same locked limits and a ``[frozen]`` table whose start
 is the A0 routed layout and which keeps the clock tree, the logic, the ports, the pins and the outline. The moves,
