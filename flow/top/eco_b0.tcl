@@ -16,8 +16,10 @@ set eco_length_slack 5
 # flavours, left 72 pins over their limits before routing, but routed 325 nets again, and the detailed router
 # then changed the length of 11,548 other nets and took 44 past their bounds; setup fell to -56.7 ps at SS by the
 # round's own extraction. The round of flavours alone left 192 pins before routing, routed 6 nets again and moved
-# 25 others, none past its bound, and kept setup at +8.7 ps by that extraction.
+# 25 others, none past its bound, and kept setup at +8.7 ps by that extraction (top_eco_b0_15); keeping also the
+# flavours that lower a slow net's slew short of the aim left 122 pins before routing (top_eco_b0_16).
 set eco_flavour_only 1
+set eco_partial_gain 1.0
 
 # Slow nets that upsizing leaves
 # Nets over buffer_aim (below) after the repairs, and those over it at the start whose driver's resize was taken
@@ -140,9 +142,11 @@ proc net_slew {net} {
 # Most of these nets start in the crowded strip, where a larger driver fits more often than a new buffer.
 # Each driver takes the smallest equivalent cell that brings its net under the aim without taking its own input
 # nets over the aim or past their slew before, or stays as it is. With flavour_only, only a change of threshold
-# flavour is tried, which keeps the cell's footprint and the wires. Returns the layout names of the upsized cells.
+# flavour is tried, which keeps the cell's footprint and the wires, and where none reaches the aim the driver takes
+# the one that lowers its net's slew most, by eco_partial_gain at least, if its inputs keep their bounds and its
+# worst hold slack stays at eco_hold_margin or more. Returns the layout names of the upsized cells.
 proc upsize_slow_drivers {aim flavour_only} {
-    global dont_use_cells
+    global dont_use_cells eco_partial_gain eco_hold_margin
     set upsized {}
     foreach net [slow_data_nets $aim] {
         set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -173,12 +177,28 @@ proc upsize_slow_drivers {aim flavour_only} {
 
         # Take the first that brings the net under the aim, a change of flavour before a larger cell
         set fixed 0
+        set before [net_slew $net]
+        set best {}
+        set best_slew [expr {$before - $eco_partial_gain}]
         foreach candidate [lsort -real -index 0 [lsort -integer -index 1 $candidates]] {
             if {[catch {replace_cell $inst [lindex $candidate 2]}]} break
-            if {[net_slew $net] > $aim} continue
-            set fixed 1
-            foreach {input_net bound} $inputs { if {[net_slew $input_net] > $bound} { set fixed 0 } }
+            set slew [net_slew $net]
+            set bounded 1
+            foreach {input_net bound} $inputs { if {[net_slew $input_net] > $bound} { set bounded 0 } }
+            if {$slew > $aim} {
+                set hold [get_property $driver slack_min]
+                if {$flavour_only && $bounded && $slew <= $best_slew && $hold ne "" && $hold >= $eco_hold_margin} {
+                    set best [lindex $candidate 2]
+                    set best_slew $slew
+                }
+                continue
+            }
+            set fixed $bounded
             if {$fixed} break
+        }
+        if {!$fixed && [llength $best]} {
+            replace_cell $inst $best
+            set fixed 1
         }
         if {$fixed} { lappend upsized [[sta::sta_to_db_inst $inst] getName] } else { replace_cell $inst $original }
     }
