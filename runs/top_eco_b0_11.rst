@@ -1,4 +1,4 @@
-Top B0 ECO 11 to 15: the incremental route, the router's moves and a round of threshold flavours on route 18
+Top B0 ECO 11 to 16: the incremental route, the router's moves and a round of threshold flavours on route 18
 ==========================================================================================================
 
 The round on route 18 in make_signoff_4 missed setup by 10.0 ps at SS and left 170 pins over 80 ps, worst
@@ -68,3 +68,20 @@ Against make_signoff_4's round on route 18 (170 pins at SS, worst 190.8 ps, setu
 setup by 19.4 ps and lowers the worst slew to 102.9 ps, but leaves 17 more pins over 80 ps at SS. 32985fa makes
 run 15 the round. The remaining pins lie on nets that the A0 route made long in the crowded strip, and any
 larger cell routes its nets again, which the router pays for by moving others.
+
+Run 16 (at a5c3a24, the same inputs and the same way of running and judging): in the round of flavours alone, a
+driver whose fastest flavour does not bring its net under the aim of 76 ps keeps the flavour that lowers the
+net's slew most, by 1 ps at least, if its input nets keep their bounds and its worst hold slack stays at 2 ps or
+more. 478 drivers took a faster flavour, against 388 in run 15, and 122 pins stayed over their limits before
+routing, against 192; the round otherwise went as run 15 (6 nets routed again, 25 others moved, none past its
+bound, setup +8.7 ps at SS by its own extraction). Sign-off (``--only slack,electrical,frozen -j 3``)::
+
+    PASS  frozen       6 of 6 items passed, 133 s
+    OPEN  electrical   7 of 13 items passed, 274 s
+            fail slew/func/SS: 118 pins over; worst load_slew36264/A 0.09994 ns (at most 0.08), rebuffer14397/A 0.09945 ns (at most 0.08)
+            fail slew/func/TT: 7 pins over; worst load_slew40949/A 0.08492 ns (at most 0.08), rebuffer31008/A 0.08382 ns (at most 0.08)
+            fail slew/func/FF: 5 pins over; worst rebuffer28147/A 0.08377 ns (at most 0.08), rebuffer31008/A 0.08313 ns (at most 0.08)
+    PASS  slack        36 of 36 items passed, 274 s
+    figures: period_ns=1.111 setup_slack_ns=0.01935 hold_slack_ns=0.003169
+
+a5c3a24 makes run 16 the round.
