@@ -117,3 +117,4 @@ top_eco_b0_13,2026-12-23,32985fa,B0 trial on route 18: flavours then larger cell
 top_eco_b0_14,2026-12-23,32985fa,B0 trial on route 18: threshold flavours alone (44 nets routed again; 10 past their bound; own extraction setup +5.3 ps),0.0053,,,,0,
 top_eco_b0_15,2026-12-23,32985fa,B0 round on route 18 of threshold flavours alone (594 changed 1.09 %; no move; sign-off slack electrical frozen: setup +19.4 ps hold +3.2 ps at 10 ps; 187 pins over 80 ps at SS; worst 102.9 ps),0.0194,,0.0032,,0,
 top_eco_b0_16,2026-12-23,a5c3a24,B0 round on route 18 of threshold flavours alone with partial gains kept (684 changed 1.25 %; no move; sign-off slack electrical frozen: setup +19.4 ps hold +3.2 ps at 10 ps; 118 pins over 80 ps at SS; worst 99.9 ps),0.0194,,0.0032,,0,
+make_signoff_5,2026-12-23,90feffa,make signoff (A0 and bank_b0 at 548d44d; top_b0 at 90feffa): bank and top PASS; bank_b0 OPEN (frozen tool row); top_b0 OPEN (118 pins over 80 ps at SS; worst 99.9 ps; setup +19.4 ps hold +3.2 ps),0.0194,,0.0032,,0,
