@@ -244,11 +244,11 @@ The SRAMs have typical Liberty views only, which the constraints derate by 10 % 
 depend on them are estimates until characterized SRAM views are available. The kit has no layout for the SRAM macros,
 and they are empty cells in the GDS of both levels.
 
-The B0 stepping is not signed off on these layouts (make_signoff_4). The bank needs no change: its round left the A0
+The B0 stepping is not signed off on these layouts (make_signoff_5). The bank needs no change: its round left the A0
 layout as it was, and its sign-off passed every check but the freeze, which cannot judge an unchanged layout. The
-B0 top misses setup by 10.0 ps at SS on bit 28 of the L1 response broadcast and leaves 170 pins over 80 ps at SS,
-so its B0 views are not final, and the B0 hand-off has not been rebuilt on route 18 (the last one, handoff_b0_1,
-is of route 16). ``make eco-bank`` and ``make eco-top`` start from the routed
+B0 top's round changes threshold flavours alone; it meets setup (+19.4 ps at SS), hold (+3.2 ps at 10 ps) and the
+freeze, and leaves 118 pins over 80 ps at SS, worst 99.9 ps, so its B0 views are not final, and the B0 hand-off has
+not been rebuilt on route 18 (the last one, handoff_b0_1, is of route 16). ``make eco-bank`` and ``make eco-top`` start from the routed
 A0 layouts and read the parasitics of the A0 sign-off of their level. The A0 sign-off of a level must therefore run
 before its ECO, and the B0 sign-off of a level before ``make handoff-b0`` can copy its netlist and SPEF.
 
@@ -261,5 +261,5 @@ The following open items affect integration. Each stands in ``signoff/pending`` 
    :header: Item, State, Run
    :widths: 20, 60, 20
 
-   B0 bank, "The round changes nothing, and sign-off's freeze check cannot judge an unchanged layout; it stands in signoff/pending as a tool: row, with the own ECO checks in its place.", make_signoff_4
-   B0 top, "Setup -10.0 ps at SS on bit 28 of the L1 response and 170 pins over 80 ps at SS after the round on route 18; the B0 views of the top are therefore not final.", make_signoff_4
+   B0 bank, "The round changes nothing, and sign-off's freeze check cannot judge an unchanged layout; it stands in signoff/pending as a tool: row, with the own ECO checks in its place.", make_signoff_5
+   B0 top, "118 pins over 80 ps at SS, worst 99.9 ps, after the round of threshold flavours on route 18; setup, hold and the freeze meet; the B0 views of the top are therefore not final.", make_signoff_5

@@ -18,45 +18,50 @@ route 18 is in [doc/images/top_routed.png](doc/images/top_routed.png), drawn by 
 
 This is the A0 stepping and the B0 stepping by ECO. A0 is signed off at both levels and every own check of A0
 passes. B0 is not signed off: the bank needs no change and passes every B0 check that sign-off could judge, but
-its freeze check cannot judge an unchanged layout (a `tool:` row), and the top misses setup and slews. The RTL is frozen at commit 2e37934. The layouts are the
-bank's route 9 and the top's route 18:
+its freeze check cannot judge an unchanged layout (a `tool:` row), and the top meets setup, hold and the freeze but
+leaves 118 pins over the 80 ps transition limit. The RTL is frozen at commit 2e37934. The layouts are the bank's
+route 9 and the top's route 18:
 
 - Inside the reserved band the partition keeps only every second M6 strap pair, so that the band keeps a third of
   its M6 tracks free for the top's buses (bank route 8).
 - Every net of the bank is held under 76 ps on the routed wires (bank route 9).
 - The top's M6 blockage starts where the partition's band ends, and the strip's M6 straps stand 8.64 um apart (top
   route 17). Its closure stage repairs hold to 15 ps (top route 18).
+- The top's B0 round changes threshold flavours alone, so that no wire but those of three hold buffers is routed
+  again (top_eco_b0_11 to _16).
 
-One `make signoff` from a clean checkout of 206329f with an empty build folder, in a worktree inside the project's
-folder, ran the sign-off of the four configurations and the own checks in 2 h 16 min, from 06:21 to 08:37 UTC
-(make_signoff_4). Every figure in this section and the tables below comes from that run unless a row names another.
-Each A0 level rebuilt its trial build file for file, and bank, top and bank_b0 wrote their figures to
-`runs/signoff.csv`, since they had new layouts.
+The figures in this section and the tables below come from make_signoff_5 unless a row names another: `make
+signoff` in a clean worktree of 548d44d inside the project's folder (the lock compared), with an empty build folder,
+from 10:36 UTC. At 12:27, as it reached the B0 top's sign-off, it was stopped and the worktree moved to 90feffa,
+which changes only the top's B0 round script, `signoff/pending` and records; the remaining B0 targets then ran in
+the same build and ended at 13:21. The A0 levels and bank_b0 are therefore 548d44d's (their inputs equal 90feffa's),
+and top_b0 is 90feffa's. A whole run from one commit was not made this time; make_signoff_4 (206329f) took 2 h 16 min
+to the end of the own checks.
 
-- bank and top: SIGNOFF PASS, the lock compared.
-- bank_b0: route 9 already meets B0, so the round changed nothing. Its sign-off passed 28 checks and stopped in
-  frozen, which cannot judge an unchanged layout. signoff/pending lists the item as a `tool:` row, and the own ECO
-  checks stand in.
-- top_b0: not signed off. Its round on route 18 misses setup by 10.0 ps at SS on 2 endpoints and leaves 170 pins
-  over 80 ps at SS, worst 190.8 ps. Those figures come from the first six minutes of its run, which was stopped
-  when the disk filled, so no whole top_b0 run has judged route 18. On route 16 the same round met setup and left
-  99 pins (make_signoff_2). Five measures for the slow nets have missed (top_eco_b0_2 to _10), and the hand-off of
-  B0 has not been rebuilt on route 18.
+- bank and top: SIGNOFF PASS, the lock compared, with the figures of make_signoff_4.
+- bank_b0: route 9 already meets B0, so the round changed nothing. Its sign-off passed 28 checks and is open only in
+  frozen, which cannot judge an unchanged layout (tried again with signoff 1.6d). signoff/pending lists the item as
+  a `tool:` row, and the own ECO checks stand in.
+- top_b0: SIGNOFF OPEN. Setup +19.4 ps at SS, hold +3.2 ps at 10 ps of uncertainty, frozen, DRC and LVS pass; 118
+  pins over 80 ps at SS (7 at TT, 5 at FF), worst 99.9 ps, and levels is open because bank_b0 is. Six measures for
+  the slow nets have missed (top_eco_b0_2 to _16): they are long nets of the A0 route in the crowded strip, and any
+  larger cell routes its nets again, which the router pays for by moving other nets.
 - Own checks of A0, all pass: scan shift, four-state reset, flat timing (+5.8 ps setup at SS, +8.9 ps hold at FF),
   the clock figures (worst clock pin 75.8 ps at SS), and the targets, 7 of 7. The band keeps 1,912 free M6 tracks
   against 1,775.
-- Own checks of B0: the bank's pass (3 of 3, nothing changed); the top meets budget (1.14 %), moves (1.998 um) and hold
-  buffers (4.67 %) and fails transition (163 pins, worst 189.49 ps); flat timing at 10 ps of hold uncertainty misses
-  setup by 4.4 ps on the same broadcast bit as the top's sign-off.
+- Own checks of B0: the bank's pass (3 of 3, nothing changed); the top meets budget (1.25 %), moves (none) and hold
+  buffers (4.67 %) and fails transition (121 pins, worst 101.48 ps); flat timing at 10 ps of hold uncertainty passes
+  (setup +17.4 ps at SS, hold +3.9 ps at FF).
 - `signoff run --release` passed on the bank (bank_release_2). The top's and the B0 levels' release runs have not
-  been made; bank_b0 and top_b0 cannot pass one while items are open. No release has been named.
+  been made, and the B0 hand-off has not been rebuilt on route 18; bank_b0 and top_b0 cannot pass a release while
+  items are open. No release has been named.
 
 | Level | Layout | Sign-off | Open |
 |---|---|---|---|
 | bank | route 9: route 7's flow, with every second M6 strap pair taken out of the band, and every net held under 76 ps on the routed wires | SIGNOFF PASS, setup +53.6 ps, hold +8.8 ps, worst slew 75.8 ps, at a clock pin | none |
 | top | route 18: placed and routed again on the partition's new views, strip M6 straps 8.64 um apart, closure repairing hold to 15 ps; 0 router faults | SIGNOFF PASS, setup +2.4 ps, hold +8.2 ps, worst slew 103.0 ps | none |
-| bank B0 | ECO round on route 9: nothing to mend, the A0 layout unchanged | 28 checks pass: setup +53.6 ps, hold +3.8 ps at 10 ps, worst slew 75.8 ps; frozen cannot judge an unchanged layout (`tool:` row) | frozen (tool) |
-| top B0 | ECO round on route 18: 3 cells added and 622 resized (1.14 %), 336 of them to SLVT, largest move 1.998 um | not signed off: setup -10.0 ps at SS, hold met, frozen met; run stopped when the disk filled | setup on bit 28 of the L1 response, 170 pins over 80 ps at SS, worst 190.8 ps |
+| bank B0 | ECO round on route 9: nothing to mend, the A0 layout unchanged | SIGNOFF OPEN, 28 checks pass: setup +53.6 ps, hold +3.8 ps at 10 ps, worst slew 75.8 ps; frozen cannot judge an unchanged layout (`tool:` row) | frozen (tool) |
+| top B0 | ECO round on route 18 of threshold flavours: 3 hold buffers added and 681 cells resized (1.25 %), no cell moved | SIGNOFF OPEN, 28 checks pass: setup +19.4 ps, hold +3.2 ps at 10 ps, frozen, DRC, LVS | 118 pins over 80 ps at SS, worst 99.9 ps; levels (bank B0 open) |
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure and cause.
 
@@ -66,14 +71,14 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure and
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5 % OCV | 1.111 ns | bank +53.6 ps; top +2.4 ps; flat +5.8 ps | make_signoff_4 |
 | Hold at SS and FF, 5 ps uncertainty (A0) | met | bank +8.8 ps; top +8.2 ps; flat +8.9 ps | make_signoff_4 |
-| Hold at SS and FF, 10 ps uncertainty (B0) | met | bank B0 +3.8 ps; top B0 met; flat +3.9 ps | make_signoff_4 |
-| Setup at SS with 35 ps uncertainty (B0) | met at both levels and flat | bank B0 +53.6 ps; top B0 -10.0 ps (missed); flat -4.4 ps (missed) | make_signoff_4 |
+| Hold at SS and FF, 10 ps uncertainty (B0) | met | bank B0 +3.8 ps; top B0 +3.2 ps; flat +3.9 ps | make_signoff_5 |
+| Setup at SS with 35 ps uncertainty (B0) | met at both levels and flat | bank B0 +53.6 ps; top B0 +19.4 ps; flat +17.4 ps | make_signoff_5 |
 | AXI4-Lite clock, scan shift clock | 450 MHz divided, 100 MHz | met in the func and shift modes at both levels | make_signoff_4 |
 | Max data transition (A0) | 110 ps | bank 75.8 ps; top 103.0 ps | make_signoff_4 |
-| Max data transition (B0) | 80 ps | bank B0 75.8 ps; top B0: 170 pins over at SS (16 at TT, 6 at FF), worst 190.8 ps (missed) | make_signoff_4 |
-| B0 change budget, moves, hold buffers | 4 % of cells, 2 um, 10 % of area | bank 0.00 %, 0 um, 6.96 %; top 1.14 %, 1.998 um, 4.67 % | make_signoff_4 |
+| Max data transition (B0) | 80 ps | bank B0 75.8 ps; top B0: 118 pins over at SS (7 at TT, 5 at FF), worst 99.9 ps (missed) | make_signoff_5 |
+| B0 change budget, moves, hold buffers | 4 % of cells, 2 um, 10 % of area | bank 0.00 %, 0 um, 6.96 %; top 1.25 %, 0 um, 4.67 % | make_signoff_5 |
 | Port budgets | 445, 500, 610 and 1,100 ps | in the constraints of both levels, checked by `constrained` | make_signoff_4 |
-| SLVT share of cells | at most 32 % | A0 0 %; B0 top 336 of 54,627 cells (0.62 %), the bank none | make_signoff_4 |
+| SLVT share of cells | at most 32 % | A0 0 %; B0 top: SLVT cells counted only in make_signoff_4 (336 of 54,627, 0.62 %, on the earlier round); the bank none | make_signoff_4 |
 | Hold buffers (A0) | under 8 % of cell area | 6.79 % (bank 6.96 %, top 4.67 %) | make_signoff_4 |
 | Partition utilization | 50 % | 51.9 % | make_signoff_4 |
 | Channels between partitions | at most 12 um | 10.1 um | make_signoff_4 |
