@@ -95,6 +95,7 @@ module spc_issue
   logic [ENTRY_BITS-1:0] park_head_entry;
   logic [L1_WAITING-1:0] park_match;
   logic park_room;
+  logic overflow_next;
 
   // take a spill into the port register, or into a spare place behind it while the port register waits
   assign spill_take = spill_valid & spill_ready;
@@ -255,8 +256,12 @@ module spc_issue
   end
 
   // predict whether the fill in the port register next cycle will issue or move aside then; a place to wait is
-  // counted free only if one stays free after a fill moves aside this cycle
+  // counted free only if one stays free after a fill moves aside this cycle, and counted at all only for an entry
+  // that may be overflowed then, since a fill held on chip never waits there
   assign park_room = parked < (L1_WAIT_BITS+1)'(L1_WAITING - 1);
+  assign overflow_next = overflow[fill_at_next]
+                       | (settle_overflow && settle_entry == fill_at_next)
+                       | (pack_spill && pack_entry == fill_at_next);
   assign fill_conflict_next = (issue_spill && spill_at == fill_at_next)
                             || (check_spill && check_entry == fill_at_next);
 
@@ -274,7 +279,7 @@ module spc_issue
       spare_present <= spare_present_next;
       fill_present <= fill_present_next;
       spill_ready_q <= ~spare_present_next;
-      fill_ready_q <= ~fill_present_next | (~fill_conflict_next & slot_free_next & park_room);
+      fill_ready_q <= ~fill_present_next | (~fill_conflict_next & slot_free_next & (park_room | ~overflow_next));
     end
   end
 

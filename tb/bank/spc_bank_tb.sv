@@ -1175,6 +1175,9 @@ module spc_bank_tb;
     bit onchip;
     longint base_edge;
     longint fill_edge;
+    int taken_before;
+    longint first_onchip_edge;
+    longint last_onchip_edge;
 
     predict_slots = 1'b1;
     rf_ready_always = 1'b1;
@@ -1210,6 +1213,48 @@ module spc_bank_tb;
       fail($sformatf("R1: %0d on-chip fills checked at exact latency, expected 2", exact_latency_fills - checked));
     $display("overflow latency: on-chip registers left %0d edges after their requests were taken",
              max_onchip_latency);
+
+    // Eight L1 fills fill the wait queue while the return buffer serves one at a time. The on-chip fills right
+    // behind them must still be taken one per edge.
+    $display("overflow latency: eight on-chip fills behind eight L1 fills, the L1 answering after 12 cycles");
+    l1_delay_min = 12;
+    l1_delay_max = 12;
+    overflow_before = overflow_decisions;
+    cfg_store_enable <= 1'b0;
+    wait_edges(2);
+    for (int index = 0; index < 8; index++)
+      queue_spill(entry_of(12, index), make_register(form_t'(index % 4)));
+    settle("eight overflowed registers");
+    if (overflow_decisions - overflow_before != 8)
+      fail($sformatf("%0d of the eight registers of wave 12 overflowed", overflow_decisions - overflow_before));
+    cfg_store_enable <= 1'b1;
+    wait_edges(2);
+    for (int index = 0; index < 8; index++)
+      queue_spill(entry_of(13, index), make_register(form_t'(index % 4)));
+    settle("eight on-chip registers");
+
+    taken_before = fills_accepted;
+    first_onchip_edge = -1;
+    last_onchip_edge = -1;
+    for (int index = 0; index < 8; index++)
+      queue_fill(entry_of(12, index));
+    for (int index = 0; index < 8; index++)
+      queue_fill(entry_of(13, index));
+    while (fills_accepted - taken_before < 16) begin
+      @(tick);
+      if (last_fill_accept_edge == cycle && fills_accepted - taken_before == 9)
+        first_onchip_edge = cycle;
+      if (last_fill_accept_edge == cycle && fills_accepted - taken_before == 16)
+        last_onchip_edge = cycle;
+    end
+    $display("overflow latency: the eight on-chip fills were taken over %0d edges",
+             last_onchip_edge - first_onchip_edge + 1);
+    if (last_onchip_edge - first_onchip_edge != 7)
+      fail($sformatf("eight on-chip fills behind eight L1 fills took %0d edges, expected 8",
+                     last_onchip_edge - first_onchip_edge + 1));
+    settle("on-chip fills behind L1 fills");
+    l1_delay_min = 40;
+    l1_delay_max = 60;
 
     // A spill to an entry whose L1 fill still waits for the return buffer must issue after that fill. The rounds
     // take one or two fills ahead, so that the waiting fill sits at every place of the wait queue in turn.
