@@ -132,9 +132,10 @@ Spill link
 A spill carries a register, its wave and its index. The bank's spill port has one spare place behind its port
 register, and ``rf_spill_ready`` is high while that place is free, so the link can take a spill in every cycle while
 spills issue. The bank issues at most one operation per cycle, and a spill waits while a fill issues, while no pair of
-L1 beats is free, and while a fill of its entry waits for the L1. The register file sends the registers of a wave
-only after the sequencer has taken the wave's park request. A spill to an entry that is already stored, or that has
-a spill in flight, is taken and dropped. It raises ``cfg_held_error`` and sends no stored report.
+L1 beats is free, and while a fill of its entry waits for the L1. The register file can send a wave's registers from
+the cycle after its park request transfers, and only for a park that the wave's state accepts. A spill to an entry
+that is already stored, or that has a spill in flight, is taken and dropped. It raises ``cfg_held_error`` and sends
+no stored report.
 
 Fill link
 ~~~~~~~~~
@@ -158,6 +159,10 @@ In the top, the sequencer sends one request (wave and index) to all eight banks 
 valid falls after the edge at which that bank takes the request, and the next index is sent once all eight banks have
 taken the current one. A bank that is ready again never sees the same request twice. Index 0 to 7 of a resume are
 sent in order, and accepted resumes follow each other without a gap.
+
+Count as cycle 0 the cycle in which an accepted resume transfers on the scheduler link. When no earlier resume waits
+or is being broadcast, index 0 is on every bank's ``seq_fill`` pins in cycle 4. With every fill link ready, the
+registers of index 0 that are held on chip are then on ``rf_fill`` in cycle 11.
 
 Stored and filled reports
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -225,7 +230,9 @@ Registers
 
 Address bits 1:0 are ignored, so an unaligned address reaches the word that contains it. Every other address that is
 not in the table gets SLVERR, reads 0 and is not written. Bits that the table does not name read 0. ``wstrb`` selects
-the bytes that a write changes in the RW registers and the bytes whose ones clear bits in ERROR.
+the bytes that a write changes in the RW registers and the bytes whose ones clear bits in ERROR. Every write takes
+effect at the ``clk`` edge given for a counter clear under Collisions. A read returns the value that its register
+holds in the ``clk`` cycle that ends at the ``aclk`` edge at which its read address transfers.
 
 .. csv-table:: Register map
    :header: Address, Name, Access, Bits, Reset, Meaning
@@ -238,18 +245,20 @@ the bytes that a write changes in the RW registers and the bytes whose ones clea
    , , W1C, 15:8, 0, "fill of an entry that is not stored, one bit per bank (bit 8+b)"
    , , W1C, 16, 0, park refused
    , , W1C, 17, 0, resume refused
-   , , W1C, 18, 0, "report for a wave that is not parking or resuming"
+   , , W1C, 18, 0, "a stored report for a wave that is not PARKING, or a filled report for a wave that is not RESUMING"
    0x0C, STORED, RO, 31:0, 0, "registers stored on chip, cleared by any write"
    0x10, OVERFLOWED, RO, 31:0, 0, "registers written to the L1, cleared by any write"
    0x14, FILLED, RO, 31:0, 0, "registers returned on the fill links, cleared by any write"
-   0x20 + 4b, FREE_GRANULES b, RO, 10:0, 1024, "free granules of bank b, writes ignored"
+   0x20 + 4b, FREE_GRANULES b, RO, 10:0, 1024, "free granules of bank b, its ``cfg_free_granules`` read with no further register, writes ignored"
 
 The counters are 32 bits wide and wrap. STORED counts ``cfg_stored_pulse``, OVERFLOWED counts
 ``cfg_overflow_pulse`` and FILLED counts ``cfg_filled_pulse`` of all eight banks, up to eight a cycle. A bank pulse in
 cycle 0 is in the counter's value from cycle 3, two cycles later than a counter on the pulse itself would show it. An
-error pulse in cycle 0 sets its ERROR bit from cycle 2, one cycle later than a register on the pulse. A write to a
-counter clears it whatever its strobes. The enables reach the banks as levels and are sampled at P2, so a spill takes
-the enables that are in force when it reaches P2.
+error pulse in cycle 0 sets its ERROR bit from cycle 2, one cycle later than a register on the pulse. For bits 16 and
+17 the pulse is the sequencer's decision in cycle 1 of the refused request as counted under Scheduler link, also for a
+resume refused together with a park, whose ``sch_error_valid`` comes in cycle 3. For bit 18 the pulse is in the cycle
+after the bank's stored or filled report. A write to a counter clears it whatever its strobes. The enables reach the
+banks as levels and are sampled at P2, so a spill uses the value that CTRL holds in the cycle of its P2.
 
 Resets
 ------
@@ -288,7 +297,7 @@ can transfer one edge later.
    ``rst_n``, "``sch_park``, ``sch_resume`` and ``l1_rsp`` of the top", clk edge 6
    ``rst_n``, "``rf_spill`` of the top (every bank)", clk edge 7
    ``rst_n`` of a bank, "``rf_spill`` and ``seq_fill`` of a bank tested on its own", "clk edge 3, counted from the bank's pin"
-   ``rst_n`` alone, "``axi_aw``, ``axi_w`` and ``axi_ar``", "aclk edge 4, in either aclk phase"
+   ``rst_n`` alone, "``axi_aw``, ``axi_w`` and ``axi_ar``", "aclk edge 4, counted from the first aclk edge that samples ``rst_n`` high, in either aclk phase"
    ``aresetn`` alone, "``axi_aw``, ``axi_w`` and ``axi_ar``", aclk edge 4
    both, every port, the later of its two edges
 
@@ -368,8 +377,8 @@ Where two requests meet on one entry, register or resource, the outcome is the f
      - The clear keeps the pulses that the counter has not added yet, so the counter restarts from the pulses of
        the two cycles before the clear and no event is lost. The clear takes effect at the first ``clk`` edge after
        the ``aclk`` edge at which the slave has both the address and the data of the write and no earlier write
-       response is waiting.
+       response is waiting. A response that transfers at that edge still counts as waiting.
    * - Error set and W1C clear in one cycle
      - The set wins, and the bit stays 1.
    * - Writes to CTRL while spills are in flight
-     - Each spill uses the enables in force when it reaches P2.
+     - Each spill uses the value that CTRL holds in the cycle of its P2.

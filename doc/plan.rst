@@ -201,8 +201,8 @@ Deltas are signed after the modulo, so a base of ``FFFFFFFF`` and a lane of ``00
 DELTA8. A delta of +128 or -129 needs DELTA16, and a delta of +32768 or -32769 needs RAW.
 
 The fit checks run at P1 beside issue, the form is chosen at P2 and the granules are packed at P3.
-``cfg_compress_enable`` and ``cfg_store_enable`` are sampled at P2, so a spill uses the enables that are in force
-when it reaches P2.
+``cfg_compress_enable`` and ``cfg_store_enable`` come straight from CTRL and are sampled at P2, so a spill uses the
+value that CTRL holds in the cycle of its P2.
 
 Slot allocator
 ~~~~~~~~~~~~~~
@@ -305,8 +305,8 @@ Wave states
 ~~~~~~~~~~~
 
 The resume sequencer keeps a state for each of the 64 waves. Every wave is IDLE after ``rst_n``. The scheduler
-announces each park on ``sch_park_*`` before the register file sends the wave, and the register file sends a wave's
-registers only after its park is accepted.
+announces each park on ``sch_park_*`` before the register file sends the wave. The register file can send a wave's
+registers from the cycle after its park request transfers, and only for a park that the wave's state accepts.
 
 .. list-table:: Wave state transitions
    :header-rows: 1

@@ -4,10 +4,10 @@ Clarkia-SPC is the compressed register spill path of a mobile GPU shader core. W
 its 64 vector registers of 512 bits leave the register file over eight bank links. Each bank partition compresses a
 register into zero, one, two or four 128-bit granules (uniform, 8-bit or 16-bit lane deltas from a 32-bit base, or
 raw), stores them in its granule SRAMs and keeps a header per register. On resume the registers come back in eight
-cycles plus a fixed seven-cycle latency. Registers that find no slot are written to the L1 through a shared arbiter.
-The design is built in ASAP7 for a 900 MHz core clock at the SS corner: eight hardened bank partitions (`spc_bank`,
-six SRAM macros each) in one row and a shared top (`spc_top`) with the resume sequencer, the L1 arbiter and the
-AXI4-Lite registers, 48 SRAM macros in all.
+cycles plus a fixed seven-cycle latency, counted from each bank's fill request. Registers that find no slot are
+written to the L1 through a shared arbiter. The design is built in ASAP7 for a 900 MHz core clock at the SS corner:
+eight hardened bank partitions (`spc_bank`, six SRAM macros each) in one row and a shared top (`spc_top`) with the
+resume sequencer, the L1 arbiter and the AXI4-Lite registers, 48 SRAM macros in all.
 
 ![The routed bank partition](doc/images/bank_routed.png)
 
