@@ -185,6 +185,7 @@ module spc_bank_tb;
   int            max_onchip_latency;
   int            exact_latency_fills;
   longint        last_fill_accept_edge;
+  longint        fill_accept_edges [$];
   longint        last_spill_accept_edge;
   bit            previous_fill_stalled;
   bit            previous_request_stalled;
@@ -543,6 +544,9 @@ module spc_bank_tb;
     outstanding_fills.push_back(record);
     fills_accepted++;
     last_fill_accept_edge = cycle;
+    fill_accept_edges.push_back(cycle);
+    if (fill_accept_edges.size() > 16)
+      void'(fill_accept_edges.pop_front());
   endfunction
 
   function automatic void observe_spill_accept();
@@ -1175,7 +1179,6 @@ module spc_bank_tb;
     bit onchip;
     longint base_edge;
     longint fill_edge;
-    int taken_before;
     longint first_onchip_edge;
     longint last_onchip_edge;
 
@@ -1223,30 +1226,23 @@ module spc_bank_tb;
     cfg_store_enable <= 1'b0;
     wait_edges(2);
     for (int index = 0; index < 8; index++)
-      queue_spill(entry_of(12, index), make_register(form_t'(index % 4)));
+      queue_spill(entry_of(12, index), random_bits());
     settle("eight overflowed registers");
     if (overflow_decisions - overflow_before != 8)
       fail($sformatf("%0d of the eight registers of wave 12 overflowed", overflow_decisions - overflow_before));
     cfg_store_enable <= 1'b1;
     wait_edges(2);
     for (int index = 0; index < 8; index++)
-      queue_spill(entry_of(13, index), make_register(form_t'(index % 4)));
+      queue_spill(entry_of(13, index), random_bits());
     settle("eight on-chip registers");
 
-    taken_before = fills_accepted;
-    first_onchip_edge = -1;
-    last_onchip_edge = -1;
     for (int index = 0; index < 8; index++)
       queue_fill(entry_of(12, index));
     for (int index = 0; index < 8; index++)
       queue_fill(entry_of(13, index));
-    while (fills_accepted - taken_before < 16) begin
-      @(tick);
-      if (last_fill_accept_edge == cycle && fills_accepted - taken_before == 9)
-        first_onchip_edge = cycle;
-      if (last_fill_accept_edge == cycle && fills_accepted - taken_before == 16)
-        last_onchip_edge = cycle;
-    end
+    wait_fills_taken();
+    first_onchip_edge = fill_accept_edges[fill_accept_edges.size() - 8];
+    last_onchip_edge = fill_accept_edges[fill_accept_edges.size() - 1];
     $display("overflow latency: the eight on-chip fills were taken over %0d edges",
              last_onchip_edge - first_onchip_edge + 1);
     if (last_onchip_edge - first_onchip_edge != 7)
