@@ -112,6 +112,7 @@ even_clock_tree $clock_max_skew $clock_max_slew
 # Read the constraints again, so that port budgets count from the finished tree's mean arrival
 estimate_parasitics -placement
 read_constraints
+pad_north_hold
 
 # Free the scan enable
 # The functional SDC holds scan_en at 0, which would leave the shift paths out of hold repair. Freed, it has

@@ -6,6 +6,7 @@ detailed_route -output_drc $out/route_drc.rpt -verbose 1
 # Read the constraints on extracted wires and free the scan enable for hold repair
 extract_for_timing $platform_dir/rcx_patterns.rules
 read_constraints
+pad_north_hold
 unset_case_analysis [get_ports $scan_enable_port]
 
 # Repair on extracted wires at both corners, routing each round again

@@ -14,6 +14,7 @@ estimate_parasitics -global_routing
 
 # Read the constraints on the routed estimates and free the scan enable for hold repair, as after the tree
 read_constraints
+pad_north_hold
 unset_case_analysis [get_ports $scan_enable_port]
 puts [format "global route: before repair setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] \
     [expr {[sta::worst_slack_cmd min] * 1e12}]]

@@ -93,5 +93,14 @@ set repair_setup_margin 10
 # Aim of every net on the routed wires, in the clock pin stage, 4 ps under the 80 ps of SRAM inputs and port nets
 set routed_slew_aim 76
 
+# Pad the hold of the register file inputs inside the partition
+# The top reaches the rf_ pins from buffers in its 4.32 um north gap, and its longer clock tree takes 10 to 20 ps of
+# these inputs' hold slack at FF. Hold buffers for thousands of these paths do not fit in the gap, so the hold
+# repairs of the layout time the rf_ inputs with a min input delay 15 ps under the budget's 0.
+set north_hold_pad 15
+proc pad_north_hold {} {
+    set_input_delay {*}[at_mean_arrival clk] -min -$::north_hold_pad [get_ports -filter "direction == input" rf_*]
+}
+
 # Fill
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
