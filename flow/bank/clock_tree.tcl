@@ -73,7 +73,7 @@ while {[llength $queue]} {
 # Data SRAMs stand far from the ungated flops, so hanging them on a leaf would stretch it across the
 # partition. The first buffer taps the tree beside its nearest load and drives the long wire to the second,
 # which stands at the SRAM's pin. Each micron of distance is weighed like a picosecond of arrival.
-set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set buffer_masters [list tap [[ord::get_db] findMaster $sram_clock_buffer] pin [[ord::get_db] findMaster $sram_clock_pin_buffer]]
 set index 0
 foreach iterm $sram_clocks {
     lassign [$iterm getAvgXY] found x y
@@ -89,7 +89,7 @@ foreach iterm $sram_clocks {
     lassign [lindex [lsort -real -index 0 $ranked] 0] cost gap distance tree_net tap_x tap_y
     set net $tree_net
     foreach stage {tap pin} place_x [list $tap_x $x] place_y [list $tap_y $y] {
-        set buffer [odb::dbInst_create $block $buffer_master "sram_clock_${stage}_$index"]
+        set buffer [odb::dbInst_create $block [dict get $buffer_masters $stage] "sram_clock_${stage}_$index"]
         [$buffer findITerm A] connect $net
         set net [odb::dbNet_create $block "sram_clock_${stage}_net_$index"]
         $net setSigType CLOCK

@@ -82,6 +82,9 @@ set clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx
 set clock_max_skew 25
 set clock_max_slew 50
 set sram_clock_buffer BUFx4f_ASAP7_75t_L
+# The buffer at each SRAM's clock pin is the size that the clock pin stage chose for all six (57 to 58 ps at SS).
+# Upsized only on the routed layout, the sixth found no free site within 2 um beside the padded rf_ inputs.
+set sram_clock_pin_buffer BUFx6f_ASAP7_75t_L
 set sram_clock_delay 50
 
 # Repair after the clock tree
