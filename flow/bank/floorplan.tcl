@@ -29,6 +29,11 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
     $cell_area $macro_area $core_width $core_height $die_width $die_height]
 
+# Keep the outline at RTL freeze
+lassign $frozen_die die_width die_height
+puts [format "floorplan: die kept at %.3f x %.3f um, the outline at RTL freeze, %.1f %% of the size above" \
+    $die_width $die_height [expr {100.0 * $die_width * $die_height / (($core_width + 2 * $core_margin) * ($core_height + 2 * $core_margin))}]]
+
 # Make the die and rows
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

@@ -14,6 +14,10 @@ set utilization 0.50
 set placement_growth 0.20
 set aspect_ratio 3.5
 set core_margin 1.08
+# Outline at RTL freeze
+# The top's floorplan, the integration notes and the sign-off goal carry the outline that the rules below gave for
+# the frozen RTL, so a later netlist keeps it.
+set frozen_die {98.766 340.74}
 set row_height 0.27
 set site_width 0.054
 set north_band 12.96
