@@ -21,8 +21,14 @@ proc rectangle_line {box} {
     format "        RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value $box { expr {$value / double($::units)} }]
 }
 
-# Find the bottom of the north pin strip
-set strip_bottom [expr {[[$block getDieArea] yMax] - [database_units $north_pin_strip]}]
+# Find the pin strips along the north and the south edge
+# The south pins take a strip as deep as the north pins' one. On bank route 10 the coarse obstruction over the
+# south pins closed l1_rsp_data[43] to every access but an M3 wire off its track, 3 nm into the obstruction (8
+# markers on the top, one at each bank).
+set die_top [[$block getDieArea] yMax]
+set strip_bottom [expr {$die_top - [database_units $north_pin_strip]}]
+set strip_top [expr {[[$block getDieArea] yMin] + [database_units $north_pin_strip]}]
+set strips [list $strip_bottom $die_top north [[$block getDieArea] yMin] $strip_top south]
 
 # Collect the bank's own metal of the pin layers inside the strip, shape by shape
 # Grown by ten spacings, the bank's M3 and M5 wires along the north edge merge into one obstruction over every
@@ -40,14 +46,22 @@ set pin_clearance [database_units 0.1]
 set strip_cut_layers {V2 V3 V4 V5}
 set obstruction_shapes [dict create]
 proc keep_shape {owner layer x0 y0 x1 y1} {
-    if {($layer ni $::pin_layers && $layer ni $::strip_cut_layers) || $y1 <= $::strip_bottom} return
-    set y0 [expr {max($y0, $::strip_bottom)}]
-    lassign $owner pin_layer pin_x0 pin_x1 pin_y0
-    if {$layer eq $pin_layer && $x0 >= $pin_x0 && $x1 <= $pin_x1} {
-        set y1 [expr {min($y1, $pin_y0 - $::pin_clearance)}]
-        if {$y1 <= $y0} { incr ::left_out; return }
+    if {$layer ni $::pin_layers && $layer ni $::strip_cut_layers} return
+    lassign $owner pin_layer pin_x0 pin_x1 pin_y0 pin_y1 pin_side
+    foreach {low high side} $::strips {
+        set bottom [expr {max($y0, $low)}]
+        set top [expr {min($y1, $high)}]
+        if {$top <= $bottom} continue
+        if {$layer eq $pin_layer && $side eq $pin_side && $x0 >= $pin_x0 && $x1 <= $pin_x1} {
+            if {$side eq "north"} {
+                set top [expr {min($top, $pin_y0 - $::pin_clearance)}]
+            } else {
+                set bottom [expr {max($bottom, $pin_y1 + $::pin_clearance)}]
+            }
+            if {$top <= $bottom} { incr ::left_out; continue }
+        }
+        dict lappend ::obstruction_shapes $layer [list $x0 $bottom $x1 $top]
     }
-    dict lappend ::obstruction_shapes $layer [list $x0 $y0 $x1 $y1]
 }
 set left_out 0
 proc keep_via {owner via x y} {
@@ -59,13 +73,14 @@ proc keep_via {owner via x y} {
     }
 }
 
-# The layer and place of a net's pin in the strip, if it has one
-proc north_pin {net} {
+# The layer, place and edge of a net's pin in a strip, if it has one
+proc strip_pin {net} {
     foreach port [$net getBTerms] {
         foreach pin [$port getBPins] {
             foreach box [$pin getBoxes] {
-                if {[$box yMax] > $::strip_bottom} {
-                    return [list [[$box getTechLayer] getName] [$box xMin] [$box xMax] [$box yMin]]
+                set side [expr {[$box yMax] > $::strip_bottom ? "north" : [$box yMin] < $::strip_top ? "south" : ""}]
+                if {$side ne ""} {
+                    return [list [[$box getTechLayer] getName] [$box xMin] [$box xMax] [$box yMin] [$box yMax] $side]
                 }
             }
         }
@@ -75,7 +90,7 @@ proc north_pin {net} {
 
 set shape [odb::dbShape]
 foreach net [$block getNets] {
-    set owner [expr {[$net getSigType] in {POWER GROUND} ? "" : [north_pin $net]}]
+    set owner [expr {[$net getSigType] in {POWER GROUND} ? "" : [strip_pin $net]}]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         set iterator [odb::dbWireShapeItr]
@@ -103,26 +118,27 @@ foreach net [$block getNets] {
     }
 }
 
-# Instances' own shapes on the pin layers inside the strip would be lost: there must be none
+# Instances' own shapes on the pin layers inside the strips would be lost: there must be none
 foreach instance [$block getInsts] {
-    if {[[$instance getBBox] yMax] <= $strip_bottom} continue
+    set box [$instance getBBox]
+    if {[$box yMax] <= $strip_bottom && [$box yMin] >= $strip_top} continue
     foreach box [[$instance getMaster] getObstructions] {
         if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in $pin_layers} {
-            error "abstract: [$instance getName] has its own $pin_layers shapes inside the north pin strip"
+            error "abstract: [$instance getName] has its own $pin_layers shapes inside a pin strip"
         }
     }
     foreach terminal [[$instance getMaster] getMTerms] {
         foreach pin [$terminal getMPins] {
             foreach box [$pin getGeometry] {
                 if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in $pin_layers} {
-                    error "abstract: [$instance getName] has pins on $pin_layers inside the north pin strip"
+                    error "abstract: [$instance getName] has pins on $pin_layers inside a pin strip"
                 }
             }
         }
     }
 }
 
-# Write the coarse abstract with its pin layers cut back to the strip, and the strip's own metal as
+# Write the coarse abstract with its pin layers cut back to the strips, and the strips' own metal as
 # obstructions
 set input [open $coarse_lef]
 set output [open $out/$design.lef w]
@@ -137,13 +153,15 @@ while {[gets $input line] >= 0} {
         RECT {
             if {$in_obstructions && $layer in $pin_layers} {
                 lassign [lmap value [lrange $words 1 4] { database_units $value }] x0 y0 x1 y1
-                if {$y0 >= $strip_bottom} {
+                set bottom [expr {max($y0, $strip_top)}]
+                set top [expr {min($y1, $strip_bottom)}]
+                if {$top <= $bottom} {
                     incr cut
                     continue
                 }
-                if {$y1 > $strip_bottom} {
+                if {$bottom != $y0 || $top != $y1} {
                     incr cut
-                    set line [rectangle_line [list $x0 $y0 $x1 $strip_bottom]]
+                    set line [rectangle_line [list $x0 $bottom $x1 $top]]
                 }
             }
         }
@@ -167,6 +185,6 @@ close $output
 file delete $coarse_lef
 
 set saved 1
-puts "abstract: $cut coarse obstructions cut back to the north pin strip; inside it, $kept shapes on $pin_layers\
-    and $strip_cut_layers as drawn, and $left_out of the pins' own nets left out under their pins"
+puts "abstract: $cut coarse obstructions cut back to the pin strips; inside them, $kept shapes on $pin_layers\
+    and $strip_cut_layers as drawn, and $left_out of the pins' own nets left out next to their pins"
 puts "abstract: wrote $out/$design.lef"
