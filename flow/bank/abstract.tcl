@@ -21,14 +21,8 @@ proc rectangle_line {box} {
     format "        RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value $box { expr {$value / double($::units)} }]
 }
 
-# Find the pin strips along the north and the south edge
-# The south pins take a strip as deep as the north pins' one. On bank route 10 the coarse obstruction over the
-# south pins closed l1_rsp_data[43] to every access but an M3 wire off its track, 3 nm into the obstruction (8
-# markers on the top, one at each bank).
-set die_top [[$block getDieArea] yMax]
-set strip_bottom [expr {$die_top - [database_units $north_pin_strip]}]
-set strip_top [expr {[[$block getDieArea] yMin] + [database_units $north_pin_strip]}]
-set strips [list $strip_bottom $die_top north [[$block getDieArea] yMin] $strip_top south]
+# Find the bottom of the north pin strip
+set strip_bottom [expr {[[$block getDieArea] yMax] - [database_units $north_pin_strip]}]
 
 # Collect the bank's own metal of the pin layers inside the strip, shape by shape
 # Grown by ten spacings, the bank's M3 and M5 wires along the north edge merge into one obstruction over every
@@ -46,22 +40,14 @@ set pin_clearance [database_units 0.1]
 set strip_cut_layers {V2 V3 V4 V5}
 set obstruction_shapes [dict create]
 proc keep_shape {owner layer x0 y0 x1 y1} {
-    if {$layer ni $::pin_layers && $layer ni $::strip_cut_layers} return
-    lassign $owner pin_layer pin_x0 pin_x1 pin_y0 pin_y1 pin_side
-    foreach {low high side} $::strips {
-        set bottom [expr {max($y0, $low)}]
-        set top [expr {min($y1, $high)}]
-        if {$top <= $bottom} continue
-        if {$layer eq $pin_layer && $side eq $pin_side && $x0 >= $pin_x0 && $x1 <= $pin_x1} {
-            if {$side eq "north"} {
-                set top [expr {min($top, $pin_y0 - $::pin_clearance)}]
-            } else {
-                set bottom [expr {max($bottom, $pin_y1 + $::pin_clearance)}]
-            }
-            if {$top <= $bottom} { incr ::left_out; continue }
-        }
-        dict lappend ::obstruction_shapes $layer [list $x0 $bottom $x1 $top]
+    if {($layer ni $::pin_layers && $layer ni $::strip_cut_layers) || $y1 <= $::strip_bottom} return
+    set y0 [expr {max($y0, $::strip_bottom)}]
+    lassign $owner pin_layer pin_x0 pin_x1 pin_y0
+    if {$layer eq $pin_layer && $x0 >= $pin_x0 && $x1 <= $pin_x1} {
+        set y1 [expr {min($y1, $pin_y0 - $::pin_clearance)}]
+        if {$y1 <= $y0} { incr ::left_out; return }
     }
+    dict lappend ::obstruction_shapes $layer [list $x0 $y0 $x1 $y1]
 }
 set left_out 0
 proc keep_via {owner via x y} {
@@ -73,14 +59,13 @@ proc keep_via {owner via x y} {
     }
 }
 
-# The layer, place and edge of a net's pin in a strip, if it has one
-proc strip_pin {net} {
+# The layer and place of a net's pin in the strip, if it has one
+proc north_pin {net} {
     foreach port [$net getBTerms] {
         foreach pin [$port getBPins] {
             foreach box [$pin getBoxes] {
-                set side [expr {[$box yMax] > $::strip_bottom ? "north" : [$box yMin] < $::strip_top ? "south" : ""}]
-                if {$side ne ""} {
-                    return [list [[$box getTechLayer] getName] [$box xMin] [$box xMax] [$box yMin] [$box yMax] $side]
+                if {[$box yMax] > $::strip_bottom} {
+                    return [list [[$box getTechLayer] getName] [$box xMin] [$box xMax] [$box yMin]]
                 }
             }
         }
@@ -90,7 +75,7 @@ proc strip_pin {net} {
 
 set shape [odb::dbShape]
 foreach net [$block getNets] {
-    set owner [expr {[$net getSigType] in {POWER GROUND} ? "" : [strip_pin $net]}]
+    set owner [expr {[$net getSigType] in {POWER GROUND} ? "" : [north_pin $net]}]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         set iterator [odb::dbWireShapeItr]
@@ -118,27 +103,69 @@ foreach net [$block getNets] {
     }
 }
 
-# Instances' own shapes on the pin layers inside the strips would be lost: there must be none
+# Instances' own shapes on the pin layers inside the strip would be lost: there must be none
 foreach instance [$block getInsts] {
-    set box [$instance getBBox]
-    if {[$box yMax] <= $strip_bottom && [$box yMin] >= $strip_top} continue
+    if {[[$instance getBBox] yMax] <= $strip_bottom} continue
     foreach box [[$instance getMaster] getObstructions] {
         if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in $pin_layers} {
-            error "abstract: [$instance getName] has its own $pin_layers shapes inside a pin strip"
+            error "abstract: [$instance getName] has its own $pin_layers shapes inside the north pin strip"
         }
     }
     foreach terminal [[$instance getMaster] getMTerms] {
         foreach pin [$terminal getMPins] {
             foreach box [$pin getGeometry] {
                 if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in $pin_layers} {
-                    error "abstract: [$instance getName] has pins on $pin_layers inside a pin strip"
+                    error "abstract: [$instance getName] has pins on $pin_layers inside the north pin strip"
                 }
             }
         }
     }
 }
 
-# Write the coarse abstract with its pin layers cut back to the strips, and the strips' own metal as
+# Open a window in the coarse obstructions at each south pin
+# Grown by ten spacings, the bank's metal covers the south pins as well, and the top's tracks stand a few nm off
+# some of them. On bank route 10 the only access left to l1_rsp_data[43] was an M3 wire on the top's track, 3 nm
+# off the pin and so into the obstruction (8 markers on the top, one at each bank). Each south pin gets its
+# column free, half a spacing wider on each side and up to pin_clearance past the pin, where only the pin's own
+# net stands: other nets' wires on the pin layers run on tracks a whole pitch away.
+set window_margin [database_units 0.009]
+set die_bottom [[$block getDieArea] yMin]
+set windows [dict create]
+foreach port [$block getBTerms] {
+    foreach pin [$port getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[$box yMin] > $die_bottom} continue
+            dict lappend windows [[$box getTechLayer] getName] [list [expr {[$box xMin] - $window_margin}] $die_bottom \
+                [expr {[$box xMax] + $window_margin}] [expr {[$box yMax] + $pin_clearance}]]
+        }
+    }
+}
+proc open_windows {layer box} {
+    set boxes [list $box]
+    if {![dict exists $::windows $layer]} { return $boxes }
+    foreach window [dict get $::windows $layer] {
+        lassign $window wx0 wy0 wx1 wy1
+        set left {}
+        foreach piece $boxes {
+            lassign $piece x0 y0 x1 y1
+            if {$wx1 <= $x0 || $wx0 >= $x1 || $wy1 <= $y0 || $wy0 >= $y1} {
+                lappend left $piece
+                continue
+            }
+            if {$y0 < $wy0} { lappend left [list $x0 $y0 $x1 $wy0] }
+            if {$y1 > $wy1} { lappend left [list $x0 $wy1 $x1 $y1] }
+            set bottom [expr {max($y0, $wy0)}]
+            set top [expr {min($y1, $wy1)}]
+            if {$x0 < $wx0} { lappend left [list $x0 $bottom $wx0 $top] }
+            if {$x1 > $wx1} { lappend left [list $wx1 $bottom $x1 $top] }
+        }
+        set boxes $left
+    }
+    return $boxes
+}
+set opened 0
+
+# Write the coarse abstract with its pin layers cut back to the strip, and the strip's own metal as
 # obstructions
 set input [open $coarse_lef]
 set output [open $out/$design.lef w]
@@ -153,15 +180,20 @@ while {[gets $input line] >= 0} {
         RECT {
             if {$in_obstructions && $layer in $pin_layers} {
                 lassign [lmap value [lrange $words 1 4] { database_units $value }] x0 y0 x1 y1
-                set bottom [expr {max($y0, $strip_top)}]
-                set top [expr {min($y1, $strip_bottom)}]
-                if {$top <= $bottom} {
+                if {$y0 >= $strip_bottom} {
                     incr cut
                     continue
                 }
-                if {$bottom != $y0 || $top != $y1} {
+                if {$y1 > $strip_bottom} {
                     incr cut
-                    set line [rectangle_line [list $x0 $bottom $x1 $top]]
+                    set y1 $strip_bottom
+                    set line [rectangle_line [list $x0 $y0 $x1 $y1]]
+                }
+                set pieces [open_windows $layer [list $x0 $y0 $x1 $y1]]
+                if {[llength $pieces] != 1 || [lindex $pieces 0] ne [list $x0 $y0 $x1 $y1]} {
+                    incr opened
+                    set line [join [lmap piece $pieces { rectangle_line $piece }] "\n"]
+                    if {$line eq ""} continue
                 }
             }
         }
@@ -185,6 +217,7 @@ close $output
 file delete $coarse_lef
 
 set saved 1
-puts "abstract: $cut coarse obstructions cut back to the pin strips; inside them, $kept shapes on $pin_layers\
-    and $strip_cut_layers as drawn, and $left_out of the pins' own nets left out next to their pins"
+puts "abstract: $cut coarse obstructions cut back to the north pin strip; inside it, $kept shapes on $pin_layers\
+    and $strip_cut_layers as drawn, and $left_out of the pins' own nets left out under their pins; $opened coarse\
+    obstructions opened at the south pins"
 puts "abstract: wrote $out/$design.lef"
