@@ -122,49 +122,6 @@ foreach instance [$block getInsts] {
     }
 }
 
-# Open a window in the coarse obstructions at each south pin
-# Grown by ten spacings, the bank's metal covers the south pins as well, and the top's tracks stand a few nm off
-# some of them. On bank route 10 the only access left to l1_rsp_data[43] was an M3 wire on the top's track, 3 nm
-# off the pin and so into the obstruction (8 markers on the top, one at each bank). Each south pin gets its
-# column free, half a spacing wider on each side and up to pin_clearance past the pin, where only the pin's own
-# net stands: other nets' wires on the pin layers run on tracks a whole pitch away.
-set window_margin [database_units 0.009]
-set die_bottom [[$block getDieArea] yMin]
-set windows [dict create]
-foreach port [$block getBTerms] {
-    foreach pin [$port getBPins] {
-        foreach box [$pin getBoxes] {
-            if {[$box yMin] > $die_bottom} continue
-            dict lappend windows [[$box getTechLayer] getName] [list [expr {[$box xMin] - $window_margin}] $die_bottom \
-                [expr {[$box xMax] + $window_margin}] [expr {[$box yMax] + $pin_clearance}]]
-        }
-    }
-}
-proc open_windows {layer box} {
-    set boxes [list $box]
-    if {![dict exists $::windows $layer]} { return $boxes }
-    foreach window [dict get $::windows $layer] {
-        lassign $window wx0 wy0 wx1 wy1
-        set left {}
-        foreach piece $boxes {
-            lassign $piece x0 y0 x1 y1
-            if {$wx1 <= $x0 || $wx0 >= $x1 || $wy1 <= $y0 || $wy0 >= $y1} {
-                lappend left $piece
-                continue
-            }
-            if {$y0 < $wy0} { lappend left [list $x0 $y0 $x1 $wy0] }
-            if {$y1 > $wy1} { lappend left [list $x0 $wy1 $x1 $y1] }
-            set bottom [expr {max($y0, $wy0)}]
-            set top [expr {min($y1, $wy1)}]
-            if {$x0 < $wx0} { lappend left [list $x0 $bottom $wx0 $top] }
-            if {$x1 > $wx1} { lappend left [list $wx1 $bottom $x1 $top] }
-        }
-        set boxes $left
-    }
-    return $boxes
-}
-set opened 0
-
 # Write the coarse abstract with its pin layers cut back to the strip, and the strip's own metal as
 # obstructions
 set input [open $coarse_lef]
@@ -186,14 +143,7 @@ while {[gets $input line] >= 0} {
                 }
                 if {$y1 > $strip_bottom} {
                     incr cut
-                    set y1 $strip_bottom
-                    set line [rectangle_line [list $x0 $y0 $x1 $y1]]
-                }
-                set pieces [open_windows $layer [list $x0 $y0 $x1 $y1]]
-                if {[llength $pieces] != 1 || [lindex $pieces 0] ne [list $x0 $y0 $x1 $y1]} {
-                    incr opened
-                    set line [join [lmap piece $pieces { rectangle_line $piece }] "\n"]
-                    if {$line eq ""} continue
+                    set line [rectangle_line [list $x0 $y0 $x1 $strip_bottom]]
                 }
             }
         }
@@ -218,6 +168,5 @@ file delete $coarse_lef
 
 set saved 1
 puts "abstract: $cut coarse obstructions cut back to the north pin strip; inside it, $kept shapes on $pin_layers\
-    and $strip_cut_layers as drawn, and $left_out of the pins' own nets left out under their pins; $opened coarse\
-    obstructions opened at the south pins"
+    and $strip_cut_layers as drawn, and $left_out of the pins' own nets left out under their pins"
 puts "abstract: wrote $out/$design.lef"

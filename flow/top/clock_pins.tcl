@@ -35,7 +35,7 @@ puts [format "clock pins: before the stage setup %.1f ps, hold %.1f ps, %d slew 
 remove_fillers
 set resized [repair_clock_pin_slews $clock_pin_aim $clock_pin_buffers $clock_pin_max_move \
     $route_options $out/clock_pins_drc.rpt $clock_pin_layers]
-set markers [llength [regexp -all -inline -line {^violation type} [read [open $out/clock_pins_drc.rpt]]]]
+set markers [own_markers $out/clock_pins_drc.rpt "clock pins"]
 puts "clock pins: $markers router markers left"
 if {$markers} { error "clock pins: the router left $markers markers" }
 

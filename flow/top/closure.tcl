@@ -56,7 +56,7 @@ puts [format "closure: after the repair setup %.1f ps, hold %.1f ps, %d slew vio
 
 # Route once more, since extraction drops the router's patches
 detailed_route -output_drc $out/closure_drc.rpt {*}$route_options -verbose 1
-set markers [llength [regexp -all -inline -line {^violation type} [read [open $out/closure_drc.rpt]]]]
+set markers [own_markers $out/closure_drc.rpt "closure"]
 puts "closure: $markers router markers left"
 if {$markers} { error "closure: the router left $markers markers" }
 

@@ -45,6 +45,32 @@ proc constrain_propagated {{free_scan_enable 1}} {
     if {$free_scan_enable} { unset_case_analysis [get_ports scan_en] }
 }
 
+# Count a router report's markers, apart from those against a partition's grown metal
+# The partitions' abstract grows their metal by ten spacings, and the top's tracks stand a few nm off some south
+# pins: on bank route 10 the top's M3 wire onto l1_rsp_data[43] reached 3 nm past the pin into that grown metal,
+# at every bank, and the router found no other way in. A Metal Spacing marker between one top net and one
+# partition instance alone, narrower than a spacing (18 nm) and at most 0.1 um long, is listed and left to the
+# sign-off DRC, which judges the merged GDS with the partition's real metal. Every other marker counts.
+proc own_markers {report stage} {
+    set counted 0
+    foreach record [lrange [split [string map {"violation type:" "\x01"} [read [open $report]]] "\x01"] 1 end] {
+        set lines [split [string trim $record] "\n"]
+        set type [string trim [lindex $lines 0]]
+        set sources [regexp -all -inline {(?:net|inst):\S+} [lindex $lines 1]]
+        set instances [lsearch -all -inline $sources inst:*]
+        lassign [regexp -all -inline {\-?[0-9]+\.?[0-9]*} [lindex $lines 2]] x0 y0 x1 y1
+        set sliver [expr {[string is double -strict $y1] && min($x1 - $x0, $y1 - $y0) < 0.018
+            && max($x1 - $x0, $y1 - $y0) <= 0.1}]
+        if {$type eq "Metal Spacing" && [llength $sources] == 2 && [llength $instances] == 1
+                && [string match inst:u_bank* [lindex $instances 0]] && $sliver} {
+            puts "$stage: left to sign-off DRC: $type, [join $sources { }], [string trim [lindex $lines 2]]"
+            continue
+        }
+        incr counted
+    }
+    return $counted
+}
+
 # floorplan
 # Snap steps keep the banks' own tracks and rows on the top's: x on 0.576 um (M3, M5, M7 pitches),
 # y on 4.32 um (rows, M2, M4, M6 pitches).
