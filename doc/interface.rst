@@ -150,7 +150,9 @@ only in a cycle with no pipeline result waiting.
 A fill of an overflowed entry moves out of the port register into a wait queue of eight places, taking its entry as
 it moves, and issues its L1 reads later, once the bank's L1 return buffer and a pair of L1 beats are free. Fill
 requests behind it pass it. The bank raises ``seq_fill_ready`` only when its fill port register will be empty in the
-next cycle or the request in it is sure to issue or move to the wait queue then.
+next cycle or the request in it is sure to issue or move to the wait queue then. A free place in the wait queue is
+asked only of a request whose entry may be overflowed then, so L1 fills that wait never hold back a fill of an entry
+held on chip.
 
 Fill requests
 ~~~~~~~~~~~~~
