@@ -118,3 +118,7 @@ top_eco_b0_14,2026-12-23,32985fa,B0 trial on route 18: threshold flavours alone 
 top_eco_b0_15,2026-12-23,32985fa,B0 round on route 18 of threshold flavours alone (594 changed 1.09 %; no move; sign-off slack electrical frozen: setup +19.4 ps hold +3.2 ps at 10 ps; 187 pins over 80 ps at SS; worst 102.9 ps),0.0194,,0.0032,,0,
 top_eco_b0_16,2026-12-23,a5c3a24,B0 round on route 18 of threshold flavours alone with partial gains kept (684 changed 1.25 %; no move; sign-off slack electrical frozen: setup +19.4 ps hold +3.2 ps at 10 ps; 118 pins over 80 ps at SS; worst 99.9 ps),0.0194,,0.0032,,0,
 make_signoff_5,2026-12-23,90feffa,make signoff (A0 and bank_b0 at 548d44d; top_b0 at 90feffa): bank and top PASS; bank_b0 OPEN (frozen tool row); top_b0 OPEN (118 pins over 80 ps at SS; worst 99.9 ps; setup +19.4 ps hold +3.2 ps),0.0194,,0.0032,,0,
+bank_fill_ready_1,2026-12-24,52ebef0,bank testbench check of eight on-chip fills behind eight L1 fills (sign-off design bench coverage): 14 edges before the mend and 8 after,,,,,,
+bank_route_10,2026-12-24,bff6c1d,bank route 10 on the mended RTL (rf_ inputs padded for hold; BUFx6f SRAM pin buffers; outline at RTL freeze): flow timer setup +12.7 ps hold +10.1 ps after the final stage,0.0127,,0.0101,,0,9972.2
+top_route_19,2026-12-24,f884d61,top route 19 on bank route 10 (8 slivers against the bank abstract left to sign-off DRC): closure against the budgets setup -0.3 ps hold +15.1 ps,-0.0003,,0.0151,,8,
+make_signoff_6,2026-12-24,f884d61,targets of make signoff for A0 (bank at bff6c1d; top at f884d61; B0 not run): bank PASS (setup +10.9 ps hold +8.1 ps); top FAIL slack (setup -9.2 ps on 18 endpoints) and stopped in DRC at 281 of 677 windows; flat timing setup -12.3 ps at SS,-0.0092,-0.0750,,,,

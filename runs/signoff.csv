@@ -1,18 +1,18 @@
 name,figure,value
 bank,bench_fill_latency_cycles,7
-bank,bench_ops_per_cycle,1.012
-bank,cell_area_um2,9838.88
+bank,bench_ops_per_cycle,1.015
+bank,cell_area_um2,9972.15
 bank,core_area_um2,32708.9
 bank,die_area_um2,33653.5
 bank,excepted_endpoints,0
 bank,exceptions,3
-bank,hold_slack_ns,0.008846
+bank,hold_slack_ns,0.008081
 bank,period_ns,1.111
-bank,power_mw,53.3804
-bank,setup_slack_ns,0.05363
-bank,synth_cells,43003
+bank,power_mw,53.2385
+bank,setup_slack_ns,0.010877
+bank,synth_cells,43564
 bank,timed_endpoints,52504
-bank,wire_length_um,609341
+bank,wire_length_um,621893
 bank_b0,bench_fill_latency_cycles,7
 bank_b0,bench_ops_per_cycle,1.012
 bank_b0,cell_area_um2,9838.88
