@@ -4,9 +4,9 @@ Clarkia-SPC integration notes
 Clarkia-SPC is delivered as one hardened top (``spc_top``) that contains eight copies of the bank partition
 (``spc_bank``) in one row. You place it in the shader core with its register-file links facing the register file, and
 you connect its clocks, resets, scan ports and supplies as described here. The ports and their transfer rules are
-specified in "Clarkia-SPC interface". The layouts described here are the bank's route 9 and the top's route 18. Both A0
-levels are signed off (make_signoff_4). The items still open, the B0 stepping included, are listed in
-section Open items.
+specified in "Clarkia-SPC interface". The layouts described here are the bank's route 10 and the top's route 19
+(make_signoff_6). The bank is signed off and the top is not. The items still open, the B0 stepping included, are
+listed in section Open items.
 
 Outline and pins
 ----------------
@@ -44,16 +44,16 @@ pin in the middle of the south edge of each partition through a balanced tree in
 partition is delayed until the registers inside it take their edge together with the registers of the strip. The mean
 arrival at the registers, given below, is the reference for the port delays in section Port timing.
 
-.. csv-table:: Mean clk arrival at the registers, from the clk pin (make_signoff_4)
+.. csv-table:: Mean clk arrival at the registers, from the clk pin (make_signoff_6)
    :header: Corner, Strip registers, Bank registers
    :widths: 20, 40, 40
 
-   SS, 600.1 ps, 600.4 ps
-   TT, 449.3 ps, 453.1 ps
-   FF, 364.1 ps, 369.7 ps
+   SS, 614.9 ps, 627.0 ps
+   TT, 459.3 ps, 469.3 ps
+   FF, 371.0 ps, 379.3 ps
 
 The tree has at most about 95 um of wire between a tree cell and each of its loads. No clock pin of either level sees
-more than 75.8 ps at SS (make_signoff_4), within the 80 ps that the B0 stepping holds every net to.
+more than 77.1 ps at SS (make_signoff_6), within the 80 ps that the B0 stepping holds every net to.
 
 ``aclk`` clocks the AXI4-Lite slave only and enters at the west edge. Your clock controller makes it by dividing ``clk``
 by two, with the rising edges of ``aclk`` aligned with rising edges of ``clk``. The ``aclk`` tree is delayed at its root
@@ -168,7 +168,7 @@ through that bank to the ``scan_out`` pin of the same number.
    ``scan_in[132]``, "the AXI slave, 1 chain", ``aclk``
 
 ``scan_out`` is numbered as ``scan_in`` and is not specified while ``scan_en`` is 0. In the current layouts the 16
-chains of a bank hold 768 to 772 flops each, and the 133 chains of the top hold 85 to 876 flops (make_signoff_4).
+chains of a bank hold 768 to 772 flops each, and the 133 chains of the top hold 85 to 876 flops (make_signoff_6).
 ``scan_en`` also drives the test enable of each clock gate, which lets gated registers shift while it is 1.
 
 For shift, set ``scan_en`` to 1, hold both resets high, and run ``clk`` and ``aclk`` as separate 10 ns clocks with
@@ -238,17 +238,15 @@ hold and transition slack at SS agree with those of the session that wrote it to
 ``make handoff-check-cases`` gives that check a file with one port delay changed (``tests/cases/handoff``), which it
 must refuse. The reference pin is chosen at SS and serves the TT and FF corners too, where its arrival can lie off
 the mean of that corner. Sign-off chooses it again at each corner, and on the A0 top of route 15 the written SDC gave 1.1 ps more hold slack at
-FF than sign-off did (handoff_a0_1); on route 18 this was not measured again.
+FF than sign-off did (handoff_a0_1); on route 19 this was not measured again.
 
 The SRAMs have typical Liberty views only, which the constraints derate by 10 % in both directions. Timing figures that
 depend on them are estimates until characterized SRAM views are available. The kit has no layout for the SRAM macros,
 and they are empty cells in the GDS of both levels.
 
-The B0 stepping is not signed off on these layouts (make_signoff_5). The bank needs no change: its round left the A0
-layout as it was, and its sign-off passed every check but the freeze, which cannot judge an unchanged layout. The
-B0 top's round changes threshold flavours alone; it meets setup (+19.4 ps at SS), hold (+3.2 ps at 10 ps) and the
-freeze, and leaves 118 pins over 80 ps at SS, worst 99.9 ps, so its B0 views are not final, and the B0 hand-off has
-not been rebuilt on route 18 (the last one, handoff_b0_1, is of route 16). ``make eco-bank`` and ``make eco-top`` start from the routed
+The A0 layouts are bank route 10 and top route 19 (make_signoff_6). The bank is signed off; the top misses setup at SS
+by 9.2 ps on 18 endpoints, so its A0 views are not final either. The B0 stepping has not been built on these layouts,
+and the last hand-offs, handoff_a0_2 and handoff_b0_1, are of the layouts before them. ``make eco-bank`` and ``make eco-top`` start from the routed
 A0 layouts and read the parasitics of the A0 sign-off of their level. The A0 sign-off of a level must therefore run
 before its ECO, and the B0 sign-off of a level before ``make handoff-b0`` can copy its netlist and SPEF.
 
@@ -261,5 +259,5 @@ The following open items affect integration. Each stands in ``signoff/pending`` 
    :header: Item, State, Run
    :widths: 20, 60, 20
 
-   B0 bank, "The round changes nothing, and sign-off's freeze check cannot judge an unchanged layout; it stands in signoff/pending as a tool: row, with the own ECO checks in its place.", make_signoff_5
-   B0 top, "118 pins over 80 ps at SS, worst 99.9 ps, after the round of threshold flavours on route 18; setup, hold and the freeze meet; the B0 views of the top are therefore not final.", make_signoff_5
+   A0 top, "Setup at SS misses by 9.2 ps on 18 of 13,670 endpoints of route 19, the worst from ``u_bank0/l1_req_data[52]`` to the arbiter; every other check of the top's sign-off that has ended passes.", make_signoff_6
+   B0 stepping, "Not built on bank route 10 and top route 19. On the layouts before them the B0 bank changed nothing and the B0 top left 118 pins over 80 ps at SS.", make_signoff_5

@@ -590,11 +590,12 @@ Size
 ``GRANULE_ROWS`` is 256, the only value that keeps 48 SRAM macros (six per partition). At 128 rows each bank would need
 pairs of 128x64 SRAMs for its data store, 80 macros in all, and the floorplan would no longer hold.
 
-The first plan counted 25,000 cells per partition and 15,000 in the top, 215,000 in all. Synthesis of the frozen RTL
-gives 43,003 standard cells per bank, 12,348 of them registers, and 16,770 in the top's own logic. The planned size is
-therefore corrected to 8 x 43,003 + 16,770 = 360,794 synthesized standard cells, with the same 48 macros. Placement,
+The first plan counted 25,000 cells per partition and 15,000 in the top, 215,000 in all. Synthesis of the RTL gives
+43,564 standard cells per bank, 12,348 of them registers, and 16,770 in the top's own logic. The planned size is
+therefore corrected to 8 x 43,564 + 16,770 = 365,282 synthesized standard cells, with the same 48 macros. Placement,
 clock trees and repairs add buffers to this, and the routed design holds 8 x 71,172 + 57,410 = 626,786 placed standard
-cells, not counting taps and fill (route 4 and route 12). The outline of section Floorplan is derived from the synthesized bank.
+cells, not counting taps and fill (route 4 and route 12). The outline of section Floorplan was derived from the bank as
+synthesized at RTL freeze (43,003 standard cells), and the bank keeps it.
 
 Counting cells
 ~~~~~~~~~~~~~~
@@ -613,7 +614,7 @@ A cell count in this document is one of the following. The sign-off reports carr
      - the synthesis total without the macros and black boxes
    * - synthesized logic cells (``logic_cells``)
      - the synthesized standard cells without buffers and tie cells, which the sign-off size check holds to its
-       ceiling (42,518 in the frozen bank, 16,757 in the top)
+       ceiling (43,121 in the bank, 16,757 in the top)
    * - placed standard cells (``placed_cells``)
      - every cell of the placed or routed layout apart from taps, row end cells, fill and macros, so the buffers of
        ports, clock trees and repairs are included
@@ -621,7 +622,7 @@ A cell count in this document is one of the following. The sign-off reports carr
      - the same with the tap and row end cells
 
 The synthesis total of a bank is therefore 6 more than its synthesized standard cells, and that of the top 8 more
-(16,778 against 16,770 for the frozen RTL).
+(43,570 against 43,564 and 16,778 against 16,770).
 
 Synthesis
 ~~~~~~~~~

@@ -11,87 +11,86 @@ resume sequencer, the L1 arbiter and the AXI4-Lite registers, 48 SRAM macros in 
 
 ![The routed bank partition](doc/images/bank_routed.png)
 
-The picture shows the routed bank partition of route 9, drawn by `make picture-bank-routed`. The routed top of
-route 18 is in [doc/images/top_routed.png](doc/images/top_routed.png), drawn by `make picture-top-routed`.
+The picture shows the routed bank partition of route 10, drawn by `make picture-bank-routed`. The routed top of
+route 19 is in [doc/images/top_routed.png](doc/images/top_routed.png), drawn by `make picture-top-routed`.
 
 ## Status
 
-This is the A0 stepping and the B0 stepping by ECO. A0 is signed off at both levels and every own check of A0
-passes. B0 is not signed off: the bank needs no change and passes every B0 check that sign-off could judge, but
-its freeze check cannot judge an unchanged layout (a `tool:` row), and the top meets setup, hold and the freeze but
-leaves 118 pins over the 80 ps transition limit. The RTL is frozen at commit 2e37934. The layouts are the bank's
-route 9 and the top's route 18:
+This is the A0 stepping, laid out again after a mend of the bank's fill ready prediction, and the B0 stepping by
+ECO. The RTL is frozen at commit 52ebef0, which holds that mend. The bank is signed off on its new layout. The top
+is not: its new layout misses setup at SS by 9.2 ps on 18 endpoints. B0 has not been built again on the new
+layouts. The layouts are the bank's route 10 and the top's route 19:
 
-- Inside the reserved band the partition keeps only every second M6 strap pair, so that the band keeps a third of
-  its M6 tracks free for the top's buses (bank route 8).
-- Every net of the bank is held under 76 ps on the routed wires (bank route 9).
-- The top's M6 blockage starts where the partition's band ends, and the strip's M6 straps stand 8.64 um apart (top
-  route 17). Its closure stage repairs hold to 15 ps (top route 18).
-- The top's B0 round changes threshold flavours alone, so that no wire but those of three hold buffers is routed
-  again (top_eco_b0_11 to _16).
+- The fill ready of the bank asks the L1 wait queue for a free place only when the entry in its port register may
+  be overflowed in the next cycle, so L1 fills that wait no longer hold back fills of entries held on chip
+  (bank_fill_ready_1). The look-up of that entry's overflow bit is now the bank's worst path, from the `seq_fill`
+  pins.
+- The bank's hold repairs pad the `rf_` inputs 15 ps past their budget, so that the top's 4.32 um north gap keeps
+  few hold buffers (bank route 10). Without it the top's second global route overflowed that gap.
+- The bank builds its six SRAM pin clock buffers as BUFx6f, and its floorplan keeps the outline at RTL freeze, 98.766
+  x 340.74 um (bank route 10).
+- Inside the reserved band the partition keeps only every second M6 strap pair (bank route 8), and every net of the
+  bank is held under 76 ps on the routed wires (bank route 9).
+- The top's clock pin and closure stages leave to sign-off DRC one kind of router marker: a sliver under 18 nm
+  between one top net and a partition's grown abstract metal. Route 19 has 8 of them, one at `l1_rsp_data[43]` of
+  each bank (top route 19).
 
-The figures in this section and the tables below come from make_signoff_5 unless a row names another: `make
-signoff` in a clean worktree of 548d44d inside the project's folder (the lock compared), with an empty build folder,
-from 10:36 UTC. At 12:27, as it reached the B0 top's sign-off, it was stopped and the worktree moved to 90feffa,
-which changes only the top's B0 round script, `signoff/pending` and records; the remaining B0 targets then ran in
-the same build and ended at 13:21. The A0 levels and bank_b0 are therefore 548d44d's (their inputs equal 90feffa's),
-and top_b0 is 90feffa's. A whole run from one commit was not made this time; make_signoff_4 (206329f) took 2 h 16 min
-to the end of the own checks.
+The figures below come from the runs of make_signoff_6: the targets of `make signoff`, run one after another in
+one worktree inside the project's folder (the lock compared), from 00:25 to 03:47 UTC. The bank's layout and
+sign-off are those of bff6c1d, and the top's layout and sign-off those of f884d61, whose inputs to the bank's layout
+and sign-off are the same. The build folder held earlier stages of the same inputs, which make took over by their
+content, so the run is not one of a clean checkout.
 
-- bank and top: SIGNOFF PASS, the lock compared, with the figures of make_signoff_4.
-- bank_b0: route 9 already meets B0, so the round changed nothing. Its sign-off passed 28 checks and is open only in
-  frozen, which cannot judge an unchanged layout (tried again with signoff 1.6d). signoff/pending lists the item as
-  a `tool:` row, and the own ECO checks stand in.
-- top_b0: SIGNOFF OPEN. Setup +19.4 ps at SS, hold +3.2 ps at 10 ps of uncertainty, frozen, DRC and LVS pass; 118
-  pins over 80 ps at SS (7 at TT, 5 at FF), worst 99.9 ps, and levels is open because bank_b0 is. Six measures for
-  the slow nets have missed (top_eco_b0_2 to _16): they are long nets of the A0 route in the crowded strip, and any
-  larger cell routes its nets again, which the router pays for by moving other nets.
-- Own checks of A0, all pass: scan shift, four-state reset, flat timing (+5.8 ps setup at SS, +8.9 ps hold at FF),
-  the clock figures (worst clock pin 75.8 ps at SS), and the targets, 7 of 7. The band keeps 1,912 free M6 tracks
-  against 1,775.
-- Own checks of B0: the bank's pass (3 of 3, nothing changed); the top meets budget (1.25 %), moves (none) and hold
-  buffers (4.67 %) and fails transition (121 pins, worst 101.48 ps); flat timing at 10 ps of hold uncertainty passes
-  (setup +17.4 ps at SS, hold +3.9 ps at FF).
-- `signoff run --release` passed on the bank (bank_release_2). The top's and the B0 levels' release runs have not
-  been made, and the B0 hand-off has not been rebuilt on route 18; bank_b0 and top_b0 cannot pass a release while
-  items are open. No release has been named.
+- bank: SIGNOFF PASS, 28 checks, the lock compared. Setup +10.9 ps on the new path from `seq_fill_wave[4]` to
+  `u_issue.fill_ready_q`, hold +8.1 ps, worst slew 73.8 ps, 53.24 mW, static drop 0.34 % and 0.32 %.
+- top: not signed off. Its sign-off failed slack: setup -9.2 ps at SS on 18 of 13,670 endpoints, the worst from
+  `u_bank0/l1_req_data[52]` to the L1 arbiter's first stage. Every other check that ended passed, hold, transition,
+  LVS, routing, power and IR drop among them. The run was stopped in its DRC check, at 281 of 677 windows, so that
+  this state could land; DRC, levels and goals were not judged, and the 8 slivers left to sign-off DRC were not
+  judged either.
+- Own checks of A0: scan shift (16 of 16 and 133 of 133 chains), four-state reset and the clock figures (worst clock
+  pin 77.1 ps at SS) pass. Flat timing fails setup at SS (-12.3 ps) and meets hold (+8.2 ps at FF). The targets
+  check was not run, since it reads the top's sign-off report.
+- B0: not built on these layouts. No release has been named.
 
 | Level | Layout | Sign-off | Open |
 |---|---|---|---|
-| bank | route 9: route 7's flow, with every second M6 strap pair taken out of the band, and every net held under 76 ps on the routed wires | SIGNOFF PASS, setup +53.6 ps, hold +8.8 ps, worst slew 75.8 ps, at a clock pin | none |
-| top | route 18: placed and routed again on the partition's new views, strip M6 straps 8.64 um apart, closure repairing hold to 15 ps; 0 router faults | SIGNOFF PASS, setup +2.4 ps, hold +8.2 ps, worst slew 103.0 ps | none |
-| bank B0 | ECO round on route 9: nothing to mend, the A0 layout unchanged | SIGNOFF OPEN, 28 checks pass: setup +53.6 ps, hold +3.8 ps at 10 ps, worst slew 75.8 ps; frozen cannot judge an unchanged layout (`tool:` row) | frozen (tool) |
-| top B0 | ECO round on route 18 of threshold flavours: 3 hold buffers added and 681 cells resized (1.25 %), no cell moved | SIGNOFF OPEN, 28 checks pass: setup +19.4 ps, hold +3.2 ps at 10 ps, frozen, DRC, LVS | 118 pins over 80 ps at SS, worst 99.9 ps; levels (bank B0 open) |
+| bank | route 10: the mended RTL, `rf_` inputs padded for hold, BUFx6f at the SRAM clock pins, the outline at RTL freeze | SIGNOFF PASS, 28 checks: setup +10.9 ps, hold +8.1 ps, worst slew 73.8 ps | none |
+| top | route 19: placed and routed again on bank route 10's views, closure repairing hold to 15 ps, 8 slivers left to sign-off DRC | SIGNOFF FAIL: setup -9.2 ps at SS on 18 endpoints; hold and transition pass; run stopped in DRC | setup; DRC, levels and goals not judged |
+| bank B0 | not built again on route 10 | not run | the stepping |
+| top B0 | not built again on route 19 | not run | the stepping |
 
-Every open item stands in [signoff/pending](signoff/pending) with its figure and cause.
+The B0 records of route 9 and route 18 (make_signoff_5, top_eco_b0_11 to _16) describe the B0 round and its open
+items on the layouts before the mend. Every open item stands in [signoff/pending](signoff/pending) with its figure
+and cause.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5 % OCV | 1.111 ns | bank +53.6 ps; top +2.4 ps; flat +5.8 ps | make_signoff_4 |
-| Hold at SS and FF, 5 ps uncertainty (A0) | met | bank +8.8 ps; top +8.2 ps; flat +8.9 ps | make_signoff_4 |
-| Hold at SS and FF, 10 ps uncertainty (B0) | met | bank B0 +3.8 ps; top B0 +3.2 ps; flat +3.9 ps | make_signoff_5 |
-| Setup at SS with 35 ps uncertainty (B0) | met at both levels and flat | bank B0 +53.6 ps; top B0 +19.4 ps; flat +17.4 ps | make_signoff_5 |
-| AXI4-Lite clock, scan shift clock | 450 MHz divided, 100 MHz | met in the func and shift modes at both levels | make_signoff_4 |
-| Max data transition (A0) | 110 ps | bank 75.8 ps; top 103.0 ps | make_signoff_4 |
-| Max data transition (B0) | 80 ps | bank B0 75.8 ps; top B0: 118 pins over at SS (7 at TT, 5 at FF), worst 99.9 ps (missed) | make_signoff_5 |
-| B0 change budget, moves, hold buffers | 4 % of cells, 2 um, 10 % of area | bank 0.00 %, 0 um, 6.96 %; top 1.25 %, 0 um, 4.67 % | make_signoff_5 |
-| Port budgets | 445, 500, 610 and 1,100 ps | in the constraints of both levels, checked by `constrained` | make_signoff_4 |
-| SLVT share of cells | at most 32 % | A0 0 %; B0 top: SLVT cells counted only in make_signoff_4 (336 of 54,627, 0.62 %, on the earlier round); the bank none | make_signoff_4 |
-| Hold buffers (A0) | under 8 % of cell area | 6.79 % (bank 6.96 %, top 4.67 %) | make_signoff_4 |
-| Partition utilization | 50 % | 51.9 % | make_signoff_4 |
-| Channels between partitions | at most 12 um | 10.1 um | make_signoff_4 |
-| Free M6 tracks in the reserved band | a third, 1,775 of 5,324 | 1,912 on the partition's grid and on the top's | make_signoff_4 |
-| SRAM inputs and port nets | 80 ps, 10 ps of hold | met: 0 of 700 bank SRAM nets, 0 of 1,652 bank port nets and 0 of 9,331 top port nets miss | make_signoff_4 |
-| Static drop per rail, both levels added | at most 3 % (1 % bank, 2 % top) | 1.50 % VDD, 1.44 % VSS (bank 0.34 and 0.32 %, top 1.15 and 1.11 %) | make_signoff_4 |
-| Clock pins (B0 holds every net to 80 ps) | 80 ps | met: worst 75.8 ps at SS, 63.6 at TT, 58.7 at FF; aclk 71.8 ps | make_signoff_4 |
-| Fill latency of a register held on chip | at most 8 cycles | 7 | make_signoff_4 |
-| Bank operations per cycle | at least 1.0 | 1.012 | make_signoff_4 |
-| Registers per cycle on resume and park | at least 8.0 | 8.0 and 8.0 | make_signoff_4 |
-| Mutants caught | 85 % of 30, 70 % of 20 in control | bank 30 and 20; top 28 and 20 (in the top run the kernel stopped the equivalence proof of the top's survivors for memory) | make_signoff_4 |
-| Cells at 256 granule rows | 25,000 a bank, 15,000 top (planned) | 43,003 synthesized standard cells a bank and 16,770 in the top's logic (71,172 and 57,410 placed, without taps and fill, on route 4 and route 12) | bank_signoff_6, top_route_12 |
-| SRAM macros | 48 | 48 | make_signoff_4 |
+| Core clock at SS, 0.63 V, 100 C, 5 % OCV | 1.111 ns | bank +10.9 ps; top -9.2 ps on 18 of 13,670 endpoints (missed); flat -12.3 ps (missed) | make_signoff_6 |
+| Hold at SS and FF, 5 ps uncertainty (A0) | met | bank +8.1 ps; top met (every hold item of its slack check passes); flat +8.2 ps at FF | make_signoff_6 |
+| Hold and setup of B0 (10 ps hold uncertainty) | met at both levels and flat | not measured on routes 10 and 19; on routes 9 and 18, hold +3.8 and +3.2 ps, setup +53.6 and +19.4 ps | make_signoff_5 |
+| AXI4-Lite clock, scan shift clock | 450 MHz divided, 100 MHz | met in the func and shift modes at both levels (the top's miss is on clk) | make_signoff_6 |
+| Max data transition (A0) | 110 ps | bank 73.8 ps; top within 110 ps (electrical 13 of 13) | make_signoff_6 |
+| Max data transition (B0) | 80 ps | not measured on routes 10 and 19; on route 18, 118 pins over at SS, worst 99.9 ps (missed) | make_signoff_5 |
+| B0 change budget, moves, hold buffers | 4 % of cells, 2 um, 10 % of area | not measured on routes 10 and 19 | none |
+| Port budgets | 445, 500, 610 and 1,100 ps | in the constraints of both levels, checked by `constrained` | make_signoff_6 |
+| SLVT share of cells | at most 32 % | not measured on routes 10 and 19; A0 0 % on routes 9 and 18 | make_signoff_4 |
+| Hold buffers (A0) | under 8 % of cell area | not measured on routes 10 and 19; 6.79 % on routes 9 and 18 | make_signoff_4 |
+| Partition utilization | 50 % | not measured on route 10 (same outline, 136 um2 more cell area than route 9); 51.9 % on route 9 | make_signoff_4 |
+| Channels between partitions | at most 12 um | 10.1 um (pitch 108.864 um, partition 98.766 um, from the top's floorplan) | make_signoff_6 |
+| Free M6 tracks in the reserved band | a third, 1,775 of 5,324 | not measured on routes 10 and 19; 1,912 on routes 9 and 18 | make_signoff_4 |
+| SRAM inputs and port nets | 80 ps, 10 ps of hold | not measured on routes 10 and 19; met on routes 9 and 18 | make_signoff_4 |
+| Static drop per rail, both levels added | at most 3 % (1 % bank, 2 % top) | bank 0.34 % VDD and 0.32 % VSS; the top's ir check passed (2 of 2) | make_signoff_6 |
+| Clock pins (B0 holds every net to 80 ps) | 80 ps | met: worst 77.1 ps at SS, 62.4 at TT, 55.9 at FF; aclk 62.8 ps | make_signoff_6 |
+| Fill latency of a register held on chip | at most 8 cycles | 7 | make_signoff_6 |
+| Bank operations per cycle | at least 1.0 | 1.015 | make_signoff_6 |
+| On-chip fills behind eight waiting L1 fills | one a cycle | 8 taken on 8 edges (14 before the mend) | bank_fill_ready_1 |
+| Registers per cycle on resume and park | at least 8.0 | 8.0 and 8.0 | make_signoff_6 |
+| Mutants caught | 85 % of 30, 70 % of 20 in control | bank 30 and 20; top 28 and 20 | make_signoff_6 |
+| Cells at 256 granule rows | 25,000 a bank, 15,000 top (planned) | 43,564 synthesized standard cells a bank and 16,770 in the top's logic (71,172 and 57,410 placed, without taps and fill, on route 4 and route 12) | make_signoff_6, top_route_12 |
+| SRAM macros | 48 | 48 | make_signoff_6 |
 
 ## Using the repository
 
