@@ -33,7 +33,7 @@ on each of the two layers at a pitch of 185 nm. The exact pin positions are in t
 Over the south 0.39 of the height of each partition (133.38 um) the top runs its east-west buses on M6, and the
 partitions keep that band free of their signals on M6. Inside the band each partition keeps only every second pair of
 its M6 supply straps, 10.8 um apart, and the band keeps 1,912 free M6 tracks against the 1,775 that the specification
-asks for (make_signoff_4). A strip of 2.16 um along the north edge of each partition
+asks for (routes 9 and 18, make_signoff_4). A strip of 2.16 um along the north edge of each partition
 is also free of partition signals on M6, where the wires of the top drop onto the ``rf_`` pins of the partition.
 
 Clocks
@@ -142,14 +142,15 @@ rail for the whole block. Because the drops of the two levels add, the share is 
    :header: Level, Share, VDD, VSS, Run
    :widths: 16, 12, 14, 14, 44
 
-   bank, 1 %, 0.34 %, 0.32 %, make_signoff_4
-   top, 2 %, 1.15 %, 1.11 %, make_signoff_4
-   both added, 3 %, 1.50 %, 1.44 %, make_signoff_4
+   bank, 1 %, 0.34 %, 0.32 %, make_signoff_6 (route 10)
+   top, 2 %, 1.15 %, 1.11 %, make_signoff_4 (route 18)
+   both added, 3 %, 1.50 %, 1.44 %, make_signoff_4 (routes 9 and 18)
 
 The drop analysis takes each ``fakeram_256x128`` at 4 mW and each ``fakeram_256x64`` at 2.5 mW, which is 21 mW for the
-six SRAMs of a partition and 168 mW for the block. Sign-off of the bank gives 53.4 mW for one partition with the
-activity of its workload run (make_signoff_4). Sign-off of the top gives 440.8 mW for the whole block, with each
-partition counted at its own 53.4 mW (make_signoff_4). Both are estimates, because the SRAMs have typical views only
+six SRAMs of a partition and 168 mW for the block. Sign-off of bank route 10 gives 53.2 mW for one partition with
+the activity of its workload run (make_signoff_6). Sign-off of top route 18 gave 440.8 mW for the whole block, with
+each partition counted at 53.4 mW (make_signoff_4); the stopped sign-off of route 19 passed its power and drop checks
+but wrote no figures. Both are estimates, because the SRAMs have typical views only
 and the activity comes from runs without cell delays.
 
 Scan
