@@ -15,6 +15,7 @@ Targets                                                   Commit       UTC      
                                                           f884d61                       f884d61
 ``make signoff-top``                                      f884d61      02:33 to 03:47   stopped in DRC
 ``make scan-shift xcheck flat-timing clock-figures``      f884d61      02:53 to 03:17   flat timing fails
+``make eco-bank eco-top``                                 f884d61      03:48 to 03:53   B0 rounds, no sign-off
 ========================================================  ===========  ===============  =================
 
 The first bank sign-off, of 6c142f6, failed only its goal on the outline (die_area_um2 33,799, at most 33,654);
@@ -87,4 +88,16 @@ flat setup / hold                  +5.8 / +8.9 ps                  -12.3 / +8.2 
 worst clock pin at SS              75.8 ps                         77.1 ps
 =================================  ==============================  ==============================
 
-Not run: the B0 rounds and their sign-off, the own B0 checks, the release runs and the hand-off views.
+B0 rounds, by the flow's own extraction and timer with the B0 constraints::
+
+    bank: eco: after the round, SS setup 12.7 ps hold 19.4 ps, FF setup 217.5 ps hold 5.1 ps, 0 pins over their slew limits
+    top:  eco: 465 drivers swapped to a faster flavour, then 0 upsized
+    top:  eco: after the setup repair, SS setup 19.4 ps hold 25.6 ps, FF setup 207.8 ps hold 8.4 ps, 93 pins over their slew limits
+    top:  eco: 56 nets routed again, 36 of them not taken out, 2 over their length bound, 0 unrouted
+    top:  eco: after the round, SS setup 7.9 ps hold 26.0 ps, FF setup 209.1 ps hold 8.8 ps, 284 pins over their slew limits
+
+The bank's round changed no cell. The top's added 10 cells and resized 737 (1.40 % of 53,507), moved none, and left
+the 8 slivers as router markers. The setup repair of the top's round took the A0 layout from -9.3 ps to +19.4 ps by
+threshold flavours, before its reroute gave some back.
+
+Not run: the B0 sign-offs, the own B0 checks, the targets check, the release runs and the hand-off views.

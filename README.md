@@ -18,8 +18,8 @@ route 19 is in [doc/images/top_routed.png](doc/images/top_routed.png), drawn by 
 
 This is the A0 stepping, laid out again after a mend of the bank's fill ready prediction, and the B0 stepping by
 ECO. The RTL is frozen at commit 52ebef0, which holds that mend. The bank is signed off on its new layout. The top
-is not: its new layout misses setup at SS by 9.2 ps on 18 endpoints. B0 has not been built again on the new
-layouts. The layouts are the bank's route 10 and the top's route 19:
+is not: its new layout misses setup at SS by 9.2 ps on 18 endpoints. B0 is not signed off on the new layouts,
+whose ECO rounds ran without sign-off. The layouts are the bank's route 10 and the top's route 19:
 
 - The fill ready of the bank asks the L1 wait queue for a free place only when the entry in its port register may
   be overflowed in the next cycle, so L1 fills that wait no longer hold back fills of entries held on chip
@@ -51,14 +51,18 @@ content, so the run is not one of a clean checkout.
 - Own checks of A0: scan shift (16 of 16 and 133 of 133 chains), four-state reset and the clock figures (worst clock
   pin 77.1 ps at SS) pass. Flat timing fails setup at SS (-12.3 ps) and meets hold (+8.2 ps at FF). The targets
   check was not run, since it reads the top's sign-off report.
-- B0: not built on these layouts. No release has been named.
+- B0: the rounds ran on the new layouts (`make eco-bank eco-top`, after the top's sign-off was stopped), but no B0
+  sign-off and no own B0 check did. The bank's round changed nothing (hold +5.1 ps at FF with 10 ps of uncertainty,
+  by the flow's timer). The top's changed 747 cells (1.40 %), 737 of them by threshold flavour, and moved none. By
+  the flow's timer it ends at setup +7.9 ps at SS and hold +8.8 ps at FF, with 284 pins over 80 ps and the 8
+  slivers. No release has been named.
 
 | Level | Layout | Sign-off | Open |
 |---|---|---|---|
 | bank | route 10: the mended RTL, `rf_` inputs padded for hold, BUFx6f at the SRAM clock pins, the outline at RTL freeze | SIGNOFF PASS, 28 checks: setup +10.9 ps, hold +8.1 ps, worst slew 73.8 ps | none |
 | top | route 19: placed and routed again on bank route 10's views, closure repairing hold to 15 ps, 8 slivers left to sign-off DRC | SIGNOFF FAIL: setup -9.2 ps at SS on 18 endpoints; hold and transition pass; run stopped in DRC | setup; DRC, levels and goals not judged |
-| bank B0 | not built again on route 10 | not run | the stepping |
-| top B0 | not built again on route 19 | not run | the stepping |
+| bank B0 | ECO round on route 10: nothing to mend, the A0 layout unchanged | not run | the stepping |
+| top B0 | ECO round on route 19: 10 cells added and 737 resized (1.40 %), no move; flow timer setup +7.9 ps, 284 pins over 80 ps | not run | the stepping |
 
 The B0 records of route 9 and route 18 (make_signoff_5, top_eco_b0_11 to _16) describe the B0 round and its open
 items on the layouts before the mend. Every open item stands in [signoff/pending](signoff/pending) with its figure
