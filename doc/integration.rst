@@ -246,8 +246,9 @@ depend on them are estimates until characterized SRAM views are available. The k
 and they are empty cells in the GDS of both levels.
 
 The A0 layouts are bank route 10 and top route 19 (make_signoff_6). The bank is signed off; the top misses setup at SS
-by 9.2 ps on 18 endpoints, so its A0 views are not final either. The B0 stepping has not been built on these layouts,
-and the last hand-offs, handoff_a0_2 and handoff_b0_1, are of the layouts before them. ``make eco-bank`` and ``make eco-top`` start from the routed
+by 9.2 ps on 18 endpoints, so its A0 views are not final either. The B0 stepping is not signed off on these layouts,
+whose ECO rounds ran without sign-off, and the last hand-offs, handoff_a0_2 and handoff_b0_1, are of the layouts
+before them. ``make eco-bank`` and ``make eco-top`` start from the routed
 A0 layouts and read the parasitics of the A0 sign-off of their level. The A0 sign-off of a level must therefore run
 before its ECO, and the B0 sign-off of a level before ``make handoff-b0`` can copy its netlist and SPEF.
 
@@ -261,4 +262,4 @@ The following open items affect integration. Each stands in ``signoff/pending`` 
    :widths: 20, 60, 20
 
    A0 top, "Setup at SS misses by 9.2 ps on 18 of 13,670 endpoints of route 19, the worst from ``u_bank0/l1_req_data[52]`` to the arbiter; every other check of the top's sign-off that has ended passes.", make_signoff_6
-   B0 stepping, "Not built on bank route 10 and top route 19. On the layouts before them the B0 bank changed nothing and the B0 top left 118 pins over 80 ps at SS.", make_signoff_5
+   B0 stepping, "Not signed off on bank route 10 and top route 19. Their ECO rounds ran without sign-off: the bank's changed nothing, and the top's left 284 pins over 80 ps by the flow's timer.", make_signoff_6

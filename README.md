@@ -78,7 +78,7 @@ and cause.
 | AXI4-Lite clock, scan shift clock | 450 MHz divided, 100 MHz | met in the func and shift modes at both levels (the top's miss is on clk) | make_signoff_6 |
 | Max data transition (A0) | 110 ps | bank 73.8 ps; top within 110 ps (electrical 13 of 13) | make_signoff_6 |
 | Max data transition (B0) | 80 ps | not measured on routes 10 and 19; on route 18, 118 pins over at SS, worst 99.9 ps (missed) | make_signoff_5 |
-| B0 change budget, moves, hold buffers | 4 % of cells, 2 um, 10 % of area | not measured on routes 10 and 19 | none |
+| B0 change budget, moves, hold buffers | 4 % of cells, 2 um, 10 % of area | by the rounds' own figures on routes 10 and 19 (the own check not run): bank 0.00 %, top 1.40 %, no cell moved; hold buffer share not measured | make_signoff_6 |
 | Port budgets | 445, 500, 610 and 1,100 ps | in the constraints of both levels, checked by `constrained` | make_signoff_6 |
 | SLVT share of cells | at most 32 % | not measured on routes 10 and 19; A0 0 % on routes 9 and 18 | make_signoff_4 |
 | Hold buffers (A0) | under 8 % of cell area | not measured on routes 10 and 19; 6.79 % on routes 9 and 18 | make_signoff_4 |
