@@ -43,8 +43,8 @@ The worst setup path is the new one, ``seq_fill_wave[4]`` to ``u_issue.fill_read
 Top, route 19
 -------------
 
-The sign-off of route 19 failed slack and was stopped in its DRC check when the session had to land, at 281 of
-677 windows. Every check that ended, apart from slack, passed::
+The sign-off of route 19 failed slack and was stopped in its DRC check at 281 of 677 windows, about 75 minutes
+short of its end. Every check that ended, apart from slack, passed::
 
     FAIL  slack        35 of 36 items passed, 1090 s
             fail setup/func/SS: -0.009229 ns (at least 0), u_bank0/l1_req_data[52] to

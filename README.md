@@ -45,8 +45,8 @@ content, so the run is not one of a clean checkout.
   `u_issue.fill_ready_q`, hold +8.1 ps, worst slew 73.8 ps, 53.24 mW, static drop 0.34 % and 0.32 %.
 - top: not signed off. Its sign-off failed slack: setup -9.2 ps at SS on 18 of 13,670 endpoints, the worst from
   `u_bank0/l1_req_data[52]` to the L1 arbiter's first stage. Every other check that ended passed, hold, transition,
-  LVS, routing, power and IR drop among them. The run was stopped in its DRC check, at 281 of 677 windows, so that
-  this state could land; DRC, levels and goals were not judged, and the 8 slivers left to sign-off DRC were not
+  LVS, routing, power and IR drop among them. The run was stopped in its DRC check at 281 of 677 windows, about
+  75 minutes short of its end; DRC, levels and goals were not judged, and the 8 slivers left to sign-off DRC were not
   judged either.
 - Own checks of A0: scan shift (16 of 16 and 133 of 133 chains), four-state reset and the clock figures (worst clock
   pin 77.1 ps at SS) pass. Flat timing fails setup at SS (-12.3 ps) and meets hold (+8.2 ps at FF). The targets
