@@ -102,7 +102,7 @@ The test command is `bash .ci/run`, which runs `make ci`. It checks the locked l
 design, testbench, mutant and coverage checks on both levels, the reference model's self-test, the bank flow through
 global placement with its equivalence check, early sign-off and floorplan check, the top's synthesis with its early
 sign-off, and the floorplan check on its known bad inputs. The top's function checks, which take about half an hour
-and 32 GB, run beside the rest. A clean clone of e3afa86 ran it in 18.5 minutes (ci_7), and one of b7a3b07 in 18.9 (ci_6), against the aim of 20 minutes; the last landing took 20.5 minutes and earlier ones 25.9 and 26.3, so signoff/pending keeps the item open.
+and 32 GB, run beside the rest. A clean clone of 1a4eb27 ran it in 25.1 minutes beside a layout run (ci_8), and one of e3afa86 in 18.5 minutes alone (ci_7), against the aim of 20 minutes; the last landing took 17.9 minutes and earlier ones 20.5, 25.9 and 26.3, so signoff/pending keeps the item open.
 
 | Target | What it does |
 |---|---|
