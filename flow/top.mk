@@ -150,11 +150,11 @@ $(TOP_BUILD)/clock_pins/spc_top.def: $(TOP_BUILD)/clock_pins/inputs.sum $(TOP_BU
 	@grep -h "^clock pins:" $(@D)/clock_pins.log
 
 # Output margin and hold on the routed top
-$(TOP_BUILD)/final/inputs.sum: FORCE $(TOP_BUILD)/clock_pins/spc_top.def $(TOP_BANK_FINAL_VIEWS)
+$(TOP_BUILD)/closure/inputs.sum: FORCE $(TOP_BUILD)/clock_pins/spc_top.def $(TOP_BANK_FINAL_VIEWS)
 	$(call stamp,$@,closure $(TOP_CORNERS) $(TOP_BANK_FINAL_VIEWS),$(TOP_BUILD)/clock_pins/spc_top.odb \
 		$(TOP_FUNC_SDC) $(TOP_BANK_FINAL_VIEWS) $(TOP_LAYOUT_COMMON) flow/top/closure.tcl)
 
-$(TOP_BUILD)/final/spc_top.def: $(TOP_BUILD)/final/inputs.sum $(TOP_BUILD)/clock_pins/spc_top.def \
+$(TOP_BUILD)/closure/spc_top.def: $(TOP_BUILD)/closure/inputs.sum $(TOP_BUILD)/clock_pins/spc_top.def \
 	$(TOP_BANK_FINAL_VIEWS)
 	@echo "closure stage of spc_top"
 	BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) \
@@ -162,6 +162,20 @@ $(TOP_BUILD)/final/spc_top.def: $(TOP_BUILD)/final/inputs.sum $(TOP_BUILD)/clock
 		$(call layout,top,closure,$(@D),final) \
 		|| { tail -30 $(@D)/final.log; exit 1; }
 	@grep -h "^closure:" $(@D)/final.log
+
+# Setup ECO on the routed top, by threshold flavours alone
+$(TOP_BUILD)/final/inputs.sum: FORCE $(TOP_BUILD)/closure/spc_top.def $(TOP_BANK_FINAL_VIEWS)
+	$(call stamp,$@,setup_eco $(TOP_CORNERS) $(TOP_BANK_FINAL_VIEWS),$(TOP_BUILD)/closure/spc_top.odb \
+		$(TOP_FUNC_SDC) $(TOP_BANK_FINAL_VIEWS) $(TOP_LAYOUT_COMMON) flow/top/setup_eco.tcl)
+
+$(TOP_BUILD)/final/spc_top.def: $(TOP_BUILD)/final/inputs.sum $(TOP_BUILD)/closure/spc_top.def \
+	$(TOP_BANK_FINAL_VIEWS)
+	@echo "setup ECO of spc_top"
+	BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) \
+		LAYOUT_DB=$(TOP_BUILD)/closure/spc_top.odb LAYOUT_SDC=$(TOP_FUNC_SDC) LAYOUT_CORNERS='$(TOP_CORNERS)' \
+		$(call layout,top,setup_eco,$(@D),setup_eco) \
+		|| { tail -30 $(@D)/setup_eco.log; exit 1; }
+	@grep -h "^setup eco:" $(@D)/setup_eco.log
 
 $(TOP_BUILD)/final/spc_top.gds: $(TOP_BUILD)/final/spc_top.def $(BANK_GDS) $(BANK_LEF) flow/top/gds.py
 	$(TOP_GDS_PYTHON) flow/top/gds.py --def $< --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --lef $(TOP_LEFS) \
