@@ -1,9 +1,7 @@
 # Top level setup ECO on the routed layout
-# On top route 19 sign-off missed setup at SS by up to 9.2 ps on 18 paths from the banks' L1 request ports to the
-# arbiter's first stage, whose cells are all LVT already, where the flow's own extraction read the same paths
-# about 9 ps better. The stage swaps cells on the late paths to a faster threshold flavour, which keeps each
-# cell's footprint, place and wires, so that no net is routed again. It aims past 0 by eco_setup_margin to cover
-# the gap between the two extractions.
+# The stage swaps cells on late paths to faster threshold flavours, which keep each cell's footprint, place and
+# wires, so that no net is routed again. The flow's own extraction reads the paths from the banks' L1 request
+# ports to the arbiter about 9 ps better than sign-off does, so the repair aims 20 ps past zero.
 set eco_setup_margin 20
 
 # Read the SLVT cells as well
