@@ -245,10 +245,9 @@ The SRAMs have typical Liberty views only, which the constraints derate by 10 % 
 depend on them are estimates until characterized SRAM views are available. The kit has no layout for the SRAM macros,
 and they are empty cells in the GDS of both levels.
 
-The A0 layouts are bank route 10 and top route 19 (make_signoff_6). The bank is signed off; the top misses setup at SS
-by 9.2 ps on 18 endpoints, so its A0 views are not final either. The B0 stepping is not signed off on these layouts,
-whose ECO rounds ran without sign-off, and the last hand-offs, handoff_a0_2 and handoff_b0_1, are of the layouts
-before them. ``make eco-bank`` and ``make eco-top`` start from the routed
+The A0 layouts are bank route 10 and top route 19, on which the top's setup ECO stage has changed the threshold
+flavour of 428 cells (top_setup_eco_1). Both A0 levels are signed off (make_signoff_6, make_signoff_7). The B0 stepping is not: the B0 top has 90 pins over the 80 ps transition limit, and the freeze check of the B0 bank stops on a layout that its round left unchanged. The last hand-offs, handoff_a0_2 and handoff_b0_1, are of the
+layouts before them. ``make eco-bank`` and ``make eco-top`` start from the routed
 A0 layouts and read the parasitics of the A0 sign-off of their level. The A0 sign-off of a level must therefore run
 before its ECO, and the B0 sign-off of a level before ``make handoff-b0`` can copy its netlist and SPEF.
 
@@ -261,5 +260,5 @@ The following open items affect integration. Each stands in ``signoff/pending`` 
    :header: Item, State, Run
    :widths: 20, 60, 20
 
-   A0 top, "Setup at SS misses by 9.2 ps on 18 of 13,670 endpoints of route 19, the worst from ``u_bank0/l1_req_data[52]`` to the arbiter; every other check of the top's sign-off that has ended passes.", make_signoff_6
-   B0 stepping, "Not signed off on bank route 10 and top route 19. Their ECO rounds ran without sign-off: the bank's changed nothing, and the top's left 284 pins over 80 ps by the flow's timer.", make_signoff_6
+   B0 transition, "90 pins of the B0 top over 80 ps at SS, worst 100.9 ps at ``load_slew28857/A``, on long nets in the strip that a round of threshold flavours can't mend without routing them again.", make_signoff_7
+   B0 bank freeze, "The B0 bank is the A0 bank unchanged, and the sign-off command's freeze check stops on it.", make_signoff_7
