@@ -124,3 +124,4 @@ top_route_19,2026-12-24,f884d61,top route 19 on bank route 10 (8 slivers against
 make_signoff_6,2026-12-24,f884d61,targets of make signoff for A0 (bank at bff6c1d; top at f884d61; B0 not run): bank PASS (setup +10.9 ps hold +8.1 ps); top FAIL slack (setup -9.2 ps on 18 endpoints) and stopped in DRC at 281 of 677 windows; flat timing setup -12.3 ps at SS,-0.0092,-0.0750,,,,
 ci_8,2026-12-24,1a4eb27,continuous integration on a clean clone with an empty home and a bare environment beside the B0 rounds: 7 passed and 0 failed in 1508 s,,,,,,
 top_setup_eco_1,2026-12-24,cbfb3d6,setup ECO stage on routed top route 19: 428 cells swapped to a faster threshold flavour (350 SLVT; 0.65 %); no cell moved and no net routed again; sign-off setup +11.4 ps at SS (was -9.2 ps),0.0114,,0.0152,,,
+make_signoff_7,2026-12-24,55da571,targets of make signoff after the top's setup ECO stage (bank A0 from make_signoff_6): top SIGNOFF PASS (setup +11.4 ps hold +10.9 ps); own A0 checks pass (flat setup +5.4 ps; targets 7 of 7); bank_b0 OPEN (frozen tool row); top_b0 OPEN (90 pins over 80 ps; levels),0.0114,,0.0109,,,

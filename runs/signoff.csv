@@ -46,16 +46,16 @@ top,wire_length_um,1.08713e+06
 top_b0,bench_cycles,2720
 top_b0,bench_park_regs_per_cycle,8
 top_b0,bench_resume_regs_per_cycle,8
-top_b0,cell_area_um2,6455.05
+top_b0,cell_area_um2,6514.96
 top_b0,core_area_um2,329591
 top_b0,die_area_um2,331437
 top_b0,excepted_endpoints,536
 top_b0,exceptions,12
-top_b0,hold_slack_ns,0.003169
+top_b0,hold_slack_ns,0.005863
 top_b0,max_delays_ns,3.333
 top_b0,period_ns,1.111
-top_b0,power_mw,440.834
-top_b0,setup_slack_ns,0.01935
+top_b0,power_mw,440.026
+top_b0,setup_slack_ns,0.019542
 top_b0,synth_cells,16770
 top_b0,timed_endpoints,36670
-top_b0,wire_length_um,1.0774e+06
+top_b0,wire_length_um,1.08713e+06
