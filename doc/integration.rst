@@ -4,9 +4,10 @@ Clarkia-SPC integration notes
 Clarkia-SPC is delivered as one hardened top (``spc_top``) that contains eight copies of the bank partition
 (``spc_bank``) in one row. You place it in the shader core with its register-file links facing the register file, and
 you connect its clocks, resets, scan ports and supplies as described here. The ports and their transfer rules are
-specified in "Clarkia-SPC interface". The layouts described here are the bank's route 10 and the top's route 19
-(make_signoff_6). The bank is signed off and the top is not. The items still open, the B0 stepping included, are
-listed in section Open items.
+specified in "Clarkia-SPC interface". The layouts described here are the bank's route 10 and the top's route 19, on
+which the top's setup ECO stage has changed the threshold flavour of 428 cells (top_setup_eco_1). Both A0 levels are
+signed off (make_signoff_6 for the bank, make_signoff_7 for the top), and the B0 stepping is not (section Open
+items).
 
 Outline and pins
 ----------------
@@ -33,7 +34,7 @@ on each of the two layers at a pitch of 185 nm. The exact pin positions are in t
 Over the south 0.39 of the height of each partition (133.38 um) the top runs its east-west buses on M6, and the
 partitions keep that band free of their signals on M6. Inside the band each partition keeps only every second pair of
 its M6 supply straps, 10.8 um apart, and the band keeps 1,912 free M6 tracks against the 1,775 that the specification
-asks for (routes 9 and 18, make_signoff_4). A strip of 2.16 um along the north edge of each partition
+asks for (make_signoff_7). A strip of 2.16 um along the north edge of each partition
 is also free of partition signals on M6, where the wires of the top drop onto the ``rf_`` pins of the partition.
 
 Clocks
@@ -44,7 +45,7 @@ pin in the middle of the south edge of each partition through a balanced tree in
 partition is delayed until the registers inside it take their edge together with the registers of the strip. The mean
 arrival at the registers, given below, is the reference for the port delays in section Port timing.
 
-.. csv-table:: Mean clk arrival at the registers, from the clk pin (make_signoff_6)
+.. csv-table:: Mean clk arrival at the registers, from the clk pin (make_signoff_7)
    :header: Corner, Strip registers, Bank registers
    :widths: 20, 40, 40
 
@@ -53,7 +54,7 @@ arrival at the registers, given below, is the reference for the port delays in s
    FF, 371.0 ps, 379.3 ps
 
 The tree has at most about 95 um of wire between a tree cell and each of its loads. No clock pin of either level sees
-more than 77.1 ps at SS (make_signoff_6), within the 80 ps that the B0 stepping holds every net to.
+more than 77.1 ps at SS (make_signoff_7), within the 80 ps that the B0 stepping holds every net to.
 
 ``aclk`` clocks the AXI4-Lite slave only and enters at the west edge. Your clock controller makes it by dividing ``clk``
 by two, with the rising edges of ``aclk`` aligned with rising edges of ``clk``. The ``aclk`` tree is delayed at its root
@@ -143,14 +144,14 @@ rail for the whole block. Because the drops of the two levels add, the share is 
    :widths: 16, 12, 14, 14, 44
 
    bank, 1 %, 0.34 %, 0.32 %, make_signoff_6 (route 10)
-   top, 2 %, 1.15 %, 1.11 %, make_signoff_4 (route 18)
-   both added, 3 %, 1.50 %, 1.44 %, make_signoff_4 (routes 9 and 18)
+   top, 2 %, 1.15 %, 1.11 %, make_signoff_7 (route 19 and its setup ECO stage)
+   both added, 3 %, 1.49 %, 1.43 %, "make_signoff_6, make_signoff_7"
 
 The drop analysis takes each ``fakeram_256x128`` at 4 mW and each ``fakeram_256x64`` at 2.5 mW, which is 21 mW for the
 six SRAMs of a partition and 168 mW for the block. Sign-off of bank route 10 gives 53.2 mW for one partition with
-the activity of its workload run (make_signoff_6). Sign-off of top route 18 gave 440.8 mW for the whole block, with
-each partition counted at 53.4 mW (make_signoff_4); the stopped sign-off of route 19 passed its power and drop checks
-but wrote no figures. Both are estimates, because the SRAMs have typical views only
+the activity of its workload run (make_signoff_6). Sign-off of the top gives 440.0 mW for the whole block, of which
+the eight partitions take 425.9 mW through the bank's typical timing view (make_signoff_7). Both are estimates,
+because the SRAMs have typical views only
 and the activity comes from runs without cell delays.
 
 Scan
@@ -245,9 +246,8 @@ The SRAMs have typical Liberty views only, which the constraints derate by 10 % 
 depend on them are estimates until characterized SRAM views are available. The kit has no layout for the SRAM macros,
 and they are empty cells in the GDS of both levels.
 
-The A0 layouts are bank route 10 and top route 19, on which the top's setup ECO stage has changed the threshold
-flavour of 428 cells (top_setup_eco_1). Both A0 levels are signed off (make_signoff_6, make_signoff_7). The B0 stepping is not: the B0 top has 90 pins over the 80 ps transition limit, and the freeze check of the B0 bank stops on a layout that its round left unchanged. The last hand-offs, handoff_a0_2 and handoff_b0_1, are of the
-layouts before them. ``make eco-bank`` and ``make eco-top`` start from the routed
+The last hand-offs, handoff_a0_2 and handoff_b0_1, are of layouts older than those described at the start
+of these notes. ``make eco-bank`` and ``make eco-top`` start from the routed
 A0 layouts and read the parasitics of the A0 sign-off of their level. The A0 sign-off of a level must therefore run
 before its ECO, and the B0 sign-off of a level before ``make handoff-b0`` can copy its netlist and SPEF.
 

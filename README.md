@@ -21,7 +21,8 @@ are the bank's route 10 and the top's route 19 with its setup ECO stage. The fig
 the A0 bank and from make_signoff_7 for the rest: the targets of `make signoff` run one after another in one worktree
 inside the project's folder (the lock compared), at commits cbfb3d6 to 55da571, which differ only in a comment and in
 signoff/pending, on a build folder whose earlier stages of the
-same inputs make took over by their content. Neither run is one of a clean checkout.
+same inputs make took over by their content. Neither run is one of a clean checkout. Both A0 levels are signed off,
+and the B0 stepping is not.
 
 | Level | Layout | Sign-off | Open |
 |---|---|---|---|
@@ -43,8 +44,8 @@ same inputs make took over by their content. Neither run is one of a clean check
   bank abstract's grown metal. The clock pin and closure stages list such slivers and leave them to the DRC of the
   merged GDS, which passes.
 - Own checks of A0 (make_signoff_7): scan shift (16 of 16 and 133 of 133 chains), the four-state reset, flat timing (setup +5.4 ps at SS,
-  hold +8.2 ps at FF), the clock figures (worst clock pin 77.1 ps at SS) and the targets that the command does not measure (7 of 7) pass. A0 is therefore signed off at both levels.
-- Own checks of B0 (make_signoff_7): the bank's change budget, moves and hold buffers (3 of 3) and flat timing at 10 ps of hold uncertainty (setup +5.4 ps at SS, hold +3.2 ps at FF) pass. The top's transition check fails, with 93 of 2,185,319 pins over 80 ps and the worst at 102.3 ps, while its change budget (0.92 %), moves (none) and hold buffers (3.31 %) are met. B0 is therefore not signed off.
+  hold +8.2 ps at FF), the clock figures (worst clock pin 77.1 ps at SS) and the targets that the command does not measure (7 of 7) pass.
+- Own checks of B0 (make_signoff_7): the bank's change budget, moves and hold buffers (3 of 3) and flat timing at 10 ps of hold uncertainty (setup +5.4 ps at SS, hold +3.2 ps at FF) pass. The top's transition check fails, with 93 of 2,185,319 pins over 80 ps and the worst at 102.3 ps, while its change budget (0.92 %), moves (none) and hold buffers (3.31 %) are met.
 
 No release has been named. Every open item stands in [signoff/pending](signoff/pending) with its figure and cause.
 
@@ -70,7 +71,7 @@ No release has been named. Every open item stands in [signoff/pending](signoff/p
 | Clock pins (B0 holds every net to 80 ps) | 80 ps | met: worst 77.1 ps at SS, 55.9 at FF; aclk 62.8 ps | make_signoff_7 |
 | Fill latency of a register held on chip | at most 8 cycles | 7 | make_signoff_6 |
 | Bank operations per cycle | at least 1.0 | 1.015 | make_signoff_6 |
-| On-chip fills behind eight waiting L1 fills | one a cycle | 8 taken on 8 edges (14 before the mend) | bank_fill_ready_1 |
+| On-chip fills behind eight waiting L1 fills | one a cycle | 8 taken on 8 edges | bank_fill_ready_1 |
 | Registers per cycle on resume and park | at least 8.0 | 8.0 and 8.0 | make_signoff_6 |
 | Mutants caught | 85 % of 30, 70 % of 20 in control | bank 30 and 20; top 28 and 20 | make_signoff_6, make_signoff_7 |
 | Cells at 256 granule rows | 25,000 a bank, 15,000 top (planned) | 43,564 synthesized standard cells a bank and 16,770 in the top's logic (71,172 and 57,410 placed, without taps and fill, on route 4 and route 12) | make_signoff_6, top_route_12 |
