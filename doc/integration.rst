@@ -246,8 +246,8 @@ The SRAMs have typical Liberty views only, which the constraints derate by 10 % 
 depend on them are estimates until characterized SRAM views are available. The kit has no layout for the SRAM macros,
 and they are empty cells in the GDS of both levels.
 
-The last hand-offs, handoff_a0_2 and handoff_b0_1, are of layouts older than those described at the start
-of these notes. ``make eco-bank`` and ``make eco-top`` start from the routed
+The hand-offs handoff_a0_3 and handoff_b0_2 are of the layouts described here. The B0 views are of a stepping that
+is not signed off, and serve integration trials only. ``make eco-bank`` and ``make eco-top`` start from the routed
 A0 layouts and read the parasitics of the A0 sign-off of their level. The A0 sign-off of a level must therefore run
 before its ECO, and the B0 sign-off of a level before ``make handoff-b0`` can copy its netlist and SPEF.
 
