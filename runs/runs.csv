@@ -127,3 +127,4 @@ top_setup_eco_1,2026-12-24,cbfb3d6,setup ECO stage on routed top route 19: 428 c
 make_signoff_7,2026-12-24,55da571,targets of make signoff after the top's setup ECO stage (bank A0 from make_signoff_6): top SIGNOFF PASS (setup +11.4 ps hold +10.9 ps); own A0 checks pass (flat setup +5.4 ps; targets 7 of 7); bank_b0 OPEN (frozen tool row); top_b0 OPEN (90 pins over 80 ps; levels),0.0114,,0.0109,,,
 handoff_a0_3,2026-12-24,1b4a675,make handoff-a0 on bank route 10 and top route 19 after its setup ECO stage (24 views; SDC read-back agrees; abstract 9333 pins; bad case refused),,,,,,
 handoff_b0_2,2026-12-24,3dedce2,make handoff-b0 on the B0 rounds of bank route 10 and top route 19 after make_signoff_7 (24 views; SDC read-back agrees; top not signed off),,,,,,
+ci_9,2026-12-24,5d2c17d,continuous integration on a clean clone with an empty home and a bare environment on an otherwise idle machine: 7 passed and 0 failed in 1532 s (top function checks 1531 s),,,,,,
