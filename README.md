@@ -83,7 +83,7 @@ The test command is `bash .ci/run`, which runs `make ci`. It checks the locked l
 design, testbench, mutant and coverage checks on both levels, the reference model's self-test, the bank flow through
 global placement with its equivalence check, early sign-off and floorplan check, the top's synthesis with its early
 sign-off, and the floorplan check on its known bad inputs. The top's function checks, which take about half an hour
-and 32 GB, run beside the rest. A clean clone of 1a4eb27 ran it in 25.1 minutes beside a layout run (ci_8), and one of e3afa86 in 18.5 minutes alone (ci_7), against the aim of 20 minutes; the last landing took 23.6 minutes and earlier ones 17.9, 20.5, 25.9 and 26.3, so signoff/pending keeps the item open.
+and 32 GB, run beside the rest. A clean clone of 5d2c17d ran it in 25.5 minutes on an otherwise idle machine (ci_9), the top's function checks taking all but one second of it, against the aim of 20 minutes. The last landing took 25.3 minutes, so signoff/pending keeps the item open with the earlier times.
 
 | Target | What it does |
 |---|---|
