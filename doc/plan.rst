@@ -962,12 +962,7 @@ them, and the A0 scripts stay as they are, so that make still rebuilds the A0 da
 
 The constraints of B0 (``constraints/bank_b0_*.sdc`` and ``constraints/top_b0_*.sdc``) source those of A0 and then
 raise the hold uncertainty and set the 80 ps limit on data paths. Sign-off's timer counts the pins of a propagated
-clock tree as data, so the frozen trees are held to 80 ps too, and a clock pin over 80 ps in A0 is an A0 fault. The
-bank's B0 constraints also give its south-bound outputs (``l1_req_``, ``seq_``, ``cfg_``, ``scan_out``) 15 fF in place
-of the A0 figure of 5 fF: the top's nets from them carry up to 13.5 fF of wire on top route 19, with 504 of the 2,048
-``l1_req_data`` nets over 5 fF (sign-off parasitics of make_signoff_7), and the slew at a bank output pin comes from the
-bank's own driver through its timing view. The bank's round sizes those drivers, so that the top's round only has
-its own nets left to mend (bank_eco_b0_3).
+clock tree as data, so the frozen trees are held to 80 ps too, and a clock pin over 80 ps in A0 is an A0 fault.
 
 ``make dry-run-b0`` times the A0 layouts with these constraints and the sign-off parasitics of A0 and counts the hold
 ends under the margin, the data nets and clock pins over 80 ps and the free sites within 2 um of each fix, so that the
