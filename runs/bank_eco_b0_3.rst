@@ -27,3 +27,8 @@ Whole B0 sign-off (``make signoff-bank-b0 SIGNOFF_THREADS=8``, ecfb189, 15:52 to
 uncertainty, worst slew 78.6 ps at ``l1_req_data[230]`` at SS with its 15 fF, power 53.3 mW. The freeze check, which
 stopped on the unchanged layouts of earlier rounds, now compares and passes: 6 of 6 items, with 32 cells added, 304
 resized, 61 moved and 529 nets routed again by its count.
+
+The top's B0 sign-off on these bank views (top_eco_b0_17) took the top's slew misses from 90 to 38 pins, but
+failed routing and LVS with shorts between the top's wires and the bank's new wires within 0.41 um of each bank's
+south edge. The 15 fF loads were therefore taken back, and the B0 bank is again the A0 bank unchanged, with its
+freeze check on its ``tool:`` row.
