@@ -46,6 +46,10 @@ and the B0 stepping is not.
 - Own checks of A0 (make_signoff_7): scan shift (16 of 16 and 133 of 133 chains), the four-state reset, flat timing (setup +5.4 ps at SS,
   hold +8.2 ps at FF), the clock figures (worst clock pin 77.1 ps at SS) and the targets that the command does not measure (7 of 7) pass.
 - Own checks of B0 (make_signoff_7): the bank's change budget, moves and hold buffers (3 of 3) and flat timing at 10 ps of hold uncertainty (setup +5.4 ps at SS, hold +3.2 ps at FF) pass. The top's transition check fails, with 93 of 2,185,319 pins over 80 ps and the worst at 102.3 ps, while its change budget (0.92 %), moves (none) and hold buffers (3.31 %) are met.
+- The top's nets from the bank's `l1_req_`, `seq_`, `cfg_` and `scan_out` outputs carry up to 13.5 fF of wire on
+  route 19, against the 5 fF that the bank's constraints give each output. A B0 bank round that sized those drivers
+  for 15 fF left the B0 top with 38 pins over 80 ps, but its new wires by the south pins shorted with the top's wires
+  onto them, so it was taken back (bank_eco_b0_3, top_eco_b0_17). The B0 layouts are those of make_signoff_7.
 
 No release has been named. Every open item stands in [signoff/pending](signoff/pending) with its figure and cause.
 
