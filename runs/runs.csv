@@ -130,3 +130,4 @@ handoff_b0_2,2026-12-24,3dedce2,make handoff-b0 on the B0 rounds of bank route 1
 ci_9,2026-12-24,5d2c17d,continuous integration on a clean clone with an empty home and a bare environment on an otherwise idle machine: 7 passed and 0 failed in 1532 s (top function checks 1531 s),,,,,,
 bank_eco_b0_3,2026-12-24,ecfb189,B0 round on bank route 10 with 15 fF on the south-bound outputs; taken back after top_eco_b0_17 (32 added 304 resized 0.46 %; 61 moved <=0.752 um; SIGNOFF PASS 30 checks: setup +10.5 ps hold +3.1 ps at 10 ps; worst slew 78.6 ps),0.0105,,0.0031,,0,
 top_eco_b0_17,2026-12-24,ecfb189,B0 round on top route 19 on the bank of bank_eco_b0_3 (515 swapped 0.96 %; no move; sign-off FAIL: 38 pins over 80 ps at SS worst 100.3 ps; routing 345 markers and LVS 14 shorts at the banks' south pins; taken back),,,,,,
+ci_10,2026-12-24,4fce4f4,continuous integration on a clean clone with an empty home and a bare environment on an otherwise idle machine: 7 passed and 0 failed in 1756 s (top function checks 1754 s; bank function checks 1054 s),,,,,,

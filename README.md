@@ -87,7 +87,7 @@ The test command is `bash .ci/run`, which runs `make ci`. It checks the locked l
 design, testbench, mutant and coverage checks on both levels, the reference model's self-test, the bank flow through
 global placement with its equivalence check, early sign-off and floorplan check, the top's synthesis with its early
 sign-off, and the floorplan check on its known bad inputs. The top's function checks, which take about half an hour
-and 32 GB, run beside the rest. A clean clone of 5d2c17d ran it in 25.5 minutes on an otherwise idle machine (ci_9), the top's function checks taking all but one second of it, against the aim of 20 minutes. The last landing took 25.3 minutes, so signoff/pending keeps the item open with the earlier times.
+and 32 GB, run beside the rest. Clean clones of 5d2c17d and 4fce4f4 ran it in 25.5 and 29.3 minutes on an otherwise idle machine (ci_9, ci_10), the top's function checks taking all but a few seconds of it, against the aim of 20 minutes. The last landing took 25.3 minutes, so signoff/pending keeps the item open with the earlier times.
 
 | Target | What it does |
 |---|---|
